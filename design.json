@@ -1,0 +1,35 @@
+{
+  "top": "cma_eq",
+  "files": [
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_bank.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/bridge_core.sv",
+    "rtl/cma_core.sv",
+    "rtl/cma_eq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cma_eq_tb",
+    "files": ["tb/cma_model_pkg.sv", "tb/cma_eq_tb.sv"],
+    "inc": ["tests/cases"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/cma_model_pkg.sv",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cma_eq.sdc"]},
+  "goal": {"figure": "bench_carrier_ksps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Adaptive equalization in FPGA for WiMax channels (dissertation)"]}
+}

@@ -1,0 +1,344 @@
+cma_eq interface
+================
+
+This document states what is seen at the ports and registers of
+``cma_eq``, fully enough to verify the block from. Numerics, pipeline and
+memories are in the specification (doc/specification.rst).
+
+Ports
+-----
+
+Every input is registered before use and every output comes straight from
+a flip-flop, so no path runs from an input to an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - datapath clock, 75 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - datapath reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - ``ch_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - sample valid
+   * - ``ch_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - sample accepted when ``ch_valid`` and ``ch_ready`` are high
+   * - ``ch_i``, ``ch_q``
+     - in
+     - 10 each
+     - ``clk_core``
+     - sample, signed
+   * - ``ch_tag``
+     - in
+     - 7
+     - ``clk_core``
+     - carrier, read with ``ch_sob``
+   * - ``ch_sob``, ``ch_eob``
+     - in
+     - 1 each
+     - ``clk_core``
+     - first and last sample of a block
+   * - ``sym_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - symbol valid; held with its data until taken
+   * - ``sym_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - symbol taken when ``sym_valid`` and ``sym_ready`` are high
+   * - ``sym_i``, ``sym_q``
+     - out
+     - 12 each
+     - ``clk_core``
+     - equalized symbol, signed
+   * - ``sym_tag``
+     - out
+     - 7
+     - ``clk_core``
+     - carrier of the symbol
+   * - ``ahb_sel``
+     - in
+     - 1
+     - ``hclk``
+     - HSEL
+   * - ``ahb_addr``
+     - in
+     - 14
+     - ``hclk``
+     - HADDR, byte address
+   * - ``ahb_trans``
+     - in
+     - 2
+     - ``hclk``
+     - HTRANS
+   * - ``ahb_write``
+     - in
+     - 1
+     - ``hclk``
+     - HWRITE
+   * - ``ahb_size``
+     - in
+     - 3
+     - ``hclk``
+     - HSIZE
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - ``hclk``
+     - HWDATA
+   * - ``ahb_ready``
+     - in
+     - 1
+     - ``hclk``
+     - HREADY of the fabric
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - ``hclk``
+     - HRDATA
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - ``hclk``
+     - HREADYOUT
+   * - ``ahb_resp``
+     - out
+     - 1
+     - ``hclk``
+     - HRESP, 1 for ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizers, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - chain inputs, chains 0 to 7 on ``clk_core``, 8 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - chain outputs; no functional data
+
+Sample stream
+-------------
+
+A sample is accepted in a cycle in which ``ch_valid`` and ``ch_ready`` are
+both high. Block structure, pacing, padding of short blocks and the
+handling of samples outside a block are given in the specification (Blocks
+and symbols; Short and malformed blocks; Issue and pacing). In a sustained
+stream with ``ch_valid`` and ``sym_ready`` always high, consecutive ``ch_sob``
+acceptances are 72 cycles apart, and every symbol's latency is between 7
+and 12 cycles (three symbol periods at most).
+
+Symbol stream
+-------------
+
+``sym_valid`` stays high, with ``sym_i``, ``sym_q`` and ``sym_tag`` stable,
+until ``sym_ready`` is high. Symbols leave in issue order. At most four
+symbols are between their first issue and the output handshake; when all
+four credits are taken, issue stops and, through the pacing, so does
+``ch_ready``. Symbols that the specification calls suppressed never appear.
+Nothing is lost or reordered by a stall.
+
+AHB-Lite slave
+--------------
+
+The slave takes a transfer in a cycle in which ``ahb_sel``, ``ahb_ready``
+and ``ahb_trans[1]`` are high (NONSEQ or SEQ; bursts are taken as single
+transfers). IDLE and BUSY get a zero-wait OKAY. A transfer must be a word
+(``ahb_size`` = 2) at an aligned address; any other gets ERROR. Every
+other transfer goes through the bridge to the core and is answered after
+the core has done it, with wait states (``ahb_readyout`` low) meanwhile.
+ERROR is the usual two-cycle response: ``ahb_readyout`` low with
+``ahb_resp`` high, then both high.
+
+While the core is in reset every transfer gets ERROR. While the core is
+initializing after reset, transfers wait. While ``hresetn`` is low the
+slave takes no transfer and ``ahb_readyout`` is high.
+
+Register map
+------------
+
+Byte addresses; every register is a 32-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 16'h0000 + 64 c + 4 t
+     - TAP[c][t]
+     - read, write
+     - tap t of carrier c: I in bits 31:16, Q in bits 15:0
+   * - 16'h2000 + 8 c
+     - CONFIG[c]
+     - read, write
+     - carrier configuration, below
+   * - 16'h2004 + 8 c
+     - STATE[c]
+     - read, write
+     - carrier step state, below
+   * - 16'h3000
+     - ENTER
+     - read, write
+     - bits 15:0, error power below which a block counts toward tracking; reset 16'h0040
+   * - 16'h3004
+     - EXIT
+     - read, write
+     - bits 15:0, error power above which tracking ends; reset 16'h0080
+   * - 16'h3008
+     - BLOCKS
+     - read, write
+     - bits 3:0, blocks below ENTER that start tracking; reset 4
+   * - any other
+     -
+     - read, write
+     - reads zero, writes are ignored, OKAY
+
+Unused bits read zero. c is the carrier tag 0 to 127 and t the tap 0 to 15.
+
+CONFIG[c], owned by software:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - default
+     - function
+   * - 15:0
+     - radius
+     - 16'h0400
+     - R, unsigned; the target modulus is R x 64 in y units squared
+   * - 19:16
+     - acquire
+     - 8
+     - step shift while acquiring
+   * - 23:20
+     - track
+     - 11
+     - step shift while tracking
+   * - 30:24
+     - bin
+     - c
+     - channelizer bin of the carrier, stored for software
+   * - 31
+     - freeze
+     -
+     - 0; when set, the carrier's blocks are filtered and never adapted
+
+STATE[c], owned by the datapath:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - default
+     - function
+   * - 15:0
+     - power
+     - 16'hFFFF
+     - smoothed error power P
+   * - 19:16
+     - count
+     - 0
+     - blocks below ENTER
+   * - 20
+     - tracking
+     - 0
+     - the carrier uses its tracking shift
+
+Defaults are written by the initialization after every core reset. The
+global registers ENTER, EXIT and BLOCKS reset with the core.
+
+Where requests meet
+-------------------
+
+An AHB access reaches the core at one point in the sample stream. The
+outcomes below are stated against the acceptance of each block's
+``ch_sob`` sample. An access that is still in flight (from its address
+phase to its response) while a ``ch_sob`` of the same carrier is accepted
+may fall before or after that block; the order is free there, and the
+outcome is one of the two below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - TAP write and blocks of that carrier
+     - The write completes once the bank holds the value. Every block of the carrier accepted after the write completes starts with the written tap and the carrier's other taps as adapted. Blocks accepted before it run on with their own value of that tap, and their updates of that tap are not stored, also when the set is retiring or is kept for a back-to-back block.
+   * - TAP read and blocks of that carrier
+     - Returns the tap as of the end of the carrier's last block whose taps have been written back, or a written value that came later. Around a block's end the read may return the value before or after that block.
+   * - CONFIG write and blocks of that carrier
+     - Read by a block at its ``ch_sob``. A block accepted after the write completes uses the new radius, shifts and freeze; a block already accepted uses the old.
+   * - freeze set or cleared
+     - As a CONFIG write. A frozen block filters and outputs as usual, changes no tap, leaves STATE as it was and does not step the LFSRs.
+   * - bin rewritten (re-tune to a neighbouring bin)
+     - As a CONFIG write. Taps and step state are kept; the bin is stored and read back only.
+   * - STATE write and blocks of that carrier
+     - Stored in the bank. If a block of the carrier that was accepted before the write completes is still running, its end state is stored over the written one and the carrier's next block starts from that end state. Otherwise the next block starts from the written state.
+   * - ENTER, EXIT or BLOCKS write
+     - Used from the next block end on; the order against a block end in flight is free.
+   * - back-to-back blocks of one carrier
+     - The second block starts from every update of the first, including its symbol 15, with no idle cycle in a gapless stream.
+   * - malformed blocks
+     - As the specification states under Short and malformed blocks.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``core_rst_n``
+     - 200 ns
+     - Clears the datapath, the tap sets, the LFSRs, the queue, the global registers and the core side of the bridge. ``ch_ready`` and ``sym_valid`` are low from the asserting edge. AHB transfers get ERROR until the core reset has ended, then wait for the 256-cycle initialization, which rewrites every tap and context word to its default.
+   * - ``hresetn``
+     - 200 ns
+     - Clears the AHB slave and its side of the bridge. A transfer in flight is abandoned: a write reaches the core intact or not at all, and no later transfer takes its response. The sample and symbol streams run on.
+
+Both resets may be asserted together. After either reset ends, a transfer
+in the first cycle is taken as usual and answered once the bridge is idle.

@@ -1,0 +1,426 @@
+cma_eq specification
+====================
+
+cma_eq is the blind constant-modulus equalizer of the payload demodulator.
+It filters each carrier's sample blocks with 16 complex taps spaced at half
+a symbol, adapts the taps with the constant-modulus algorithm, and keeps
+every carrier's taps and context between blocks. It is one flat hard block
+in sky130hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros, timed at
+75 MHz on ``clk_core`` at the ss, 1.60 V, 100 C corner. Configuration and
+readback use a 32-bit AHB-Lite slave on ``hclk``.
+
+The ports, registers and the outcome of every access that can meet the
+datapath are in the interface specification (doc/interface.rst). This
+document gives the function, the numerics, the pipeline, the memories, the
+floorplan and the clocking. The algorithm, the accumulator sizing and the
+rounding rules follow the dissertation "Adaptive equalization in FPGA for
+WiMax channels", sections 2.4.1 (constant-modulus update), 4.3.1 (generic
+saturation level), 4.3.2 (symmetric rounding) and 5.2 (rounding effects,
+stalling and saturation). Its SUI channel tables (section 3.5.4) give the
+multipath profiles used as stimulus.
+
+Parameters and names
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top module, sign-off level
+     - ``cma_eq``, one flat level
+   * - ``LANES``
+     - 4 (built); 2 is supported and tested against the model
+   * - groups per symbol, G
+     - 16 / LANES (4 at four lanes)
+   * - ``clk_core``
+     - 13.333 ns
+   * - ``hclk``
+     - 20 ns, asynchronous to ``clk_core``
+   * - resets
+     - ``core_rst_n`` (``clk_core`` domain), ``hresetn`` (``hclk`` domain), active low, asserted asynchronously
+   * - modes
+     - ``func``; ``shift`` (both clocks 50 ns, ``scan_en`` = 1, ``test_mode`` = 1)
+   * - carriers
+     - 128, tag 0 to 127
+
+Blocks and symbols
+------------------
+
+The channelizer delivers each carrier in blocks of 47 samples at twice the
+symbol rate. Position 0 carries ``ch_sob`` and position 46 carries
+``ch_eob``. Consecutive blocks of one carrier overlap by 15 samples, so
+position 32 + i of one block is position i of the carrier's next block.
+
+Symbol k (k = 0 to 15) of a block uses positions 2k to 2k + 15, its window.
+Window position t (t = 0 to 15) is position 2k + t and is multiplied by tap
+t. Position 46 is accepted and used by no symbol of its block, because the
+next block of that carrier repeats it as position 14. The symbols of a block
+are output in order, each with the block's carrier tag.
+
+A symbol's newest sample is position 2k + 15. Latency counts from the cycle
+in which that sample is accepted to the first cycle in which the symbol's
+``sym_valid`` is high.
+
+Numerics
+--------
+
+All values are two's complement unless stated. ``symround(v, n)`` is
+symmetric rounding by n bits, that is rounding half away from zero
+(dissertation, section 4.3.2)::
+
+   symround(v, n) = (v + 2^(n-1) - (v < 0 ? 1 : 0)) >> n        (arithmetic shift)
+
+``satN(v)`` clamps v to the N-bit signed range [-2^(N-1), 2^(N-1) - 1].
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - width
+   * - sample x
+     - ``ch_i``, ``ch_q``
+     - 10 bits each
+   * - tap w
+     - I and Q, two integer bits, 1.0 = 16384
+     - 16 bits each
+   * - product p\ :sub:`t`
+     - p\ :sub:`I` = w\ :sub:`I` x\ :sub:`I` - w\ :sub:`Q` x\ :sub:`Q`, p\ :sub:`Q` = w\ :sub:`I` x\ :sub:`Q` + w\ :sub:`Q` x\ :sub:`I`
+     - 27 bits
+   * - accumulator a
+     - sum of p\ :sub:`t` over t = 0 to 15, exact
+     - 30 bits
+   * - output y
+     - sat12(symround(a, 14)), each component
+     - 12 bits
+   * - modulus m
+     - y\ :sub:`I`\ :sup:`2` + y\ :sub:`Q`\ :sup:`2`, unsigned
+     - 23 bits
+   * - dispersion d
+     - R x 64 - m, with R the carrier's radius (unsigned 16 bits)
+     - 25 bits
+   * - error e
+     - sat16(symround(y x d, 6 + shift)), each component; shift is the step shift of the block
+     - 16 bits
+   * - update product u\ :sub:`t`
+     - e x conj(x\ :sub:`t`): u\ :sub:`I` = e\ :sub:`I` x\ :sub:`I` + e\ :sub:`Q` x\ :sub:`Q`, u\ :sub:`Q` = e\ :sub:`Q` x\ :sub:`I` - e\ :sub:`I` x\ :sub:`Q`
+     - 27 bits
+   * - tap step
+     - (u + r) >> 16, each component, r the dither (unsigned 16 bits)
+     - 11 bits
+   * - new tap
+     - sat16(w + tap step), each component
+     - 16 bits
+
+The accumulator width is the generic saturation level of the dissertation
+(section 4.3.1) for b = 10, c = 16 and N = 32 real products:
+ceil(log2(2^9 x 2^15 x 32)) + 1 = 30 bits. It cannot overflow, so it is not
+saturated.
+
+With x and y read as fractions of 2^9, w as a fraction of 2^14 and R as a
+fraction of 2^12, the update is w <- w + 2^-shift x y (R - abs(y)^2)
+conj(x), the constant-modulus update of the dissertation (section 2.4.1)
+with step size mu = 2^-shift. The centre-spike start (tap 7 = 1.0, every
+other tap 0) gives y = x of position 2k + 7.
+
+The tap step is rounded with dither (dissertation, section 5.2.3): adding a
+uniform 16-bit value before the shift makes the rounding unbiased, so
+updates smaller than a tap LSB still move the tap on average and adaptation
+does not stall. The error is rounded symmetrically and carries no dither.
+Saturation applies at the output y, at the error e and at every tap.
+
+Dither
+~~~~~~
+
+Each lane has a 16-bit Galois LFSR. One step is::
+
+   next = (s >> 1) ^ (s[0] ? 16'hB400 : 16'h0000)
+
+The reset seeds are 16'hACE1, 16'h1D2B, 16'h6F09 and 16'hB3C5 for lanes 0
+to 3 (lanes 0 and 1 use the first two at LANES = 2). For every tap update
+that a lane applies, r for the I component is the state, the LFSR steps, r
+for the Q component is the new state, and the LFSR steps again. Updates are
+applied in issue order (blocks in the order accepted, symbols in order,
+groups in order), so each lane's LFSR sequence is fixed by the traffic.
+A lane's LFSR does not step for an update that is not applied (a frozen
+block or a symbol without update).
+
+Lanes and taps
+~~~~~~~~~~~~~~
+
+A symbol is issued as G groups. In group c, lane j multiplies tap
+t = LANES x c + j by window position t. Lane j therefore holds taps j,
+j + LANES, j + 2 LANES and so on, and group 0 uses the oldest samples.
+
+Step control
+~~~~~~~~~~~~
+
+Each carrier has an acquisition shift and a tracking shift (AHB word 0 of
+its context) and a state (context word 1): the smoothed error power P
+(unsigned 16 bits), a block count (4 bits) and the tracking flag. A block
+uses the tracking shift if the tracking flag is set at its start, otherwise
+the acquisition shift.
+
+At the end of every full-length block of a carrier that is not frozen, the
+state is advanced::
+
+   a_k   = abs(d_k) >> 8                       for each symbol k of the block
+   S     = a_0 + a_1 + ... + a_15
+   P'    = min(65535, P - (P >> 2) + (S >> 6))
+   if not tracking:
+       count' = (P' < ENTER) ? min(count + 1, 15) : 0
+       if P' < ENTER and count' >= BLOCKS: tracking' = 1, count' = 0
+   else:
+       if P' > EXIT: tracking' = 0, count' = 0
+
+ENTER, EXIT and BLOCKS are global registers. The next block of the carrier
+uses the advanced state, also when it follows at once. A frozen block or a
+short block leaves the state as it was.
+
+Adaptation order
+~~~~~~~~~~~~~~~~
+
+The model below defines every output bit. It is independent of cycle
+timing, gaps and stalls, and holds at either LANES value::
+
+   for each block, in acceptance order:
+       w = stored taps of the block's carrier
+       for k = 0 .. 15:
+           if k >= 3: update(k - 3)
+           y_k = filter(w, window k); output y_k unless k is suppressed
+           e_k = error(y_k) with the block's R and shift
+       update(13); update(14); update(15)
+       stored taps of the carrier = w
+
+   update(n): unless the block is frozen or symbol n is suppressed,
+       for c = 0 .. G-1, for each lane j:
+           t = LANES x c + j
+           w[t] = sat16(w[t] + ((e_n x conj(x of symbol n, position t) + r) >> 16))
+
+So symbol k uses the errors of symbols up to k - 3 of its own block, and a
+block starts from the taps after every update of its carrier's earlier
+blocks. AHB tap and context writes enter this order as the interface
+specification states.
+
+Short and malformed blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block is open from its ``ch_sob`` sample until position 46 is reached. A
+block that ends early, because ``ch_eob`` comes on position L < 46 or
+because a new ``ch_sob`` arrives while it is open, is completed inside the
+stager with zero samples up to position 46, at the normal pacing. Every
+block therefore issues all 16 symbols. A symbol whose window reaches past L
+(2k + 15 > L) is suppressed: it is not output, makes no update and returns
+its output credit. The block's other symbols behave normally, and its taps
+are written back. A short block does not advance the carrier's step state.
+A sample that arrives with ``ch_sob`` while a block is open waits in the
+stager until the padding is done and then starts the new block. Samples
+outside a block (no open block and no ``ch_sob``) are accepted and
+discarded. The tag, ``ch_sob`` of a later position and ``ch_eob`` of a
+sample that is not in a block are ignored.
+
+Data flow and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - place
+   * - stager
+     - accepts samples, tracks the block position, paces ``ch_ready``, pads short blocks, fills the lanes' windows
+     - inner corner of the notch
+   * - lane (x LANES)
+     - tap slice (active, next and retiring registers of its taps, each set with a valid bit), filter lane, update lane, regressor delay line, LFSR
+     - beside its own banks
+   * - combiner
+     - sum of the lane accumulators, symmetric rounding, saturation to 12 bits
+     - elbow of the L
+   * - error unit
+     - squares, dispersion, error multiply, step shift, symmetric rounding and saturation of e
+     - elbow
+   * - tap store control
+     - set rotation, next-set load, write-back, same-carrier wait, initialization, AHB arbitration
+     - elbow
+   * - context and step control
+     - radius, step shifts, error power, step state, bin and freeze, global registers
+     - elbow, beside bank 8
+   * - output queue
+     - four credits, a queue bypassed when empty, output registers
+     - near the west edge
+   * - AHB slave and bridge
+     - AHB-Lite on ``hclk``, four-phase bridge to ``clk_core`` with held address, data and read data
+     - by the south edge
+
+Issue and pacing
+~~~~~~~~~~~~~~~~
+
+A sample accepted in cycle a is in its lane's window in cycle a + 2. Group c
+of symbol k issues in the first cycle in which its samples are in the
+windows, the previous group has issued, the symbol holds an output credit
+(taken at group 0) and, for group 0 of a block's first symbol, the carrier's
+taps are ready. One group issues a cycle at most. In a gapless stream the
+groups of a symbol issue in consecutive cycles. Issue never runs ahead of
+the input.
+
+``ch_ready`` is a register. Positions 0 to 15 of a block are accepted as
+they come, once the previous block has reached position 46. Position p from
+16 to 46 is accepted no earlier than the cycle in which symbol
+floor((p - 14) / 2) - 1 issues its group 0. Symbol k's newest sample is
+therefore accepted no earlier than four cycles before the symbol's first
+issue, and with ``sym_ready`` high the latency is between 7 and 12 cycles.
+``ch_ready`` is also low during core reset, during initialization and while
+padding a short block.
+
+With four lanes a block takes 64 issue cycles. The next block's 16 lead-in
+samples can only follow position 46, which the pacing holds back, so in a
+gapless stream the filter issues nothing for 8 cycles a block and the block
+period is 72 cycles: 16.67 Msym/s, or 130.2 ksym/s for each of 128
+carriers against the 128 required. No input cycle and no issue cycle is
+lost at a carrier switch: ``ch_ready`` is never low for want of a tap set or
+context, and a block issues as soon as its samples are present.
+
+Tap loop at four lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+s is the symbol's first issue cycle; the table is for consecutive groups.
+With gaps between groups, the lane steps follow each group's own issue and
+the steps from s + 6 on follow the last group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - s + c, c = 0..3
+     - group c: tap and sample to the multipliers, partial products
+   * - s + c + 1
+     - complex products completed
+   * - s + c + 2
+     - lane accumulate
+   * - s + 6
+     - lane sums added (four operands), rounded, saturated: y
+   * - s + 7
+     - y into the output registers (``sym_valid`` from s + 8); squares with R folded in, dispersion d
+   * - s + 8, s + 9
+     - error multiply, step shift, symmetric rounding, saturation: e, registered and sent to the lanes
+   * - s + 10 + c
+     - e reaches the lane; e x conj(x) for group c, partial products reduced to two rows
+   * - s + 11 + c
+     - carry-propagate add, dither, tap plus step, saturation, written at the end of the cycle
+   * - s + 12 + c
+     - symbol n + 3 reads group c
+
+L, the cycles from a symbol's first issue to ``sym_valid``, is 8. The loop
+closes in exactly twelve cycles with no spare stage. The two long wires,
+lane accumulators to the combiner (into s + 6) and e to the lanes (into
+s + 10), each start at a flip-flop.
+
+Tap loop at two lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+G is 8 and the symbol period is 8 cycles. The lane steps are as above for
+c = 0 to 7, y is formed in s + 10, ``sym_valid`` rises in s + 12 (L = 12),
+e is registered in s + 13, and group c of symbol n is multiplied in
+s + 22 + c and written at the end of s + 23 + c, just before symbol n + 3
+reads it in s + 24 + c.
+
+Update side
+~~~~~~~~~~~
+
+The filter side (products, accumulation, combiner, output, error) runs in
+real time. The update side (update lanes, e queue and regressor delay
+lines) advances in issue steps, so that the adaptation order above holds
+wherever gaps and output stalls fall. Counting a block's issue steps from
+0, the update of symbol n's group c is multiplied in step G n + c + 3G - 2
+and written at the end of step G n + c + 3G - 1, the step just before
+symbol n + 3 reads group c. The regressor delay line is therefore 3G - 2
+steps (ten at four lanes). e of up to three symbols can wait for its steps,
+so the lanes take it from a three-entry queue.
+
+After a block's last issue the update side advances one step a cycle
+(drain) until the next block's first issue. From that issue on it advances
+only on issue steps again, the old block's remaining entries with it. When
+a block follows a block of the same carrier, its first group waits until the
+update side has drained 2G steps, so that the previous block's symbol 15
+has written group 0; in a gapless stream this wait is zero cycles.
+
+Tap sets
+~~~~~~~~
+
+Each lane holds three register sets of its taps: active, next and retiring.
+Each set has a carrier tag and a valid bit, cleared by reset. When a block's
+``ch_sob`` sample is accepted, its carrier's taps are read from the banks
+into the next set. At the block's first issue the sets rotate by pointer:
+next becomes active, active becomes retiring and retiring becomes next. The
+retiring set is written back to its banks once its last update has landed.
+If the block's carrier is the one in the active set (valid, same tag) the
+sets do not rotate: the active set is kept, and its taps are written back
+after the previous block's last update. Updates always go to the set of the
+symbol that made them.
+
+Memories
+--------
+
+The eight tap banks follow the lanes, so a lane only uses its own banks.
+Every word holds one complex tap, I in bits 31:16 and Q in bits 15:0, at
+address {carrier[6:0], w}. With four lanes, bank 2j + h word w holds tap
+j + 8h + 4w; with two lanes, bank 4j + h word w holds tap j + 4h + 2w. The
+centre spike (tap 7) is bank 6 word 1 at four lanes. Initialization, load,
+write-back and the AHB decode use this one map. Bank 8 is the context
+store, two words per carrier at {carrier[6:0], word}.
+
+Each macro sits behind the wrapper ``sram_bank``, which holds the launch
+registers of every macro input and captures the read data in a register at
+the rising edge after the macro's falling-edge output. A request in cycle n
+is seen by the macro in cycle n + 1 and its read data is in the wrapper's
+output register in cycle n + 3. Only port 0 is used; port 1 is deselected
+with its clock held low.
+
+After ``core_rst_n`` is released, the initialization sequencer writes every
+tap word to the centre-spike value (32'h4000_0000 for tap 7, zero
+otherwise) and every context word to its default, all banks in parallel, in
+256 cycles. ``ch_ready`` stays low and AHB accesses wait until it ends.
+
+The kit set-up, made by script at build time from the installed kit, copies
+every library and LEF list that the flow reads without
+sky130_sram_2kbyte_1rw1r_32x512_8. A build that instantiates that macro
+fails at link, and a check on the final netlist and DEF confirms that no
+instance of it exists.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks the datapath, the banks and the core side of the bridge.
+``hclk`` clocks the AHB slave. Each domain's reset is asserted
+asynchronously and released through a two-stage reset synchronizer, which
+``test_mode`` bypasses. Registers with enables are clock-gated through the
+wrapper ``clock_gate`` on sky130_fd_sc_hd__sdlclkp, whose test enable is
+``scan_en``. Synchronizers are the two-stage wrapper ``synchronizer``.
+
+The bridge is a four-phase handshake. The AHB side loads the address, write
+flag and write data into registers without reset, only while the handshake
+is idle, and then raises req. The core side sees req through a
+synchronizer, performs the access once, loads the read data into registers
+without reset and raises ack. Each side resets its copy of the other side's
+handshake signal to busy and starts a new transfer only after it reads
+idle. The core drops a request whose req falls before its ack, so no
+request is replayed or answered by a stale acknowledge. The core's reset
+state reaches the AHB side through a synchronizer; while the core is in
+reset, the AHB slave answers core accesses with ERROR.
+
+Each reset must be held low for at least 200 ns. That covers the other
+domain's synchronizer and a whole handshake round trip (two ``hclk`` and two
+``clk_core`` synchronizer stages and the access itself), so a pending
+transfer is ended cleanly whichever reset falls.
+
+Scan
+----
+
+Full scan covers both domains. Chains 0 to 7 are on ``clk_core`` and chain
+8 on ``hclk``. No chain crosses a domain or ends on a synchronizer's first
+stage. The scan ports stand in the RTL with ``scan_out`` tied low, and the
+chains are stitched by location after the first global placement. In
+``func`` mode ``scan_out`` carries no functional data.
