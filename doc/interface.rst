@@ -340,5 +340,15 @@ Resets
      - 200 ns
      - Clears the AHB slave and its side of the bridge. A transfer in flight is abandoned: a write reaches the core intact or not at all, and no later transfer takes its response. The sample and symbol streams run on.
 
-Both resets may be asserted together. After either reset ends, a transfer
-in the first cycle is taken as usual and answered once the bridge is idle.
+Both resets may be asserted together. Each domain leaves reset on the
+second rising edge of its clock after its reset pin rises, because the
+release passes a two-stage synchronizer. The fabric's first transfer after
+``hresetn`` may therefore start in the third ``hclk`` cycle after the rise,
+and a transfer addressed earlier is not taken. A transfer in the first
+cycle after that is taken as usual and answered once the bridge is idle.
+
+The AHB side sees the core's reset state through a synchronizer, 35 to
+90 ns late. A transfer taken while the core is in reset gets ERROR after
+about seven ``hclk`` cycles, unless ``core_rst_n`` rises in that time, when it
+may be served instead (the order is free). A transfer taken after the
+core's reset has ended waits for the initialization and is served.

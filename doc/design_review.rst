@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan
+added cases D1 to D4. Each finding below gives the failing case, its
+severity, the fix taken into the specification, and the testbench run or
+flow run that covers it. Run names are the testbench's plusargs
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 128 carriers in turn and L = 7, a block's symbol 0 issued in cycle 71 while its sample 15 was only offered in cycle 72; a ``ch_valid`` gap there multiplies tap 15 by a missing sample.
+     - serious
+     - A group issues only when its samples are in the windows, two cycles after acceptance. L = 8 and the block period is 72 cycles (130.2 ksym/s per carrier).
+     - ``workload`` (72-cycle period, ``carrier_ksps``); ``gaps``
+   * - R2
+     - Two tap-bank maps: initialization wrote the centre spike by one and the load read it by the other, so tap 7 arrived as tap 13.
+     - serious
+     - One lane-derived map, used by initialization, load, write-back and the AHB decode.
+     - ``registers`` (readback of every tap after initialization); first symbols of ``workload`` against the model
+   * - R3
+     - A ``ch_valid`` gap before sample 29 let symbol 7 use symbol 5's error, against the rule that symbol k uses errors up to k - 3. Holding ``sym_ready`` low did the same.
+     - serious
+     - The update side advances in issue steps, and drains in real time only after a block's last issue.
+     - ``gaps``, ``stall`` against the timing-independent model
+   * - R4
+     - A bin, radius or freeze write to a carrier in traffic was overwritten by the block-end context write-back, and a carrier in back-to-back blocks never retired, so a tap write to it was lost.
+     - serious
+     - The context is split into a software word read at each block start and a datapath word written at block end. Every set, a kept one too, is written back. Written taps are flagged (D1).
+     - ``ahb``
+   * - R5
+     - ``hresetn`` low for 40 ns while the core held a read: the core completed the old read after the AHB side raised a new write, which took the stale acknowledge.
+     - serious
+     - Each side resets its copy of the other's handshake signal to busy and starts only after reading idle; the core drops a request whose req falls before its ack; each reset's minimum length (200 ns) covers a round trip.
+     - ``resets``
+   * - R6
+     - At LANES = 2, e was formed at s + 13 and written by s + 15 + c, so symbol n + 2 used e(n); the regressor delay was wrong and a same-carrier block waited eight cycles.
+     - serious
+     - The adaptation order is stated in issue steps at either LANES value; the regressor delay is 3G - 2 steps; the model takes LANES as a parameter.
+     - own test at LANES = 2 (``make lanes2``)
+   * - R7
+     - At ss the update add (s + 11) was 0.65 ns short, the squares (s + 7) 0.9 ns short, and s + 6 had 0.07 ns with the output bypass in it.
+     - serious
+     - Update partial products reduced to two rows in s + 10; squares with R folded in; output registers loaded from y in s + 7; fast adders required of synthesis.
+     - placed timing at ss in runs/ (within 5% of the period), then sign-off slack
+   * - R8
+     - The SRAM address and mask pins carry a 0.04 ns transition limit in the typical-only Liberty that no cell meets at ss, so repair stops on them.
+     - serious
+     - The flow reads a run-time copy of the view without that limit, the SDC sets 0.15 ns on those pins, and the sign-off configuration lists them as macro pins.
+     - sign-off electrical check
+   * - R9
+     - The macros' vccd1 ring lies inside the vssd1 ring on met3 and met4 with obstructions, so a met1 and met4 grid cannot reach it.
+     - serious
+     - met5 straps over each SRAM on tracks of the chip's met5 grid, joined to the block's met4 straps; IR fed at the crossings with the chip's straps.
+     - sign-off grid, macros and ir checks; the floorplan check (met5 only over the SRAMs)
+   * - R10
+     - No idle cycle between blocks cannot hold at the filter's issue, since the lead-in must follow the previous block's last sample.
+     - minor
+     - The preserved property is stated: no input or issue cycle is lost at a carrier switch; the filter is idle 8 cycles a block.
+     - ``workload`` (block period)
+   * - R11
+     - Dithered rounding was placed both in the error unit and at the tap.
+     - minor
+     - Dither only at the tap, from a per-lane LFSR with a stated order; e is rounded symmetrically.
+     - bit-exact comparison in every run
+   * - R12
+     - After reset, a first block of carrier 0 counted as a same-carrier block and ran on zero taps.
+     - minor
+     - A valid bit for each tap set, cleared by reset.
+     - ``resets`` (first block after each core reset)
+   * - R13
+     - The corner macro's port-0 pins face only 60 um channels, whose mouths were kept out.
+     - minor
+     - Launch and capture flops may sit in the channels; the arrangement is in the floorplan script.
+     - placed timing of the SRAM paths
+   * - D1
+     - A tap write lands in the bank while the carrier's set is retiring; the set's write-back then restores the old tap, and the next block loads it although the write returned OKAY.
+     - serious
+     - A written flag for each tap of each set holding that carrier. Write-back skips flagged taps, and a back-to-back block takes flagged taps from the bank at the slot of the previous block's last update.
+     - ``ahb`` (write in the retire window, then the next block)
+   * - D2
+     - A block cut short by ``ch_eob`` on sample 40 leaves symbol 13 half issued with an output credit that is never returned; after four such blocks issue stops for good.
+     - serious
+     - The stager completes a short block with zero samples to position 46. Symbols that reach past the end are suppressed and return their credit. Samples outside a block are discarded until ``ch_sob``.
+     - ``malformed``
+   * - D3
+     - During an output stall, the real-time drain of one block also advanced the next block's symbol 0 through the shared delay lines, so symbol 2 used error 0.
+     - serious
+     - The update side drains in real time only until the next block's first issue, then advances on issue steps with the old entries.
+     - ``stall`` against the model
+   * - D4
+     - ``hresetn`` falling near the core's capture of a bridge write clears address bits while the write flag is still seen, so a write can land at another carrier's tap.
+     - serious
+     - The bridge's address, write flag and write data, and the read data returned, sit in registers without reset, loaded only while the handshake is idle.
+     - ``resets`` (``hresetn`` in each phase of a transfer)
