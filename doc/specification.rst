@@ -217,8 +217,10 @@ are written back. A short block does not advance the carrier's step state.
 A sample that arrives with ``ch_sob`` while a block is open waits in the
 stager until the padding is done and then starts the new block. Samples
 outside a block (no open block and no ``ch_sob``) are accepted and
-discarded. The tag, ``ch_sob`` of a later position and ``ch_eob`` of a
-sample that is not in a block are ignored.
+discarded. The tag of a sample without ``ch_sob`` is ignored, and so is
+``ch_eob`` on a sample that is not in a block. A ``ch_sob`` that arrives
+where position 46 would be closes the open block at position 45 as a short
+block.
 
 Data flow and units
 -------------------
@@ -268,7 +270,7 @@ the input.
 ``ch_ready`` is a register. Positions 0 to 15 of a block are accepted as
 they come, once the previous block has reached position 46. Position p from
 16 to 46 is accepted no earlier than the cycle in which symbol
-floor((p - 14) / 2) - 1 issues its group 0. Symbol k's newest sample is
+floor((p - 15) / 2) - 1 issues its group 0 (position 16 as it comes). Symbol k's newest sample is
 therefore accepted no earlier than four cycles before the symbol's first
 issue, and with ``sym_ready`` high the latency is between 7 and 12 cycles.
 ``ch_ready`` is also low during core reset, during initialization and while
@@ -345,7 +347,13 @@ After a block's last issue the update side advances one step a cycle
 only on issue steps again, the old block's remaining entries with it. When
 a block follows a block of the same carrier, its first group waits until the
 update side has drained 2G steps, so that the previous block's symbol 15
-has written group 0; in a gapless stream this wait is zero cycles.
+has written group 0. At four lanes the eight cycles a block in which the
+filter does not issue hide this wait, so in a gapless stream it costs no
+cycle. At two lanes the lead-in leaves no idle issue cycle, so a block that
+follows a block of the same carrier starts 2G = 16 cycles later, and its
+symbol 0 can reach 27 cycles of latency against the 24 of three symbol
+periods. The two-lane configuration therefore meets the latency bound only
+while no carrier follows itself.
 
 Tap sets
 ~~~~~~~~
