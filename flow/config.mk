@@ -1,0 +1,45 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(PROJECT)/build
+KIT := $(BUILD)/kit
+kit_list = $(shell cat $(KIT)/$(1).list 2>/dev/null)
+
+export DESIGN_NAME = cma_eq
+export PLATFORM = sky130hd
+export WORK_HOME = $(BUILD)/flow
+
+# synthesis is run apart; the flow starts from its netlist
+export SYNTH_NETLIST_FILES = $(BUILD)/flow/synth/cma_eq.v
+export SDC_FILE = $(PROJECT)/constraints/cma_eq.sdc
+export CONSTRAINTS = $(PROJECT)/constraints/cma_eq.sdc
+export SDC_SCAN_EN_FREE = 1
+
+# libraries and views, only through the kit lists
+export ADDITIONAL_LEFS = $(call kit_list,design_lef)
+export ADDITIONAL_LIBS = $(call kit_list,design_lib)
+export ADDITIONAL_GDS = $(call kit_list,design_gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(call kit_list,cells_slow) $(call kit_list,design_lib)
+export FAST_LIB_FILES = $(call kit_list,cells_fast) $(call kit_list,design_lib)
+
+export NUM_CORES = 8
+
+# floorplan: the bounding box less its north-east quarter
+export DIE_AREA = 0 0 2571.40 0 2571.40 1275.68 1285.70 1275.68 1285.70 2551.36 0 2551.36
+export CORE_AREA = 10.12 10.88 2561.28 10.88 2561.28 1264.80 1275.58 1264.80 1275.58 2540.48 10.12 2540.48
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macro_place.tcl
+# the macro script sets its own keep-outs
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/macro_straps.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
+export PLACE_DENSITY = 0.55
+
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4

@@ -1,0 +1,51 @@
+# die outline: the corner of the north-east notch is the vertex off the bounding box
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set ::notch_x [expr {$x / double($dbu)}]
+    set ::notch_y [expr {$y / double($dbu)}]
+  }
+}
+
+# a pin every 5 um from 20 um off the notch's corner, on the tracks of its layer
+proc notch_pins {edge names} {
+  set notch_x $::notch_x
+  set notch_y $::notch_y
+  set step 5.0
+  set along 20.0
+  foreach name $names {
+    if {$edge eq "west"} {
+      set y [expr {0.34 + 0.68 * round(($notch_y + $along - 0.34) / 0.68)}]
+      place_pin -pin_name $name -layer met3 -location [list [expr {$notch_x - 0.5}] $y] -pin_size {1.0 0.3}
+    } else {
+      set x [expr {0.23 + 0.46 * round(($notch_x + $along - 0.23) / 0.46)}]
+      place_pin -pin_name $name -layer met2 -location [list $x [expr {$notch_y - 0.5}]] -pin_size {0.14 1.0}
+    }
+    set along [expr {$along + $step}]
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# channelizer input on the notch's inner edges; the neighbour's output buffer fills the notch
+# west inner edge, northward from the corner
+notch_pins west [concat ch_valid ch_ready ch_sob ch_eob [bus ch_tag 7]]
+# south inner edge, eastward from the corner
+notch_pins south [concat [bus ch_i 10] [bus ch_q 10]]
+
+# symbol output on the west edge, beside the elbow
+set_io_pin_constraint -pin_names [concat sym_valid sym_ready [bus sym_i 12] [bus sym_q 12] [bus sym_tag 7]] -region left:450-1250
+
+# south edge: AHB-Lite with its clock and reset east of the context bank, then test, clk_core and its reset
+set ahb [concat hclk hresetn ahb_sel [bus ahb_addr 14] [bus ahb_trans 2] ahb_write [bus ahb_size 3] [bus ahb_wdata 32] ahb_ready [bus ahb_rdata 32] ahb_readyout ahb_resp]
+set_io_pin_constraint -pin_names $ahb -region bottom:520-1000
+set_io_pin_constraint -pin_names [concat clk_core core_rst_n scan_en test_mode [bus scan_in 9] [bus scan_out 9]] -region bottom:1000-1500
