@@ -8,8 +8,8 @@ memories are in the specification (doc/specification.rst).
 Ports
 -----
 
-Every input is registered before use and every output comes straight from
-a flip-flop, so no path runs from an input to an output.
+Every input goes to a flip-flop and every output comes straight from a
+flip-flop, so no path runs from an input to an output.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ outcome is one of the two below.
    * - bin rewritten (re-tune to a neighbouring bin)
      - As a CONFIG write. Taps and step state are kept; the bin is stored and read back only.
    * - STATE write and blocks of that carrier
-     - Stored in the bank. If a block of the carrier that was accepted before the write completes is still running, its end state is stored over the written one and the carrier's next block starts from that end state. Otherwise the next block starts from the written state.
+     - Stored in the bank. If a full, non-frozen block of the carrier that was accepted before the write completes is still running, its end state is stored over the written one and the carrier's next block starts from that end state. Otherwise the next block starts from the written state.
    * - ENTER, EXIT or BLOCKS write
      - Used from the next block end on; the order against a block end in flight is free.
    * - back-to-back blocks of one carrier

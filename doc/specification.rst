@@ -96,7 +96,7 @@ symmetric rounding by n bits, that is rounding half away from zero
      - 12 bits
    * - modulus m
      - y\ :sub:`I`\ :sup:`2` + y\ :sub:`Q`\ :sup:`2`, unsigned
-     - 23 bits
+     - 24 bits
    * - dispersion d
      - R x 64 - m, with R the carrier's radius (unsigned 16 bits)
      - 25 bits
@@ -270,7 +270,7 @@ the input.
 ``ch_ready`` is a register. Positions 0 to 15 of a block are accepted as
 they come, once the previous block has reached position 46. Position p from
 16 to 46 is accepted no earlier than the cycle in which symbol
-floor((p - 15) / 2) - 1 issues its group 0 (position 16 as it comes). Symbol k's newest sample is
+max(0, floor((p - 15) / 2) - 1) issues its group 0. Symbol k's newest sample is
 therefore accepted no earlier than four cycles before the symbol's first
 issue, and with ``sym_ready`` high the latency is between 7 and 12 cycles.
 ``ch_ready`` is also low during core reset, during initialization and while
