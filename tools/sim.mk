@@ -1,3 +1,6 @@
+ifndef SIMULATE_INCLUDED
+SIMULATE_INCLUDED := 1
+
 # the simulator: $(call SIMULATE,FILE_LIST,TOP,SEED,PLUSARGS)
 SIMULATE = poppy sim --threads 2 -f $(1) --top $(2) --seed $(3) $(4)
 
@@ -21,3 +24,17 @@ sim:
 	  if [ $$code -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$last" != "BENCH PASS" ]; then \
 	    echo "FAIL $$run ($$log)"; status=1; else echo "pass $$run"; fi; \
 	done; exit $$status
+
+.PHONY: xprop
+
+# four-state start-up: no control output may be unknown once reset is asserted
+xprop:
+	@mkdir -p $(SIM_DIR)/xprop
+	@printf '%s\n' $(abspath tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_fd_sc_hd__sdlclkp_2.v \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tests/xprop_tb.sv) \
+	  > $(SIM_DIR)/xprop/files.f
+	cd $(SIM_DIR)/xprop && $(call SIMULATE,files.f,cma_eq_xprop_tb,1,) > xprop.log 2>&1 || (tail -n 20 xprop.log; exit 1)
+	@grep -q '^XPROP PASS' $(SIM_DIR)/xprop/xprop.log
+	@grep '^XPROP' $(SIM_DIR)/xprop/xprop.log
+
+endif
