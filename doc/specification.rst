@@ -350,10 +350,10 @@ update side has drained 2G steps, so that the previous block's symbol 15
 has written group 0. At four lanes the eight cycles a block in which the
 filter does not issue hide this wait, so in a gapless stream it costs no
 cycle. At two lanes the lead-in leaves no idle issue cycle, so a block that
-follows a block of the same carrier starts 2G = 16 cycles later, and its
-symbol 0 can reach 27 cycles of latency against the 24 of three symbol
-periods. The two-lane configuration therefore meets the latency bound only
-while no carrier follows itself.
+follows a block of the same carrier starts 2G = 16 cycles later. The
+stager then holds that block's position 15 until the update side has
+drained four steps past the previous block's last issue, so that its
+symbol 0 stays within three symbol periods of latency.
 
 Tap sets
 ~~~~~~~~
