@@ -64,8 +64,6 @@ module cma_core #(
   logic                     lead_ok;
   logic                     issue;
   logic                     issue_first;
-  logic [CW-1:0]            issue_group;
-  logic [1:0]               issue_set;
   logic [3:0]               issue_symbol;
   logic                     rotate;
   logic                     step;
@@ -203,8 +201,6 @@ module cma_core #(
     .candidate_set       (candidate_set),
     .issue               (issue),
     .issue_first         (issue_first),
-    .issue_group         (issue_group),
-    .issue_set           (issue_set),
     .issue_symbol        (issue_symbol),
     .rotate              (rotate),
     .step                (step),

@@ -40,10 +40,6 @@ module error_unit (
   logic [3:0]         shift_2;
   logic               apply_2;
   logic [4:0]         amount;
-  logic signed [36:0] bias_i;
-  logic signed [36:0] bias_q;
-  logic signed [36:0] shifted_i;
-  logic signed [36:0] shifted_q;
   logic signed [15:0] new_i;
   logic signed [15:0] new_q;
   logic [1:0]         count;
@@ -53,13 +49,25 @@ module error_unit (
   logic               pop;
   logic [1:0]         count_after_pop;
 
-  function automatic logic signed [15:0] saturate(input logic signed [36:0] value);
-    if (value > 37'sd32767) begin
+  // symround then sat16, built as shift first and increment after, so that no full-width add sits in
+  // the stage: the bit below the cut raises the result unless the value is negative with nothing under it
+  function automatic logic signed [15:0] round_step(input logic signed [36:0] value, input logic [4:0] distance);
+    logic signed [36:0] quotient;
+    logic [36:0]        half_mask;
+    logic [36:0]        sticky_mask;
+    logic               up;
+    logic               in_range;
+    quotient = value >>> distance;
+    half_mask = 37'd1 << (distance - 5'd1);
+    sticky_mask = ~({37{1'b1}} << (distance - 5'd1));
+    up = (|(value & half_mask)) && (!value[36] || (|(value & sticky_mask)));
+    in_range = (quotient[36:15] == '0) || (quotient[36:15] == '1);
+    if (!in_range) begin
+      return value[36] ? 16'sh8000 : 16'sh7FFF;
+    end else if (!value[36] && (quotient[15:0] == 16'h7FFF)) begin
       return 16'sh7FFF;
-    end else if (value < -37'sd32768) begin
-      return -16'sh8000;
     end else begin
-      return value[15:0];
+      return quotient[15:0] + 16'(up);
     end
   endfunction
 
@@ -109,12 +117,8 @@ module error_unit (
 
   // step shift with symmetric rounding and saturation
   assign amount = 5'd6 + 5'(shift_2);
-  assign bias_i = (37'sd1 <<< (amount - 5'd1)) - 37'(product_i[36]);
-  assign bias_q = (37'sd1 <<< (amount - 5'd1)) - 37'(product_q[36]);
-  assign shifted_i = (product_i + bias_i) >>> amount;
-  assign shifted_q = (product_q + bias_q) >>> amount;
-  assign new_i = saturate(shifted_i);
-  assign new_q = saturate(shifted_q);
+  assign new_i = round_step(product_i, amount);
+  assign new_q = round_step(product_q, amount);
 
   // three-entry queue whose head register drives the lanes
   assign pop = release_error && (count != 2'd0);

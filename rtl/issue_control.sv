@@ -35,8 +35,6 @@ module issue_control #(
 
   output logic              issue,
   output logic              issue_first,
-  output logic [CW-1:0]     issue_group,
-  output logic [1:0]        issue_set,
   output logic [3:0]        issue_symbol,
   output logic              rotate,
 
@@ -69,6 +67,8 @@ module issue_control #(
   logic          credit_ok;
   logic          taps_ok;
   logic          issue_next;
+  logic [CW-1:0] issue_group;
+  logic [1:0]    issue_set;
   logic          issue_parity;
   logic          issue_last_group;
   logic          issue_last_symbol;
@@ -101,17 +101,18 @@ module issue_control #(
 
   // same-carrier wait of 2G drain steps
   assign block_done = issue && issue_last_group && issue_last_symbol;
-  assign drain_step = drain && !issue;
-  assign drained_next = block_done ? 5'd0
-                      : (drain_step && (drained != 5'(2 * G))) ? drained + 5'd1 : drained;
+  // the drain stops once the last update of the block has been fetched, 3G - 2 steps on
+  assign drain_step = drain && !issue && (drained != 5'(3 * G));
+  assign drained_next = block_done ? 5'd0 : drained + 5'(drain_step);
   assign drain_next = block_done || (drain && !issue);
-  assign wait_over = drained_next == 5'(2 * G);
+  assign wait_over = drained_next >= 5'(2 * G);
 
   // the issue has reached the block being written, and it issues or has drained four steps
   assign lead_ok = (candidate_block == write_block_next) && (!drain_next || (drained_next >= 5'd4));
 
   assign credit_ok = (candidate_group != '0) || (credits != 3'd0);
-  assign taps_ok = !first_group || (kept ? wait_over : taps_ready);
+  // a kept block also waits for its load, whose arrival replaces taps written before its start
+  assign taps_ok = !first_group || (taps_ready && (!kept || wait_over));
   assign issue_next = !init_busy && present_now && credit_ok && taps_ok;
   assign group_zero_next = !init_busy && (candidate_group == '0) && present_before && credit_ok && taps_ok;
   assign rotate = issue_next && first_group && !kept;
@@ -138,7 +139,7 @@ module issue_control #(
       issue_last_symbol <= 1'b0;
       issue_suppressed <= 1'b0;
       drain <= 1'b0;
-      drained <= 5'(2 * G);
+      drained <= 5'(3 * G);
       step <= 1'b0;
     end else begin
       if (issue_next) begin
@@ -165,7 +166,7 @@ module issue_control #(
       issue_suppressed <= candidate_suppressed;
       drain <= drain_next;
       drained <= drained_next;
-      step <= issue_next || drain_next;
+      step <= issue_next || (drain_next && (drained_next != 5'(3 * G)));
     end
   end
 

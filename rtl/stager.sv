@@ -112,11 +112,13 @@ module stager #(
   assign head_sob = head[SW-1];
   assign head_eob = head[SW-2];
 
-  // pads follow the pacing of accepted samples, one cycle behind the issue
+  // pads follow the pacing of accepted samples, one cycle behind the issue; a block cut short
+  // at position 45 can issue all its symbols before its pad of position 46
   assign pad_gate = gate_symbol(write_position);
-  assign pad_opened = (candidate_block == write_block)
+  assign pad_opened = (candidate_block == write_block + 2'd1)
+                   || ((candidate_block == write_block)
                    && ((candidate_symbol > pad_gate) || ((candidate_symbol == pad_gate) && (candidate_group != '0)))
-                   && !(issue && issue_first && (issue_symbol == pad_gate));
+                   && !(issue && issue_first && (issue_symbol == pad_gate)));
   assign pad_allowed = (write_position <= 6'd15) || pad_opened;
 
   // block position, padding and block starts
@@ -240,9 +242,10 @@ module stager #(
   // ready for the next cycle, allowing for a sample accepted in this one
   assign pace_position = write_position_next + 6'(ch_ready);
   assign pace_gate = gate_symbol(pace_position);
-  assign pace_opened = (candidate_block == write_block_next)
+  assign pace_opened = (candidate_block == write_block_next + 2'd1)
+                    || ((candidate_block == write_block_next)
                     && ((candidate_symbol > pace_gate)
-                    || ((candidate_symbol == pace_gate) && ((candidate_group != '0) || group_zero_next)));
+                    || ((candidate_symbol == pace_gate) && ((candidate_group != '0) || group_zero_next))));
   assign pace_allowed = !open_next || (pace_position <= 6'd15) || (pace_position >= 6'd47) || pace_opened;
 
   // a block on the kept set waits 2G drain steps for its first issue, so its position 15 is held

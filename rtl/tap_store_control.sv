@@ -109,7 +109,6 @@ module tap_store_control #(
     end
   end
 
-  // next-set load: word 0 is read in the start cycle itself, word 1 in the next
   // the three sets read by pointer
   always_comb begin
     active_valid = 1'b0;
@@ -130,6 +129,7 @@ module tap_store_control #(
     end
   end
 
+  // next-set load: word 0 is read in the start cycle itself, word 1 in the next
   assign kept_start = active_valid && (active_tag == block_tag);
   assign load_busy = block_start || load_second;
 
