@@ -66,6 +66,7 @@
       "+test=back_to_back",
       "+test=malformed",
       "+test=ahb_live",
+      "+test=kept_writes",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_ahb",

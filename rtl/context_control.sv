@@ -159,10 +159,12 @@ module context_control (
       if (end_valid && bypass[!end_parity]) begin
         {tracking[!end_parity], count[!end_parity], power[!end_parity]} <= end_state;
       end
+      // an end and the next start can fall in one cycle
+      if (end_valid) begin
+        end_done[end_parity] <= 1'b1;
+      end
       if (block_start) begin
         end_done[block_parity] <= 1'b0;
-      end else if (end_valid) begin
-        end_done[end_parity] <= 1'b1;
       end
     end
   end

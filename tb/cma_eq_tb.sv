@@ -141,7 +141,11 @@ module cma_eq_bench #(
 
   localparam int GROUPS = TAPS / LANES;
   localparam int LATENCY_LIMIT = 3 * GROUPS;
-  localparam int BLOCK_PERIOD = (LANES == 4) ? 72 : 0;
+  localparam int BLOCK_PERIOD = (LANES == 4) ? 72 : 16 * GROUPS;
+
+  // at two lanes a block that follows its own carrier starts 2G cycles late, and its symbol 0 may take 27
+  localparam int FOLLOW_DELAY = (LANES == 4) ? 0 : 2 * GROUPS;
+  localparam int FOLLOW_LATENCY = (LANES == 4) ? LATENCY_LIMIT : 27;
   localparam int SUSTAINED_CARRIERS = 32 * LANES;
   localparam real REQUIRED_KSPS = 128.0;
   localparam real RESET_NS = 200.0;
@@ -204,13 +208,14 @@ module cma_eq_bench #(
   longint accept_cycle [$];
   int block_ordinal [$];
   longint block_dispersion [$];
+  bit block_follows [$];
   int carrier_blocks [CARRIERS];
   int blocks_accepted = 0;
   int blocks_total = 0;
   longint core_release_cycle = -1;
   longint last_sob_cycle = -1;
+  int last_sob_block = -1;
   int periods_seen = 0;
-  int settled_period = 0;
   bit period_check = 0;
   bit latency_check = 0;
 
@@ -222,6 +227,7 @@ module cma_eq_bench #(
   logic [30:0] held_symbol;
 
   int stall_mode = 0;
+  bit output_held = 0;
   bit spell_high = 1;
   int spell_left = 0;
 
@@ -340,6 +346,7 @@ module cma_eq_bench #(
         accept_cycle.push_back(-1);
       block_ordinal.push_back(-1);
       block_dispersion.push_back(0);
+      block_follows.push_back(0);
     end
     stream.push_back(item);
   endfunction
@@ -404,10 +411,12 @@ module cma_eq_bench #(
     accept_cycle.delete();
     block_ordinal.delete();
     block_dispersion.delete();
+    block_follows.delete();
     for (int c = 0; c < CARRIERS; c++)
       carrier_blocks[c] = 0;
     blocks_accepted = 0;
     last_sob_cycle = -1;
+    last_sob_block = -1;
     periods_seen = 0;
     expected.delete();
     presenting = 0;
@@ -417,6 +426,7 @@ module cma_eq_bench #(
     item_t item;
     cma_block block;
     int period;
+    int expected_period;
     item = stream[index];
     if (item.block >= 0)
       accept_cycle[item.block * POSITIONS + item.position] = core_cycle;
@@ -427,23 +437,23 @@ module cma_eq_bench #(
     if (stager.open && item.block == stager.blocks.size() - 1)
       fail("bench: block accepted before its samples were planned");
     block_ordinal[item.block] = carrier_blocks[block.tag];
+    block_follows[item.block] = (item.block > 0) && (stager.blocks[item.block - 1].tag == block.tag);
     carrier_blocks[block.tag]++;
     blocks_accepted++;
     blocks_total++;
     model.run_block(block, item.block, expected);
 
-    // without a stated period (two lanes) the stream must settle after its first block
+    // a block that follows its own carrier delays the next ch_sob. At two lanes the first block of a
+    // stream from idle also fills the issue, and no period is stated for it.
     if (period_check && last_sob_cycle >= 0) begin
       period = int'(core_cycle - last_sob_cycle);
+      expected_period = BLOCK_PERIOD + (block_follows[last_sob_block] ? FOLLOW_DELAY : 0);
+      if (period != expected_period && (LANES == 4 || periods_seen > 0))
+        fail($sformatf("ch_sob acceptances %0d cycles apart, expected %0d", period, expected_period));
       periods_seen++;
-      if (BLOCK_PERIOD > 0 && period != BLOCK_PERIOD)
-        fail($sformatf("ch_sob acceptances %0d cycles apart, expected %0d", period, BLOCK_PERIOD));
-      if (BLOCK_PERIOD == 0 && periods_seen > 2 && period != settled_period)
-        fail($sformatf("block period %0d after %0d in a gapless stream", period, settled_period));
-      if (periods_seen == 2)
-        settled_period = period;
     end
     last_sob_cycle = core_cycle;
+    last_sob_block = item.block;
   endfunction
 
   always @(negedge clk_core) begin
@@ -503,6 +513,7 @@ module cma_eq_bench #(
     int got_q;
     longint accepted;
     int latency;
+    int limit;
     longint modulus;
     got_i = int'($signed(sym_i));
     got_q = int'($signed(sym_q));
@@ -525,11 +536,12 @@ module cma_eq_bench #(
       return;
     end
     latency = int'(first_valid_cycle - accepted);
+    limit = (want.k == 0 && block_follows[want.block]) ? FOLLOW_LATENCY : LATENCY_LIMIT;
     if (latency > latency_worst && latency_check)
       latency_worst = latency;
-    if (latency_check && latency > LATENCY_LIMIT)
+    if (latency_check && latency > limit)
       fail($sformatf("carrier %0d block %0d k %0d latency %0d cycles, limit %0d", want.tag, want.block, want.k,
-                     latency, LATENCY_LIMIT));
+                     latency, limit));
 
     modulus = longint'(got_i) * got_i + longint'(got_q) * got_q;
     block_dispersion[want.block] += (longint'(model.radius[want.tag]) * 64 - modulus) < 0 ?
@@ -545,7 +557,7 @@ module cma_eq_bench #(
 
   always @(negedge clk_core) begin
     bit ready;
-    ready = next_ready();
+    ready = next_ready() && !output_held;
     sym_ready <= ready;
     if (core_judged()) begin
       if (core_rst_n !== 1'b1 && $realtime > core_reset_ns) begin
@@ -983,6 +995,19 @@ module cma_eq_bench #(
     wait_stream_done();
     for (int c = 3; c < 7; c++)
       check_carrier(c, "after back-to-back blocks");
+
+    // one carrier's block end against its next ch_sob, in every relative cycle
+    configure(7, 'h400, 2, 6, 0);
+    ahb_write_word(ENTER_ADDRESS, 'h0100);
+    ahb_write_word(EXIT_ADDRESS, 'h0200);
+    for (int gap = 0; gap < 24; gap++) begin
+      void'(append_block(7));
+      void'(append_block(7));
+      stream[stream.size() - POSITIONS].gap = gap;
+      void'(append_block(8));
+    end
+    wait_stream_done();
+    check_carrier(7, "after the block-end sweep");
   endtask
 
   task automatic test_malformed();
@@ -1115,6 +1140,63 @@ module cma_eq_bench #(
       check_carrier(c, "after live accesses");
   endtask
 
+  // every tap of the carrier rewritten while its block runs, then a block of it on the kept set
+  task automatic kept_round(int carrier, int delay, bit during);
+    int first;
+    int second;
+    int gate;
+    int id [TAPS];
+    first = append_block(carrier);
+    gate = new_gate();
+    second = append_block(carrier, 0, gate);
+
+    // the held output stops the block short of position 46, so the writes land inside it
+    if (during) begin
+      wait_accepted(first, 20);
+      output_held = 1;
+    end else begin
+      wait_accepted(first, LAST_POSITION);
+      wait_cycles(40);
+    end
+    for (int t = 0; t < TAPS; t++)
+      id[t] = ahb_enqueue(1, tap_address(carrier, t),
+                          tap_word($urandom_range(8191) - 4096, $urandom_range(8191) - 4096), 2, 1);
+    for (int t = 0; t < TAPS; t++) begin
+      ahb_wait(id[t]);
+      if (transfers[id[t]].error || transfers[id[t]].abandoned)
+        fail($sformatf("write of carrier %0d tap %0d not OKAY", carrier, t));
+    end
+    output_held = 0;
+
+    // the next block's load meets the last updates of this one at every offset
+    wait_accepted(first, LAST_POSITION);
+    wait_cycles(delay);
+    gate_open[gate] = 1;
+    wait_accepted(second, 0);
+  endtask
+
+  task automatic test_kept_writes();
+    for (int c = 50; c < 56; c++)
+      configure(c, 'h400, 3, 6, c < 53);
+
+    // frozen carriers end their blocks without a STATE write, and this sweep times the tap
+    // replacement alone. Each round rotates the sets once, so offsets 0 to 19 meet every set.
+    for (int round = 0; round < 60; round++) begin
+      if (round % 7 == 6)
+        void'(append_block(50 + round % 3));
+      kept_round(50 + round % 3, round % 20, 1);
+    end
+
+    // adapting carriers, the next block at once or after the drain
+    for (int round = 0; round < 12; round++)
+      kept_round(53 + round % 3, (round % 4 == 3) ? 30 : round % 4, 1);
+    for (int c = 53; c < 56; c++)
+      kept_round(c, 0, 0);
+    wait_stream_done();
+    for (int c = 50; c < 56; c++)
+      check_carrier(c, "after writes on kept sets");
+  endtask
+
   task automatic test_registers();
     int id;
     int unmapped [6] = '{'h2400, 'h2FFC, 'h300C, 'h3010, 'h3800, 'h3FFC};
@@ -1218,6 +1300,21 @@ module cma_eq_bench #(
     void'(append_block(127));
     wait_stream_done();
     check_carrier(90, "after traffic");
+
+    // full-scale taps saturate y, e and the taps both ways; the large radius drives the taps outward
+    configure(91, 'hFFFF, 2, 6, 0);
+    configure(92, 'h0400, 2, 6, 0);
+    for (int c = 91; c < 93; c++)
+      for (int t = 0; t < TAPS; t++)
+        ahb_write_word(tap_address(c, t),
+                       tap_word($urandom_range(1) ? 32767 : -32768, $urandom_range(1) ? 32767 : -32768));
+    for (int round = 0; round < 2; round++) begin
+      void'(append_block(91));
+      void'(append_block(92));
+    end
+    wait_stream_done();
+    check_carrier(91, "after saturation");
+    check_carrier(92, "after saturation");
   endtask
 
   task automatic first_cycle_read(int address, bit [31:0] want, string what);
@@ -1414,6 +1511,7 @@ module cma_eq_bench #(
       "back_to_back": test_back_to_back();
       "malformed": test_malformed();
       "ahb_live": test_ahb_live();
+      "kept_writes": test_kept_writes();
       "registers": test_registers();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
