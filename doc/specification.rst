@@ -268,7 +268,8 @@ groups of a symbol issue in consecutive cycles. Issue never runs ahead of
 the input.
 
 ``ch_ready`` is a register. Positions 0 to 15 of a block are accepted as
-they come, once the previous block has reached position 46. Position p from
+they come, once the previous block has reached position 46, except for
+the hold of position 15 described under Update side. Position p from
 16 to 46 is accepted no earlier than the cycle in which symbol
 max(0, floor((p - 15) / 2) - 1) issues its group 0. Symbol k's newest sample is
 therefore accepted no earlier than four cycles before the symbol's first
@@ -350,10 +351,12 @@ update side has drained 2G steps, so that the previous block's symbol 15
 has written group 0. At four lanes the eight cycles a block in which the
 filter does not issue hide this wait, so in a gapless stream it costs no
 cycle. At two lanes the lead-in leaves no idle issue cycle, so a block that
-follows a block of the same carrier starts 2G = 16 cycles later. The
-stager then holds that block's position 15 until the update side has
-drained four steps past the previous block's last issue, so that its
-symbol 0 stays within three symbol periods of latency.
+follows a block of the same carrier starts 2G = 16 cycles later. At
+either LANES value the stager holds position 15 of a block whose carrier
+is in the active set until the update side has drained four steps past
+the previous block's last issue, so that the block's symbol 0 stays within
+three symbol periods of latency. In a gapless stream at four lanes this
+hold never binds.
 
 Tap sets
 ~~~~~~~~
