@@ -16,7 +16,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tests/lanes2.mk
 
-.PHONY: all kit synth floorplan place ci-flow early check-floorplan check-timing image FORCE
+.PHONY: all kit synth floorplan place cts ci-flow early check-floorplan check-timing image FORCE
 all: place
 
 FORCE:
@@ -71,7 +71,11 @@ $(eval $(call stage,3_3_place_gp,3_2_place_iop))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
 
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts_post.tcl,do-4_cts))
+
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
+
+cts: $(RESULTS)/4_1_cts.odb
 
 place: $(RESULTS)/3_5_place_dp.odb check-timing
 
@@ -100,7 +104,9 @@ early: $(FLOW)/3_3_place_gp.def
 check-floorplan: $(RESULTS)/2_4_floorplan_pdn.odb $(RESULTS)/3_3_place_gp.odb
 	START=1 DATABASE=$< CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOW)/make/check_floorplan_start.log 2>&1 || (grep -E "FAIL|Error" $(FLOW)/make/check_floorplan_start.log; exit 1)
 	DATABASE=$(lastword $^) CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOW)/make/check_floorplan.log 2>&1 || (grep -E "FAIL|Error" $(FLOW)/make/check_floorplan.log; exit 1)
-	grep -E "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_start.log $(FLOW)/make/check_floorplan.log
+	DATABASE=$< SOURCES=$(FLOW)/power_sources.toml $(PNR) scripts/power_sources.tcl > $(FLOW)/make/power_sources.log 2>&1
+	sed -n '/^\[power\]/,$$p' signoff/$(TOP).toml | diff -q - $(FLOW)/power_sources.toml > /dev/null || (echo "check_floorplan: the feed points in signoff/$(TOP).toml differ from the grid's, see $(FLOW)/power_sources.toml"; exit 1)
+	grep -hE "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_start.log $(FLOW)/make/check_floorplan.log
 
 # the placed layout as a picture
 image: $(FLOW)/3_5_place_dp.def

@@ -43,3 +43,8 @@ export PLACE_DENSITY = 0.55
 # routing layers
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+
+# clock tree: timing repair runs in the hook, after the constraints are read against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.1

@@ -105,7 +105,12 @@ proc drive_port {block port net} {
       break
     }
     set inst [$driver getInst]
-    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $old
     set old $input

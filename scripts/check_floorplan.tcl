@@ -215,13 +215,16 @@ proc clock_root {net} {
     set master [[$inst getMaster] getName]
     if {[string match *dlclkp* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv|dlygate|dlymetal)} $master]} {
+    } elseif {[is_buffer $inst]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
     }
   }
   return ""
+}
+proc is_buffer {inst} {
+  return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]
 }
 proc output_net {inst} {
   foreach pin [$inst getITerms] {
@@ -241,7 +244,7 @@ proc scan_loads {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $inst
-    } elseif {$depth < 8 && [regexp {__(buf|dlygate|dlymetal|clkbuf|inv|clkinv)_} $master]} {
+    } elseif {$depth < 8 && [is_buffer $inst]} {
       set output [output_net $inst]
       if {$output ne "NULL"} {
         lappend found {*}[scan_loads $output [expr {$depth + 1}]]
@@ -261,7 +264,7 @@ proc reaches_port {net port {depth 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {__(buf|dlygate|dlymetal|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [reaches_port [$pin getNet] $port [expr {$depth + 1}]]} {
           return 1
@@ -334,7 +337,7 @@ while {[llength $tree]} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCE"} {
       incr enables
-    } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+    } elseif {[is_buffer $inst]} {
       incr buffers
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {

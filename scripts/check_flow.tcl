@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 
 # every name in the constraints matches an object
 utl::redirectStringBegin
-read_sdc constraints/cma_eq.sdc
+set constraints constraints/cma_eq.sdc
+if {[info exists ::env(SDC)]} {
+  set constraints $::env(SDC)
+}
+read_sdc $constraints
 set text [utl::redirectStringEnd]
 puts -nonewline $text
 foreach line [split $text "\n"] {
@@ -41,13 +45,14 @@ foreach line [split $text "\n"] {
   if {$pin eq ""} {
     continue
   }
-  if {[string match "*unclocked*" $heading]} {
-    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+  set object [get_pins -quiet $pin]
+  if {[string match "*unclocked*" $heading] && [llength $object]} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction == output"] 0]
     if {$driver ne "" && [string match *conb* [get_property [get_cells -of_objects $driver] ref_name]]} {
       continue
     }
   }
-  if {[string match "*unconstrained*" $heading] && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+  if {[string match "*unconstrained*" $heading] && [llength $object] && [llength [find_timing_paths -to $object -path_delay max]]} {
     continue
   }
   lappend failures "check_setup in $mode mode: $heading: $pin"

@@ -2,6 +2,9 @@ set kit $::env(KIT)
 set database $::env(DATABASE)
 set mode $::env(SDC_MODE)
 set report $::env(REPORT)
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
+  set ::clock_tree_built 1
+}
 
 proc kit_list {kit name} {
   set channel [open $kit/$name.list]

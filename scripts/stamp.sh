@@ -1,5 +1,4 @@
 #!/bin/sh
-# stamp.sh STAMP FILE...: STAMP holds the digest of the files' names and contents, rewritten only when it changes
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
