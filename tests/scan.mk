@@ -12,15 +12,17 @@ SCAN_MODELS := $(SCAN_CELLS)/primitives.v $(SCAN_CELLS)/sky130_fd_sc_hd.v \
 # chains traced from the netlist: number, clock, flops, inversion
 $(SCAN_RUN)/chains.txt: $(SCAN_NETLIST) scripts/scan_chains.tcl
 	@mkdir -p $(@D)
-	@tclsh scripts/scan_chains.tcl $< $@ > $(@D)/chains.log 2>&1; status=$$?; cat $(@D)/chains.log; exit $$status
+	@tclsh scripts/scan_chains.tcl $< $@ > $(@D)/chains.log 2>&1 || { cat $(@D)/chains.log; exit 1; }
+	@tail -n 1 $(@D)/chains.log
 
 # zero-delay cell models, so the clock tree's buffers add no skew
+# the generated C++ is built at -O0: ten minutes less to build, and the run still takes seconds
 $(SCAN_RUN)/sim: $(SCAN_NETLIST) tests/scan_shift_tb.sv $(SCAN_MODELS)
 	@mkdir -p $(@D)
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
 	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	  --top scan_shift_tb $(SCAN_MODELS) $< tests/scan_shift_tb.sv \
-	  --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 || \
+	  --Mdir $(@D)/obj -o ../sim -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" > $(@D)/build.log 2>&1 || \
 	  { tail -n 20 $(@D)/build.log; echo "SCAN FAIL: $< does not build, see $(@D)/build.log"; exit 1; }
 
 scan-sim: $(SCAN_RUN)/chains.txt $(SCAN_RUN)/sim

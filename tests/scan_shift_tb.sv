@@ -4,8 +4,9 @@ module scan_shift_tb;
 
   localparam int CHAINS = 9;
   localparam realtime PERIOD = 50.0;
-  localparam int MATCH_BITS = 32;
+  localparam int MAX_LENGTH = 4096;
   localparam int EXTRA_BITS = 128;
+  localparam int MATCH_BITS = 32;
 
   logic        clk_core = 1'b0;
   logic        hclk = 1'b0;
@@ -26,10 +27,8 @@ module scan_shift_tb;
   int   flops = 0;
   int   pattern_bits = 0;
   int   cycles = 0;
-  bit   pattern [CHAINS][$];
-  logic observed [CHAINS][$];
-  bit   core_done = 1'b0;
-  bit   ahb_done = 1'b0;
+  bit   pattern [CHAINS][2 * MAX_LENGTH];
+  logic observed [CHAINS][3 * MAX_LENGTH];
 
   // shift mode: resets held off, scan enabled, functional inputs quiet
   cma_eq dut (
@@ -65,10 +64,10 @@ module scan_shift_tb;
     .scan_out     (scan_out)
   );
 
-  function automatic void finish_fail(string message);
+  task automatic finish_fail(string message);
     $display("SCAN FAIL: %s", message);
     $fatal(1, "scan shift failed");
-  endfunction
+  endtask
 
   // chain table: number, clock port, flop count, inversion
   task automatic read_chains();
@@ -87,9 +86,15 @@ module scan_shift_tb;
     if (channel == 0) begin
       finish_fail($sformatf("cannot open %s", path));
     end
+    foreach (seen[chain]) begin
+      seen[chain] = 1'b0;
+    end
     while ($fscanf(channel, "%d %s %d %d", number, clock, count, invert) == 4) begin
-      if (number < 0 || number >= CHAINS || seen[number] || count < 1 || !(clock inside {"clk_core", "hclk"})) begin
+      if (number < 0 || number >= CHAINS || count < 1 || count > MAX_LENGTH || (clock != "clk_core" && clock != "hclk")) begin
         finish_fail($sformatf("bad line in %s: chain %0d on %s, %0d flops", path, number, clock, count));
+      end
+      if (seen[number]) begin
+        finish_fail($sformatf("%s names chain %0d twice", path, number));
       end
       seen[number] = 1'b1;
       length[number] = count;
@@ -105,22 +110,22 @@ module scan_shift_tb;
     end
   endtask
 
-  // marker 0011, then a 16-bit LFSR seeded differently for each chain, so that swapped chains differ
+  // marker 0011, then a 16-bit LFSR seeded for each chain, so that swapped chains differ
   task automatic make_patterns();
-    int longest = 0;
+    int          longest;
+    logic [15:0] state;
 
+    longest = 0;
     foreach (length[chain]) begin
       longest = length[chain] > longest ? length[chain] : longest;
     end
     pattern_bits = longest + EXTRA_BITS;
     cycles = longest + pattern_bits;
-    foreach (pattern[chain]) begin
-      logic [15:0] state = 16'hace1 ^ 16'(chain * 16'h1f35);
-
-      pattern[chain] = '{0, 0, 1, 1};
-      while (pattern[chain].size() < pattern_bits) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      state = 16'hace1 ^ 16'(chain * 16'h1f35);
+      for (int index = 0; index < pattern_bits; index++) begin
         state = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
-        pattern[chain].push_back(state[0]);
+        pattern[chain][index] = index < 4 ? index >= 2 : state[0];
       end
     end
   endtask
@@ -129,7 +134,7 @@ module scan_shift_tb;
   task automatic shift(bit hclk_domain, int cycle);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (on_hclk[chain] == hclk_domain) begin
-        observed[chain].push_back(scan_out[chain]);
+        observed[chain][cycle] = scan_out[chain];
         scan_in[chain] = cycle < pattern_bits ? pattern[chain][cycle] : 1'b0;
       end
     end
@@ -137,9 +142,10 @@ module scan_shift_tb;
 
   // first delay at which the output carries the head of the pattern, or -1
   function automatic int delay_seen(int chain);
-    for (int delay = 0; delay + MATCH_BITS <= observed[chain].size(); delay++) begin
-      bit match = 1'b1;
+    bit match;
 
+    for (int delay = 0; delay + MATCH_BITS <= cycles; delay++) begin
+      match = 1'b1;
       for (int index = 0; index < MATCH_BITS && match; index++) begin
         match = observed[chain][delay + index] === (pattern[chain][index] ^ inverted[chain]);
       end
@@ -159,7 +165,11 @@ module scan_shift_tb;
   end
 
   initial begin
-    int failed = 0;
+    string clock;
+    string seen;
+    int    failed;
+    int    wrong;
+    int    delay;
 
     read_chains();
     make_patterns();
@@ -176,24 +186,27 @@ module scan_shift_tb;
     join
 
     // output bit L + k must be input bit k
-    foreach (length[chain]) begin
-      int wrong = 0;
-      int delay;
-
+    failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      clock = on_hclk[chain] ? "hclk" : "clk_core";
+      wrong = 0;
       for (int index = 0; index < pattern_bits; index++) begin
         if (observed[chain][length[chain] + index] !== (pattern[chain][index] ^ inverted[chain])) begin
           wrong++;
         end
       end
       if (wrong == 0) begin
-        $display("chain %0d on %s: %0d flops, %0d bits shifted through", chain, on_hclk[chain] ? "hclk" : "clk_core",
-                 length[chain], pattern_bits);
+        $display("chain %0d on %s: %0d flops, %0d bits shifted through", chain, clock, length[chain], pattern_bits);
       end else begin
         failed++;
         delay = delay_seen(chain);
-        $display("chain %0d on %s: %0d of %0d bits wrong, %s, expected after %0d cycles", chain,
-                 on_hclk[chain] ? "hclk" : "clk_core", wrong, pattern_bits,
-                 delay < 0 ? "pattern never seen" : $sformatf("pattern seen after %0d cycles", delay), length[chain]);
+        if (delay < 0) begin
+          seen = "pattern never seen";
+        end else begin
+          seen = $sformatf("pattern seen after %0d cycles", delay);
+        end
+        $display("chain %0d on %s: %0d of %0d bits wrong, %s, expected after %0d", chain, clock, wrong, pattern_bits,
+                 seen, length[chain]);
       end
     end
 
