@@ -1,4 +1,3 @@
-# synthesis: gatesyn; place and route: laypnr under OpenROAD-flow-scripts; equivalence: eqcheck
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
