@@ -16,7 +16,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tests/lanes2.mk
 
-.PHONY: all kit synth floorplan place cts ci-flow early check-floorplan check-timing image FORCE
+.PHONY: all kit synth floorplan place cts route ci-flow early check-floorplan check-timing image FORCE
 all: place
 
 FORCE:
@@ -68,19 +68,24 @@ $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/ma
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,flow/pins.tcl))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop))
-$(eval $(call stage,3_4_place_resized,3_3_place_gp))
-$(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
+$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/place_repair.tcl))
+$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/place_legalize.tcl,do-3_place do-3_place.sdc))
 
 $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts_post.tcl,do-4_cts))
+$(eval $(call stage,5_1_grt,4_1_cts))
+$(eval $(call stage,5_2_route,5_1_grt))
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 
 cts: $(RESULTS)/4_1_cts.odb
 
+route: $(RESULTS)/5_2_route.odb
+
 place: $(RESULTS)/3_5_place_dp.odb check-timing
 
 # layout views for the open tools and the sign-off command
 $(FLOW)/%.def: $(RESULTS)/%.odb
+	@mkdir -p $(FLOW)/make
 	DATABASE=$< DEF=$@ $(PNR) scripts/write_def.tcl > $(FLOW)/make/$*.def.log 2>&1
 
 # placed timing at ss (setup, both modes) and ff (hold)

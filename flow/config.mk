@@ -10,7 +10,9 @@ export WORK_HOME = $(BUILD)/flow
 # synthesis is run apart; the flow starts from its netlist
 export SYNTH_NETLIST_FILES = $(BUILD)/flow/synth/cma_eq.v
 export SDC_FILE = $(PROJECT)/constraints/cma_eq.sdc
+# the flow unsets SDC_FILE before the clock tree, whose hook reads the constraints again
 export CONSTRAINTS = $(PROJECT)/constraints/cma_eq.sdc
+# scan_en stays free in the layout, so that shift paths get hold repair
 export SDC_SCAN_EN_FREE = 1
 
 # libraries and views, only through the kit lists
@@ -38,7 +40,8 @@ export POST_PDN_TCL = $(PROJECT)/flow/macro_straps.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
 export PLACE_DENSITY = 0.55
-
+export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_legalize.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = met1

@@ -1,5 +1,4 @@
-# every flop becomes its scan twin of the same drive; scan_en drives the scan enables, the scan inputs
-# wait for stitching after the first global placement
+# flops to their scan twins of the same drive; the scan inputs wait for stitching after the first global placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]

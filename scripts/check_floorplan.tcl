@@ -224,7 +224,7 @@ proc clock_root {net} {
   return ""
 }
 proc is_buffer {inst} {
-  return [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]
+  return [regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]
 }
 proc output_net {inst} {
   foreach pin [$inst getITerms] {

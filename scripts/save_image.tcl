@@ -3,5 +3,5 @@ foreach lef [split [string trim [exec cat build/kit/tech_lef.list build/kit/cell
 }
 read_def $::env(DEF)
 
-# cells and pins; the supply grid would cover them
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# placement density, macros and pins; the supply grid would cover them
+save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)

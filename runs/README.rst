@@ -1,0 +1,109 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Setup figures
+are the worst slack at ss_100C_1v60 in the functional mode (WNS is 0 where
+it is positive), TNS in the same mode, hold the worst slack at ff_n40C_1v95;
+both modes are in the records. Placement figures use estimated wires and
+ideal clocks, figures after the tree propagated clocks. Area is the
+standard cells without taps and macros. The SRAM views are typical only,
+so every figure through them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first full synthesis
+     - synthesis
+     - +0.01 (estimate)
+     -
+     -
+     -
+     -
+     - 357,224
+     - outline.rst
+   * - free placement
+     - detailed placement
+     - +0.58
+     - 0
+     - +0.148
+     - 0.100 (placement)
+     -
+     -
+     - placement.rst
+   * - free placement, next RTL
+     - clock tree
+     - +0.79 placed, +1.29 tree
+     - 0
+     - +0.102
+     - 0.100 (placement)
+     -
+     - 428,840 placed, 444,760 tree
+     - placement.rst
+   * - fenced lanes and stager
+     - detailed placement
+     - -5.32
+     - -1123.9
+     - +0.140
+     - 0.096 (placement)
+     -
+     -
+     - placement.rst
+   * - fenced, repair after global placement
+     - detailed placement
+     - -2.52
+     - -255.4
+     - +0.136
+     - 0.096 (placement)
+     -
+     -
+     - placement.rst
+   * - fenced, repair after both placements
+     - global route, failed
+     - +0.78 placed, +0.40 tree
+     - 0
+     - +0.099
+     - 243,128 (global route)
+     -
+     - 506,122 placed, 524,378 tree
+     - placement.rst
+   * - free, repair after both placements
+     - detailed route
+     - +1.38 placed, +1.15 tree
+     - 0
+     - +0.102
+     - 24 (global route)
+     - 31
+     - 435,383 placed, 444,892 routed
+     - placement.rst
+   * - placed netlist against the RTL
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     - equivalence.rst
+
+checks.rst shows the project's own checks failing on damaged inputs.
+placed.png shows the last placement's cell density (blue sparse, red full)
+with the SRAMs solid red: the logic gathers in the elbow around the notch's
+corner, and the channels
+and strips beside the banks hold the bank wrappers' registers and the logic
+next to them.
+
+The last placement holds 41,034 standard cells and 41,085 taps beside the
+nine SRAMs, 45.8% of the L-shaped core; the clock tree brings the cells to
+41,837. The trial detailed route left 31 shorts, all of them at the
+channelizer pins on the notch's inner edges, where the router marks every
+pin on an inner edge of a polygon die; routing, its timing and the GDS are
+the next work.

@@ -1,0 +1,59 @@
+Checks seen to fail
+===================
+
+Each of the project's own checks was run once on a damaged copy of a good
+input, in a scratch folder of the build, and failed as it should. The good
+inputs pass.
+
+Withdrawn macro
+---------------
+
+One SRAM of the placed DEF and of the synthesized netlist was renamed to
+sky130_sram_2kbyte_1rw1r_32x512_8. The check found both, and a missing file
+fails too::
+
+   check_withdrawn: build/flow/bad/withdrawn.def:72061 names sky130_sram_2kbyte_1rw1r_32x512_8
+   check_withdrawn: build/flow/bad/missing.v cannot be read
+
+Linking that netlist against the kit lists stops, since no list holds the
+macro::
+
+   [ERROR ORD-2013] instance g_tap_bank\[0\].u_bank.u_sram LEF master sky130_sram_2kbyte_1rw1r_32x512_8 not found.
+
+Flow failure conditions
+-----------------------
+
+A copy of the global placement had bank 0 unfixed and moved into the notch,
+and one cell's power pin disconnected::
+
+   FAIL: macro g_tap_bank\[0\].u_bank.u_sram is PLACED
+   FAIL: macro g_tap_bank\[0\].u_bank.u_sram lies in the notch
+   FAIL: supply pin _33187_/VPWR is not on a POWER net
+   check_flow: 3 failures in func mode
+
+The constraints with one more line naming a port that does not exist, and
+without the symbol outputs' delays::
+
+   FAIL: constraint: [WARNING STA-0366] port 'sym_data' not found. Near it: sym_i[0] sym_i[1] sym_i[2].
+   FAIL: constraint: [WARNING STA-0473] set_false_path does nothing: one of its lists is empty.
+   FAIL: check_setup in func mode: There are 32 unconstrained endpoints.: sym_i[0]
+
+The grid check runs in the flow itself, after the grid is built
+(check_power_grid on both supplies).
+
+Floorplan and scan targets
+--------------------------
+
+The same damaged copy against the floorplan script::
+
+   FAIL: bank 0 is R0, not MY
+   FAIL: bank 0 lies outside its leg
+   FAIL: bank 0 is not flush with the core's outer edges
+   FAIL: bank 0's top edge lies 0.10 um above a 6.9 um routing cell line
+   FAIL: met5 of VDD at 14.88 2499.2 um lies beyond the SRAMs
+   check_floorplan: 12 failures
+
+Its chain tracing first failed on the good layout too, because it did not
+follow the repair's buffer and inverter cells (``bufbuf``, ``bufinv``); the
+list of cells it follows was widened until all 6,612 scan flops were found
+on their chains.
