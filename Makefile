@@ -15,6 +15,8 @@ WITHDRAWN_CHECK = tclsh scripts/check_withdrawn.tcl
 include tools/tools.mk
 -include tools/sim.mk
 -include tests/lanes2.mk
+-include tests/scan.mk
+.DEFAULT_GOAL := all
 
 .PHONY: all kit synth floorplan place cts route ci-flow early check-floorplan check-timing image FORCE
 all: place
@@ -88,6 +90,10 @@ $(FLOW)/%.def: $(RESULTS)/%.odb
 	@mkdir -p $(FLOW)/make
 	DATABASE=$< DEF=$@ $(PNR) scripts/write_def.tcl > $(FLOW)/make/$*.def.log 2>&1
 
+$(FLOW)/%.v: $(RESULTS)/%.odb
+	@mkdir -p $(FLOW)/make
+	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(FLOW)/make/$*.netlist.log 2>&1
+
 # placed timing at ss (setup, both modes) and ff (hold)
 check-timing: $(RESULTS)/3_5_place_dp.odb
 	for mode in func shift; do \
@@ -116,3 +122,12 @@ check-floorplan: $(RESULTS)/2_4_floorplan_pdn.odb $(RESULTS)/3_3_place_gp.odb
 # the placed layout as a picture
 image: $(FLOW)/3_5_place_dp.def
 	DEF=$< IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl
+
+# the bench, its coverage and mutants, as the sign-off command judges them
+bench: kit
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+# everything that continuous integration runs
+.PHONY: ci bench
+ci: bench ci-flow eqcheck early check-floorplan xprop
+	@echo "6 passed, 0 failed"

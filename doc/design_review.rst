@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan
-added cases D1 to D4. Each finding below gives the failing case, its
+added cases D1 to D4, and the first placements added D5. Each finding below gives the failing case, its
 severity, the fix taken into the specification, and the testbench run or
 flow run that covers it. Run names are the testbench's plusargs
 (``+test=NAME``).
@@ -55,7 +55,7 @@ flow run that covers it. Run names are the testbench's plusargs
    * - R8
      - The SRAM address and mask pins carry a 0.04 ns transition limit in the typical-only Liberty that no cell meets at ss, so repair stops on them.
      - serious
-     - The flow reads a run-time copy of the view without that limit, the SDC sets 0.15 ns on those pins, and the sign-off configuration lists them as macro pins.
+     - The flow reads a run-time copy of the view that holds those pins to 0.15 ns instead, and the sign-off configuration lists them as macro pins. The SDC cannot limit single pins, so it sets its transition limit on the design.
      - sign-off electrical check
    * - R9
      - The macros' vccd1 ring lies inside the vssd1 ring on met3 and met4 with obstructions, so a met1 and met4 grid cannot reach it.
@@ -102,3 +102,8 @@ flow run that covers it. Run names are the testbench's plusargs
      - serious
      - The bridge's address, write flag and write data, and the read data returned, sit in registers without reset, loaded only while the handshake is idle.
      - ``resets`` (``hresetn`` in each phase of a transfer)
+   * - D5
+     - With the lanes' registers fenced into the strips beside their banks, about 7,800 nets cross from the strips into the elbow over 240 to 390 um of edge, and global routing on met1 to met4 fails with a third of the die over capacity.
+     - serious
+     - The standard cells are placed freely around the macros, so the lanes gather in the elbow; the bank paths are register to register through the wrappers' launch and capture registers. Placed timing met with +1.38 ns and global routing left 24 overflows.
+     - placement and global-route runs in runs/placement.rst; routed timing and sign-off slack

@@ -401,6 +401,70 @@ sky130_sram_2kbyte_1rw1r_32x512_8. A build that instantiates that macro
 fails at link, and a check on the final netlist and DEF confirms that no
 instance of it exists.
 
+Floorplan
+---------
+
+The outline is an L: the bounding box less a north-east notch of a quarter
+of it, which holds the channelizer's output buffer. It was fixed from the
+first full synthesis at four lanes (36,091 cells, 0.357 mm2 of standard
+cells) and is kept. With S the cells after the scan swap (0.398 mm2), M
+the nine SRAMs (1.716 mm2) and taps at 1.66% of the rows, a starting
+utilization of 45% over the L-shaped core gives
+0.45 A = S + M + 0.0166 (A - M), so A = 4.81 mm2. The grids of rows
+(2.72 um) and sites (0.46 um) and the SRAMs' offsets from the global
+routing grid then fix the sizes below. The derivation is recorded in
+runs/outline.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die polygon
+     - (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68) (1285.70, 2551.36) (0, 2551.36)
+   * - core polygon
+     - (10.12, 10.88) (2561.28, 10.88) (2561.28, 1264.80) (1275.58, 1264.80) (1275.58, 2540.48) (10.12, 2540.48)
+   * - bounding box
+     - 2571.40 x 2551.36 (6.56 mm2); notch 1285.70 x 1275.68
+   * - core area of the L
+     - 4.813 mm2
+
+Banks 0 to 3 lie in the outer (north-west) corner of the west leg and
+banks 4 to 7 in the outer (south-east) corner of the south leg, two by two,
+flush with the outer edges, with 60 um between columns and 64.8 um between
+rows, so that every SRAM's top edge sits 1.28 um above a 6.9 um line of the
+global routing grid. Bank 8 lies in the elbow's south-west corner, near the
+west and south pins. Each bank is oriented so that its port-0 pins face the
+channel that opens toward the elbow. Soft keep-outs 30 um deep cover the
+channels' mouths. The launch and capture registers of each bank are placed
+beside their macro.
+
+The standard cells are placed freely around the fixed macros, so the
+lanes, the combiner, the error unit and the control gather in the elbow
+around the notch's inner corner. Lanes fenced into the strips beside their
+banks, as first planned, could not be routed on four layers: about 7,800
+nets cross between the strips and the elbow (tap loads and write-backs,
+sample windows, e and the lane sums) over 240 to 390 um of edge, and a
+third of the die was over its routing capacity (runs/placement.rst). The
+tap loads and write-backs cross the distance from the banks to the elbow
+in the register-to-register paths that the wrappers' capture and launch
+registers start and end.
+
+Pins: the channelizer input (``ch_*``) lies on the notch's two inner
+edges, the symbol output (``sym_*``) on the west edge, and the AHB ports,
+scan ports, clocks and resets on the south edge. flow/pins.tcl gives the
+order on each edge.
+
+Signals route on met1 to met4. The grid has met1 rails and met4 straps
+(1.6 um wide, 54.4 um pitch for each net) over the logic. Each SRAM's vccd1
+ring lies inside its vssd1 ring on met3 and met4 with obstructions around
+it, so it can only be reached from met5: the block puts met5 straps (1.6 um
+wide, 100 um pitch, VDD and VSS 50 um apart) over each SRAM, on the tracks
+of the chip's met5 grid, and extends them 60 um to each side, past the
+nearest block strap of each net. No other met5 is used. The static IR
+analysis feeds each rail at the crossings of the block's met4 straps with
+the chip's met5 tracks and at the macro straps.
+
 Clocks and resets
 -----------------
 
