@@ -8,19 +8,26 @@ taps with the constant-modulus algorithm, and keeps each carrier's taps and
 context between blocks. A 32-bit AHB-Lite slave on its own clock handles
 configuration, freeze and readback.
 
-![placed layout](runs/layout.png)
+![placed layout](runs/placed.png)
 
 The block is not signed off yet. The table gives each target against the
 latest measured result and the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| carriers per lane at 128 ksym/s | 32 (`carrier_ksps` >= 128) | | |
-| latency, last sample to output | <= 3 symbol periods | | |
-| clk_core at ss 1.60 V 100 C | 13.333 ns | | |
-| hclk | 20 ns | | |
-| utilization over the L | 45% at the start | | |
-| static IR drop per rail | <= 3% | | |
+| carriers per lane at 128 ksym/s | `carrier_ksps` >= 128 | 130.2 ksym/s for each of 128 carriers | bench `test=workload` under `make bench` |
+| latency, last sample to output | <= 3 symbol periods | 3.0 (7 to 12 cycles) | bench `test=workload` |
+| clk_core at ss 1.60 V 100 C, func | 13.333 ns | +1.15 ns worst slack after the clock tree | runs/placement.rst |
+| scan shift, both clocks | 50 ns | +16.51 ns worst slack after the clock tree | runs/placement.rst |
+| hold at ff -40 C 1.95 V | >= 0 | +0.10 ns after the clock tree | runs/placement.rst |
+| utilization over the L | 45% at the start | 45.2% at the floorplan, 45.8% placed | runs/outline.rst |
+| 512x32 macro instances | none | none in the netlist and placed DEF | `make ci-flow` |
+| static IR drop per rail | <= 3% | not yet measured | |
+| sign-off | SIGNOFF PASS | not yet run on a routed layout | |
+
+Timing figures rest on the SRAMs' typical-only view and are estimates
+until the routed sign-off run. The first synthesis at four lanes gave
+36,091 cells; the current RTL synthesizes to 36,678.
 
 ## Documents
 
