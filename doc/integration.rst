@@ -1,0 +1,109 @@
+Integration notes
+=================
+
+cma_eq is delivered as one hard block for each beam port of the payload
+ASIC. This note gives what the chip needs to place, power, clock and
+connect it. The function and the ports are in the specification and the
+interface specification.
+
+Outline and placement
+---------------------
+
+The die is the L-shaped polygon (0, 0) (2571.40, 0) (2571.40, 1275.68)
+(1285.70, 1275.68) (1285.70, 2551.36) (0, 2551.36) in um. The north-east
+notch, 1285.70 x 1275.68 um, is left for the channelizer's output buffer,
+which abuts the block's two inner edges there. The block must not be
+mirrored or rotated against the pin order below.
+
+Pins
+----
+
+All signal pins are on met2 (horizontal edges) or met3 (vertical edges).
+flow/pins.tcl places them; the order is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - position
+   * - notch, west inner edge (x = 1285.70)
+     - ``ch_valid``, ``ch_ready``, ``ch_sob``, ``ch_eob``, ``ch_tag[0]`` to ``ch_tag[6]``
+     - from 20 um north of the notch's corner, one every 5 um, northward
+   * - notch, south inner edge (y = 1275.68)
+     - ``ch_i[0]`` to ``ch_i[9]``, ``ch_q[0]`` to ``ch_q[9]``
+     - from 20 um east of the notch's corner, one every 5 um, eastward
+   * - west (x = 0)
+     - ``sym_*``
+     - y = 450 to 1250 um
+   * - south (y = 0)
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - x = 520 to 1000 um
+   * - south (y = 0)
+     - ``clk_core``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - x = 1000 to 1500 um
+
+Power
+-----
+
+The block's supplies are VDD and VSS (the SRAMs' vccd1 and vssd1 are
+joined to them). Its own grid ends on met4: met1 rails and met4 straps
+1.6 um wide at a 54.4 um pitch for each net. The block expects the chip's
+met5 grid of 1.6 um straps at a 100 um pitch, VDD on y = 50 + 100 k um and
+VSS on y = 100 + 100 k um in the block's coordinates, and joins it at every
+crossing with its met4 straps. Over each SRAM the block carries its own
+met5 straps on exactly those tracks, extended 60 um to either side, because
+the SRAMs' rings can only be reached from met5. The chip's met5 straps must
+therefore fall on those tracks, and no other chip met5 may cross the block
+over an SRAM. The static IR limit of 3% per rail is the block's share,
+measured with feed points at those crossings and 5 mW for each SRAM.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (75 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
+Both enter on the south edge. Each reset is asserted asynchronously and
+leaves the block's logic on the second rising edge of its clock after the
+pin rises; the fabric may address the AHB slave from the third ``hclk``
+cycle after ``hresetn`` rises. Each reset must be held low for at least
+200 ns. After ``core_rst_n`` the block initializes its memories for 256
+cycles of ``clk_core``, with ``ch_ready`` low and AHB accesses waiting.
+
+Port timing
+-----------
+
+The budgets below are the specification's, counted from the mean clock
+arrival at the block's registers; every port is driven by a
+sky130_fd_sc_hd__buf_4 equivalent and each output loads 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay (func)
+     - shift
+   * - ``ch_*``
+     - ``clk_core``
+     - 4.7 ns
+     - 20 ns
+   * - ``sym_*``
+     - ``clk_core``
+     - 6.7 ns
+     - 20 ns
+   * - ``ahb_*``
+     - ``hclk``
+     - 11 ns
+     - 20 ns
+   * - ``scan_*``
+     - both
+     - no data in func
+     - 20 ns
+
+Test
+----
+
+Scan chains 0 to 7 run on ``clk_core`` and chain 8 on ``hclk``, with 809
+or 810 flops on each ``clk_core`` chain and 137 on chain 8 in the placed
+layout (the scan shift simulation prints the figures for each layout).
+Shift runs at 20 MHz with ``scan_en`` and ``test_mode`` high.
