@@ -9,6 +9,10 @@ in sky130hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros, timed at
 75 MHz on ``clk_core`` at the ss, 1.60 V, 100 C corner. Configuration and
 readback use a 32-bit AHB-Lite slave on ``hclk``.
 
+The RTL is frozen at commit 9da6ec3, and the outline with it (Floorplan
+below). Later RTL changes need a reason from a sign-off report, a review
+or a failing test.
+
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
 document gives the function, the numerics, the pipeline, the memories, the

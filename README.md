@@ -29,6 +29,17 @@ Timing figures rest on the SRAMs' typical-only view and are estimates
 until the routed sign-off run. The first synthesis at four lanes gave
 36,091 cells; the current RTL synthesizes to 36,678.
 
+## RTL freeze
+
+The RTL is frozen at commit 9da6ec3 ("Fix the step state lost when a
+block end meets the carrier's next ch_sob"). From there on an RTL change
+needs a reason from a sign-off report, a review or a failing test. The
+outline that the 45% starting utilization gives is fixed with it: the
+L-shaped die (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68)
+(1285.70, 2551.36) (0, 2551.36) um, its core inset by 10.12 um in x and
+10.88 um in y, a bounding box of 2571.40 x 2551.36 um (6.56 mm2) and an
+L-shaped core of 4.813 mm2 (doc/specification.rst, Floorplan).
+
 ## Documents
 
 - [Specification](doc/specification.rst): function, numerics, pipeline, memories, floorplan, clocking
