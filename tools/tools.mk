@@ -3,7 +3,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
-PNR = $(LAYPNR) -no_splash -exit
+PNR = $(LAYPNR) -no_splash -threads 8 -exit
 export OPENROAD_EXE = $(LAYPNR)
 
 # equivalence of the last netlist of ci-flow with the RTL: scan held off, scan outputs removed from both,
