@@ -11,6 +11,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 RESULTS := $(FLOW)/results/sky130hd/$(TOP)/base
 WITHDRAWN_CHECK = tclsh scripts/check_withdrawn.tcl
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -18,7 +19,7 @@ include tools/tools.mk
 -include tests/scan.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all kit synth floorplan place cts route ci-flow early check-floorplan check-timing image FORCE
+.PHONY: all kit synth floorplan place cts route eco final check-routed ci-flow early check-floorplan check-timing image image-routed FORCE
 all: place
 
 FORCE:
@@ -74,14 +75,60 @@ $(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/place_repair.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/place_legalize.tcl,do-3_place do-3_place.sdc))
 
 $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts_post.tcl,do-4_cts))
-$(eval $(call stage,5_1_grt,4_1_cts))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/route_antennas.tcl))
 $(eval $(call stage,5_2_route,5_1_grt))
+$(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
+$(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
+
+# the final database, its DEF and netlist, from the flow's final report
+$(STAMPS)/6_final: $(RESULTS)/6_1_fill.odb FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/6_1_fill.odb flow/config.mk
+
+$(RESULTS)/6_final.odb: $(STAMPS)/6_final
+	$(ORFS) do-6_report > $(FLOW)/make/6_final.log 2>&1 || (tail -30 $(FLOW)/make/6_final.log; exit 1)
+	@grep -E "ERROR" $(FLOW)/make/6_final.log || true
+
+# eco on the routed database, read with the kit's extraction rules: the strongest clock buffer where a clock pin
+# is over 140 ps at typical; the flow's final report and GDS merge then run on it as a variant of their own
+ECO := $(FLOW)/results/sky130hd/$(TOP)/eco
+ECO_FILL := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+$(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl
+
+$(ECO)/6_1_fill.odb: $(STAMPS)/eco
+	@mkdir -p $(ECO) $(FLOW)/make
+	KIT=$(KIT) DATABASE=$(RESULTS)/6_final.odb CONSTRAINTS=constraints/$(TOP).sdc SDC_SCAN_EN_FREE=1 SPEF_DIR=$(FLOW)/eco \
+	  CLOCK_SLEW=0.14 CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 FILL_CELLS="$(ECO_FILL)" REPORTS=$(FLOW)/make OUTPUT=$@ \
+	  $(PNR) flow/eco.tcl > $(FLOW)/make/eco.log 2>&1 || (tail -30 $(FLOW)/make/eco.log; exit 1)
+	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
+	@grep -E "FLW-096" $(FLOW)/make/eco.log
+
+$(ECO)/6_final.odb: $(ECO)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report > $(FLOW)/make/eco_final.log 2>&1 || (tail -30 $(FLOW)/make/eco_final.log; exit 1)
+
+# the GDS: cells and SRAMs merged by KLayout, pin shapes drawn as metal
+$(ECO)/6_final.gds: $(ECO)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds > $(FLOW)/make/eco_gds.log 2>&1 || (tail -30 $(FLOW)/make/eco_gds.log; exit 1)
+
+$(FLOW)/final.gds: $(ECO)/6_final.gds scripts/gds_pins.py
+	$(PYTHON_EXE) scripts/gds_pins.py $< $@
+
+$(FLOW)/final.def: $(ECO)/6_final.odb
+	DATABASE=$< DEF=$@ $(PNR) scripts/write_def.tcl > $(FLOW)/make/final.def.log 2>&1
+
+$(FLOW)/6_final.v: $(ECO)/6_final.odb
+	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(FLOW)/make/6_final.netlist.log 2>&1
+
+eco: $(ECO)/6_final.odb
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 
 cts: $(RESULTS)/4_1_cts.odb
 
 route: $(RESULTS)/5_2_route.odb
+
+final: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 
 place: $(RESULTS)/3_5_place_dp.odb check-timing
 
@@ -101,6 +148,14 @@ check-timing: $(RESULTS)/3_5_place_dp.odb
 	  head -1 $(FLOW)/timing_$$mode.txt; \
 	done
 
+# routed timing with the kit's extraction rules at ss (setup, both modes) and ff (hold), and the router's markers
+check-routed: $(ECO)/6_final.odb
+	for mode in func shift; do \
+	  KIT=$(KIT) DATABASE=$< SDC_MODE=$$mode CLOCK_TREE=1 ROUTED=1 SPEF_DIR=$(FLOW)/spef REPORT=$(FLOW)/timing_6_final_$$mode.txt $(PNR) scripts/report_timing.tcl > $(FLOW)/make/timing_6_final_$$mode.log 2>&1 || exit 1; \
+	  head -1 $(FLOW)/timing_6_final_$$mode.txt; \
+	done
+	grep -c "violation type" $(FLOW)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt $(FLOW)/make/eco_route_drc.rpt || true
+
 # the continuous-integration flow: through global placement, with its failure conditions
 ci-flow: $(RESULTS)/3_3_place_gp.odb $(FLOW)/3_3_place_gp.def
 	for mode in func shift; do \
@@ -119,9 +174,29 @@ check-floorplan: $(RESULTS)/2_4_floorplan_pdn.odb $(RESULTS)/3_3_place_gp.odb
 	sed -n '/^\[power\]/,$$p' signoff/$(TOP).toml | diff -q - $(FLOW)/power_sources.toml > /dev/null || (echo "check_floorplan: the feed points in signoff/$(TOP).toml differ from the grid's, see $(FLOW)/power_sources.toml"; exit 1)
 	grep -hE "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_start.log $(FLOW)/make/check_floorplan.log
 
+# floorplan, pins, scan and layers held on the final database
+check-final: $(ECO)/6_final.odb
+	DATABASE=$< CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOW)/make/check_floorplan_final.log 2>&1 || (grep -E "FAIL|Error" $(FLOW)/make/check_floorplan_final.log; exit 1)
+	grep -hE "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_final.log
+
+# sign-off of the final layout and the project's own checks; every one runs, and any failure fails the target
+.PHONY: signoff check-final
+signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(WITHDRAWN_CHECK) $(FLOW)/6_final.v $(FLOW)/final.def || status=1; \
+	exit $$status
+
 # the placed layout as a picture
 image: $(FLOW)/3_5_place_dp.def
 	DEF=$< IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl
+
+# the routed layout as a picture, small enough for the README
+image-routed: $(FLOW)/final.def
+	DEF=$< IMAGE=runs/layout.png ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl
 
 # the bench, its coverage and mutants, as the sign-off command judges them
 bench: kit

@@ -51,3 +51,8 @@ export MAX_ROUTING_LAYER = met4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# routing: the stock antenna repair after global routing, then ours with margin; metal fill is left out
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export USE_FILL = 0

@@ -84,6 +84,24 @@ so every figure through them is an estimate.
      - 31
      - 435,383 placed, 444,892 routed
      - placement.rst
+   * - routed, first sign-off
+     - GDS, sign-off failed on four checks
+     - +0.88 (sign-off)
+     - 0
+     - +0.097
+     - 24 (global route)
+     - 31 (router), 0 (sign-off)
+     - 445,582 (sign-off)
+     - routing.rst
+   * - clock-slew ECO on the routed database
+     - GDS, SIGNOFF PASS
+     - +0.88 (sign-off)
+     - 0
+     - +0.097
+     - 24 (global route)
+     - 31 (router), 0 (sign-off)
+     - 445,582 and 5 larger clock buffers
+     - routing.rst
    * - placed netlist against the RTL
      - equivalence
      -
@@ -103,7 +121,11 @@ next to them.
 
 The last placement holds 41,034 standard cells and 41,085 taps beside the
 nine SRAMs, 45.8% of the L-shaped core; the clock tree brings the cells to
-41,837. The trial detailed route left 31 shorts, all of them at the
-channelizer pins on the notch's inner edges, where the router marks every
-pin on an inner edge of a polygon die; routing, its timing and the GDS are
-the next work.
+41,837, and sign-off counts 42,168 placed cells after routing.
+
+layout.png shows the routed block (make image-routed) with the supply grid
+and the signal wires hidden, the cell density coloured as in placed.png and
+the SRAMs solid. signoff.txt holds the sign-off report's lines. The router
+marks every channelizer pin on the notch's inner edges as a short (31
+markers); sign-off's routing and DRC checks find nothing there
+(routing.rst).

@@ -22,7 +22,12 @@ foreach corner {slow fast} {
 read_db $database
 read_sdc constraints/cma_eq.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  set extract_corners {slow max fast min}
+  source flow/extract.tcl
+} else {
+  estimate_parasitics -placement
+}
 
 set setup [worst_slack -max -corner slow]
 set total [total_negative_slack -max -corner slow]

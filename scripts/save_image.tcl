@@ -3,5 +3,11 @@ foreach lef [split [string trim [exec cat build/kit/tech_lef.list build/kit/cell
 }
 read_def $::env(DEF)
 
-# placement density, macros and pins; the supply grid would cover them
-save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)
+# cell density, macros and pins; cells are too small to draw at this scale, and wires and the supply grid would cover them
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Heat Maps/Placement Density} true}}
+set resolution 4
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  lappend options -display_option {Nets/Signal false}
+  set resolution 5
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE)

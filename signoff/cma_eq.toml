@@ -30,8 +30,13 @@ input_ns = [0.0, 5.333]
 output_ns = [0.0, 5.333]
 
 [[timing.macro_pin]]
-name = ["*u_sram/addr0*", "*u_sram/wmask0*"]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the typical-only Liberty limits these pins to 0.04 ns, which no cell meets at ss; the flow's Liberty copy holds them to 0.15 ns"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave takes a transfer on HTRANS[1] alone, so sequential and non-sequential transfers are handled alike and BUSY as IDLE"
 
 [[inserted]]
 hold = { scan_en = 0 }
