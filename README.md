@@ -8,26 +8,30 @@ taps with the constant-modulus algorithm, and keeps each carrier's taps and
 context between blocks. A 32-bit AHB-Lite slave on its own clock handles
 configuration, freeze and readback.
 
-![placed layout](runs/placed.png)
+![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-The block is not signed off yet. The table gives each target against the
-latest measured result and the run that made it.
+The block is signed off: the full run of the sign-off command on the
+routed layout gave SIGNOFF PASS (runs/signoff.txt), and the project's own
+checks passed on the same layout. The table gives each target against the
+measured result and the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| carriers per lane at 128 ksym/s | `carrier_ksps` >= 128 | 130.2 ksym/s for each of 128 carriers | bench `test=workload` under `make bench` |
-| latency, last sample to output | <= 3 symbol periods | 3.0 (7 to 12 cycles) | bench `test=workload` |
-| clk_core at ss 1.60 V 100 C, func | 13.333 ns | +1.15 ns worst slack after the clock tree | runs/placement.rst |
-| scan shift, both clocks | 50 ns | +16.51 ns worst slack after the clock tree | runs/placement.rst |
-| hold at ff -40 C 1.95 V | >= 0 | +0.10 ns after the clock tree | runs/placement.rst |
+| carriers per lane at 128 ksym/s | `carrier_ksps` >= 128 | 130.2 ksym/s for each of 128 carriers | bench `test=workload`, full sign-off |
+| latency, last sample to output | <= 3 symbol periods | 3.0 (7 to 12 cycles) | bench `test=workload`, full sign-off |
+| clk_core at ss 1.60 V 100 C, func | 13.333 ns | +0.881 ns worst setup slack | full sign-off, runs/routing.rst |
+| scan shift, both clocks | 50 ns | +15.89 ns worst setup slack | full sign-off |
+| hold at ff -40 C 1.95 V, both modes | >= 0 | +0.097 ns | full sign-off |
+| clock-pin slew at typical | <= 150 ps | 127 ps after the ECO | full sign-off |
 | utilization over the L | 45% at the start | 45.2% at the floorplan, 45.8% placed | runs/outline.rst |
-| 512x32 macro instances | none | none in the netlist and placed DEF | `make ci-flow` |
-| static IR drop per rail | <= 3% | not yet measured | |
-| sign-off | SIGNOFF PASS | not yet run on a routed layout | |
+| 512x32 macro instances | none | none in the final netlist and DEF | `make signoff` |
+| static IR drop per rail | <= 3% | 0.21% | full sign-off |
+| DRC, LVS, antennas | clean | clean | full sign-off |
+| scan chains | 9, full scan | 9 chains, 6,612 flops | scan shift simulation on the final netlist |
 
-Timing figures rest on the SRAMs' typical-only view and are estimates
-until the routed sign-off run. The first synthesis at four lanes gave
-36,091 cells; the current RTL synthesizes to 36,678.
+Figures through the SRAMs rest on their typical-only view and are
+estimates. The first synthesis at four lanes gave 36,091 cells; the
+frozen RTL synthesizes to 36,678.
 
 ## RTL freeze
 
@@ -63,6 +67,7 @@ It runs `signoff run signoff/cma_eq.toml --only lock,design,bench`, the
 flow through global placement with its own failure checks, the
 equivalence proof of that netlist against the RTL, `signoff run --early`
 on the placed design and the floorplan and scan target check.
-`make signoff` rebuilds every level from a clean checkout to GDS and runs
-the whole sign-off. Only SIGNOFF PASS counts as signed off; open items
+`make signoff` rebuilds the block from a clean checkout to GDS, applies
+the ECO stage and runs the whole sign-off, the scan shift simulation, the
+start-up check, the floorplan check and the withdrawn-macro check. Only SIGNOFF PASS counts as signed off; open items
 stand in signoff/pending.
