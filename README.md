@@ -70,4 +70,5 @@ on the placed design and the floorplan and scan target check.
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the ECO stage and runs the whole sign-off, the scan shift simulation, the
 start-up check, the floorplan check and the withdrawn-macro check. Only SIGNOFF PASS counts as signed off; open items
-stand in signoff/pending.
+stand in signoff/pending. The block is one flat level, so no flat timing
+across levels is needed.
