@@ -11,8 +11,8 @@ export OPENROAD_EXE = $(LAYPNR)
 EQUIVALENCE := $(FLOW)/eqcheck
 EQUIVALENCE_LIBS = $(shell cat $(KIT)/cells_slow.list $(KIT)/design_lib.list)
 
-.PHONY: eqcheck
-eqcheck: $(RESULTS)/3_3_place_gp.odb $(FLOW)/synth/$(TOP).v
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_3_place_gp.odb $(FLOW)/synth/$(TOP).v
 	rm -rf $(EQUIVALENCE)
 	mkdir -p $(EQUIVALENCE)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out -o $(EQUIVALENCE)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE)/ref.log 2>&1
@@ -20,3 +20,6 @@ eqcheck: $(RESULTS)/3_3_place_gp.odb $(FLOW)/synth/$(TOP).v
 	cp -r $(FLOW)/synth/stages $(EQUIVALENCE)/in/stages
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQUIVALENCE)/job.yaml
 	cd $$(realpath $(EQUIVALENCE)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# synthesis summary lines
+SYNTH_SUMMARY = grep -E "FLOW-040|^cells|^area|^worst"
