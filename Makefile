@@ -40,7 +40,7 @@ $(STAMPS)/synth: $(KIT)/design_lib.list FORCE
 $(FLOW)/synth/$(TOP).v: $(STAMPS)/synth
 	@mkdir -p $(FLOW)/synth
 	$(SYNTHESIZE) $(KIT) $(FLOW)/synth $(TOP) $(RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 || (tail -20 $(FLOW)/synth/synth.log; exit 1)
-	@grep -E "FLOW-040|^cells|^area|^worst" $(FLOW)/synth/synth.log
+	@$(SYNTH_SUMMARY) $(FLOW)/synth/synth.log
 	$(WITHDRAWN_CHECK) $@
 
 synth: $(FLOW)/synth/$(TOP).v
@@ -204,5 +204,5 @@ bench: kit
 
 # everything that continuous integration runs
 .PHONY: ci bench
-ci: bench ci-flow eqcheck early check-floorplan xprop
+ci: bench ci-flow equivalence early check-floorplan xprop
 	@echo "6 passed, 0 failed"

@@ -16,9 +16,9 @@ fails too::
    check_withdrawn: build/flow/bad/missing.v cannot be read
 
 Linking that netlist against the kit lists stops, since no list holds the
-macro::
-
-   [ERROR ORD-2013] instance g_tap_bank\[0\].u_bank.u_sram LEF master sky130_sram_2kbyte_1rw1r_32x512_8 not found.
+macro: the link names instance g_tap_bank[0].u_bank.u_sram and reports its
+LEF master sky130_sram_2kbyte_1rw1r_32x512_8 as not found (the line is in
+tools/log_excerpts.rst).
 
 Flow failure conditions
 -----------------------
@@ -34,8 +34,8 @@ and one cell's power pin disconnected::
 The constraints with one more line naming a port that does not exist, and
 without the symbol outputs' delays::
 
-   FAIL: constraint: [WARNING STA-0366] port 'sym_data' not found. Near it: sym_i[0] sym_i[1] sym_i[2].
-   FAIL: constraint: [WARNING STA-0473] set_false_path does nothing: one of its lists is empty.
+   FAIL: constraint: port 'sym_data' not found (full line in tools/log_excerpts.rst)
+   FAIL: constraint: set_false_path does nothing, one of its lists is empty
    FAIL: check_setup in func mode: There are 32 unconstrained endpoints.: sym_i[0]
 
 The grid check runs in the flow itself, after the grid is built

@@ -43,7 +43,7 @@ RTL's unknown values allowed to take any value, the proof closed in 16 s:
      - 16 s
      - equivalent
 
-The last job is the one that ``make eqcheck`` runs. It leaves out
+The last job is the one that ``make equivalence`` runs. It leaves out
 glitches on clocks and resets and the crossings, which sign-off's crossing
 check judges, and scan-mode behaviour, which the shift simulation covers.
 The unknown values in the RTL should be removed (arrays of four entries, or

@@ -4,11 +4,8 @@ Outline from the first full synthesis
 The outline was derived from the first synthesis of the complete RTL at
 four lanes and is kept from then on. Synthesis gave 36,091 cells (36,082
 standard cells and the nine SRAMs), 6,436 of them flip-flops, with a
-standard-cell area of 357,224 um2; gatesyn's estimate met 13.333 ns with
-0.01 ns to spare::
-
-   Note: [FLOW-040] 36091 cells, 6436 of them registers, area 2073636.8; the clock of 13.33 ns
-   is met with 0.01 ns to spare, by an estimate of the layout
+standard-cell area of 357,224 um2. The synthesis estimate met 13.333 ns
+with 0.01 ns to spare (the log line is in tools/log_excerpts.rst).
 
 Utilization is counted as standard cells, tap cells and macros over the
 L-shaped core, and starts at 45% at the floorplan, where the flops have

@@ -89,12 +89,10 @@ Global routing decides
 Global routing on met1 to met4 failed on the fenced layout. The lanes
 exchange about 7,800 nets with the elbow (tap loads and write-backs, the
 sample windows, e and the lane sums), and the strips meet the elbow over
-240 to 390 um of edge::
-
-   [WARNING GRT-1285] 7814 nets must cross the edge of the area from (1021.2, 862.5) to (2571.4, 2551.4) um,
-   but at these settings the router counts 4147 tracks across it, so the route can't finish.
-   [INFO GRT-9011] Tightest area (993.6, 2152.8) (1021.2, 2180.4) um: 2339% of what detailed routing can fill;
-   33.2% of the die is above 100%.
+240 to 390 um of edge. The router counted 4,147 tracks across that edge
+for 7,814 nets, the tightest area was at 2,339% of what detailed routing
+can fill, and 33.2% of the die was above 100% (the router's lines are in
+tools/log_excerpts.rst).
 
 The same netlist placed freely, with the same two setup repairs, routed
 globally with almost nothing left over:
