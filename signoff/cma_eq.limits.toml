@@ -81,3 +81,8 @@ min = 128.0
 [[goal]]
 figure = "bench_latency_symbols"
 max = 3.0
+
+# outline fixed at RTL freeze by the 45% starting utilization: L-shaped die in a 2571.40 x 2551.36 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 6560600.0
