@@ -151,6 +151,12 @@ module cma_eq_bench #(
   localparam real RESET_NS = 200.0;
   localparam real HCLK_NS = 20.0;
 
+  localparam int INIT_CYCLES = 256;
+
+  // wait states allowed for an access after a reset: twice the 12 of a bridge round trip with the core running,
+  // and after a core reset also the core's reset synchronizer and its initialization
+  localparam int RUNNING_WAITS = 24;
+
   typedef struct {
     int gap;
     int gate;
@@ -179,7 +185,10 @@ module cma_eq_bench #(
     bit abandoned;
     bit [31:0] rdata;
     real start_ns;
+    real taken_ns;
     real end_ns;
+    int waits;
+    bit core_running;
   } transfer_t;
 
   string test_name;
@@ -194,6 +203,11 @@ module cma_eq_bench #(
   int core_epoch = 0;
   real core_reset_ns = -1.0;
   real ahb_reset_ns = -1.0;
+  int core_release_edges = 0;
+  real core_exit_ns = -1.0;
+  real core_rise_ns = -1.0;
+  real hclk_rise_ns = -1.0;
+  bit core_running_at_rise = 0;
 
   cma_model model;
   cma_stager stager;
@@ -228,6 +242,8 @@ module cma_eq_bench #(
 
   int stall_mode = 0;
   bit output_held = 0;
+  int held_block = -1;
+  int held_after = -1;
   bit spell_high = 1;
   int spell_left = 0;
 
@@ -318,8 +334,22 @@ module cma_eq_bench #(
       core_reset_edges <= core_reset_edges + 1;
   end
 
+  // the core leaves reset on the second clk_core edge after core_rst_n rises
+  always @(posedge clk_core) begin
+    core_rise_ns = $realtime;
+    if (core_rst_n !== 1'b1) begin
+      core_release_edges = 0;
+    end else if (core_release_edges < 2) begin
+      core_release_edges++;
+      if (core_release_edges == 2)
+        core_exit_ns = $realtime;
+    end
+  end
+
   always @(posedge hclk) begin
     ahb_cycle <= ahb_cycle + 1;
+    hclk_rise_ns = $realtime;
+    core_running_at_rise = (core_release_edges == 2);
     if (!hresetn && ahb_reset_edges < 2)
       ahb_reset_edges <= ahb_reset_edges + 1;
   end
@@ -484,7 +514,7 @@ module cma_eq_bench #(
       ch_eob <= 1'($urandom);
     end
 
-    if (core_release_cycle >= 0 && core_cycle - core_release_cycle < 256 && ch_ready === 1'b1)
+    if (core_release_cycle >= 0 && core_cycle - core_release_cycle < INIT_CYCLES && ch_ready === 1'b1)
       fail($sformatf("ch_ready high %0d cycles after core_rst_n rose, before the initialization", core_cycle - core_release_cycle));
 
     if (offer && ch_ready === 1'b1 && core_rst_n === 1'b1) begin
@@ -537,11 +567,15 @@ module cma_eq_bench #(
     end
     latency = int'(first_valid_cycle - accepted);
     limit = (want.k == 0 && block_follows[want.block]) ? FOLLOW_LATENCY : LATENCY_LIMIT;
-    if (latency > latency_worst && latency_check)
-      latency_worst = latency;
-    if (latency_check && latency > limit)
-      fail($sformatf("carrier %0d block %0d k %0d latency %0d cycles, limit %0d", want.tag, want.block, want.k,
-                     latency, limit));
+    if (want.block == held_block && want.k == held_after)
+      output_held = 1;
+    if (want.block != held_block) begin
+      if (latency > latency_worst && latency_check)
+        latency_worst = latency;
+      if (latency_check && latency > limit)
+        fail($sformatf("carrier %0d block %0d k %0d latency %0d cycles, limit %0d", want.tag, want.block, want.k,
+                       latency, limit));
+    end
 
     modulus = longint'(got_i) * got_i + longint'(got_q) * got_q;
     block_dispersion[want.block] += (longint'(model.radius[want.tag]) * 64 - modulus) < 0 ?
@@ -611,7 +645,10 @@ module cma_eq_bench #(
     transfer.abandoned = 0;
     transfer.rdata = 0;
     transfer.start_ns = 0.0;
+    transfer.taken_ns = 0.0;
     transfer.end_ns = 0.0;
+    transfer.waits = 0;
+    transfer.core_running = 0;
     transfers.push_back(transfer);
     return transfers.size() - 1;
   endfunction
@@ -622,6 +659,7 @@ module cma_eq_bench #(
     transfers[id].rdata = rdata;
     transfers[id].abandoned = abandoned;
     transfers[id].end_ns = $realtime;
+    transfers[id].waits = data_cycles;
     transfers_completed++;
     if (!abandoned && !error && transfers[id].write && transfers[id].apply && transfers[id].trans[1] &&
         transfers[id].select && transfers[id].epoch == core_epoch)
@@ -657,6 +695,8 @@ module cma_eq_bench #(
       if (address_id >= 0 && previous_ready) begin
         data_id = address_id;
         address_id = -1;
+        transfers[data_id].taken_ns = hclk_rise_ns;
+        transfers[data_id].core_running = core_running_at_rise;
         data_cycles = 0;
         error_first = 0;
         ahb_wdata <= transfers[data_id].write ? transfers[data_id].data : $urandom;
@@ -836,9 +876,9 @@ module cma_eq_bench #(
     core_reset_ns = $realtime;
     core_reset_begin();
     check_reset_outputs();
-    #59.5;
+    #19.5;
     id = ahb_enqueue(0, address, 0, 2, 1);
-    #(RESET_NS - 60.0);
+    #(RESET_NS - 20.0);
     core_reset_end();
     ahb_wait(id);
     if (!transfers[id].error)
@@ -850,8 +890,6 @@ module cma_eq_bench #(
     ahb_reset_ns = $realtime;
     #(RESET_NS);
     hresetn = 1;
-    // the slave leaves reset on the second hclk edge after the pin rises
-    repeat (2) @(posedge hclk);
   endtask
 
   task automatic pulse_both_resets();
@@ -864,7 +902,38 @@ module cma_eq_bench #(
     #(RESET_NS - 0.5);
     core_reset_end();
     hresetn = 1;
-    repeat (2) @(posedge hclk);
+  endtask
+
+  // the pins rise 1 ns after a rising hclk edge, so that a transfer queued at once is taken on the next edge. With
+  // late set, that edge is chosen so that the core leaves reset only after the next one.
+  task automatic pulse_released_on_hclk(bit core, bit ahb, bit late, output real release_ns);
+    real next_rise;
+    if (core) begin
+      core_rst_n = 0;
+      core_reset_ns = $realtime;
+      core_reset_begin();
+    end
+    if (ahb) begin
+      hresetn = 0;
+      ahb_reset_ns = $realtime;
+    end
+    if (core)
+      check_reset_outputs();
+    #(RESET_NS);
+    forever begin
+      @(posedge hclk);
+      #1.0;
+      next_rise = core_rise_ns + period_ns;
+      while (next_rise <= $realtime)
+        next_rise += period_ns;
+      if ((next_rise + period_ns > hclk_rise_ns + HCLK_NS) == late)
+        break;
+    end
+    if (core)
+      core_reset_end();
+    if (ahb)
+      hresetn = 1;
+    release_ns = $realtime;
   endtask
 
   task automatic start_up();
@@ -974,6 +1043,8 @@ module cma_eq_bench #(
 
   task automatic test_back_to_back();
     int order [16] = '{3, 3, 3, 3, 4, 3, 4, 3, 5, 5, 6, 6, 5, 5, 3, 3};
+    int first;
+    int second;
     configure(3, 'h400, 1, 6, 0);
     for (int c = 4; c < 7; c++)
       configure(c, 'h400, 2, 6, 0);
@@ -1008,6 +1079,20 @@ module cma_eq_bench #(
     end
     wait_stream_done();
     check_carrier(7, "after the block-end sweep");
+
+    // the output holds the last symbols of a block until the next block of its carrier has offered position 15,
+    // which must then wait for four drain steps
+    first = append_block(9);
+    second = append_block(9);
+    void'(append_block(10));
+    held_block = first;
+    held_after = 10;
+    wait_accepted(second, 14);
+    wait_cycles(6);
+    output_held = 0;
+    wait_stream_done();
+    held_block = -1;
+    check_carrier(9, "after a held block end");
   endtask
 
   task automatic test_malformed();
@@ -1317,14 +1402,69 @@ module cma_eq_bench #(
     check_carrier(92, "after saturation");
   endtask
 
-  task automatic first_cycle_read(int address, bit [31:0] want, string what);
+  // a read taken before the core left reset may end in ERROR, and is then repeated
+  task automatic read_after_reset(int address, bit [31:0] want, string what);
     int id;
     id = ahb_enqueue(0, address, 0, 2, 1);
     ahb_wait(id);
+    if (transfers[id].error && !transfers[id].abandoned && !transfers[id].core_running) begin
+      id = ahb_enqueue(0, address, 0, 2, 1);
+      ahb_wait(id);
+    end
     if (transfers[id].error || transfers[id].abandoned)
-      fail($sformatf("%s: first-cycle read of %h not OKAY", what, address));
+      fail($sformatf("%s: read of %h not OKAY", what, address));
     else if (transfers[id].rdata !== want)
-      fail($sformatf("%s: first-cycle read of %h gave %h, expected %h", what, address, transfers[id].rdata, want));
+      fail($sformatf("%s: read of %h gave %h, expected %h", what, address, transfers[id].rdata, want));
+  endtask
+
+  function automatic void judge_after_release(int id, int limit, string what);
+    if (transfers[id].abandoned)
+      fail($sformatf("%s at %h abandoned", what, transfers[id].address));
+    else if (transfers[id].error && transfers[id].core_running)
+      fail($sformatf("%s at %h ended in ERROR although the core had left reset", what, transfers[id].address));
+    if (transfers[id].waits > limit)
+      fail($sformatf("%s at %h held %0d wait cycles, bound %0d", what, transfers[id].address, transfers[id].waits,
+                     limit));
+  endfunction
+
+  // a write and a read of one word, the write taken in the given hclk cycle after the release
+  task automatic access_after_release(int cycle, real release_ns, int address, bit [31:0] data, string what,
+                                     output bit core_in_reset);
+    int write_id;
+    int read_id;
+    int limit;
+    bit [31:0] want;
+    string write_response;
+    string read_response;
+    string taken;
+    if (cycle == 2) begin
+      @(posedge hclk);
+      #1.0;
+    end
+    write_id = ahb_enqueue(1, address, data);
+    read_id = ahb_enqueue(0, address, 0, 2, 1);
+    ahb_wait(read_id);
+    if (transfers[write_id].taken_ns <= release_ns + (cycle - 1) * HCLK_NS ||
+        transfers[write_id].taken_ns > release_ns + cycle * HCLK_NS)
+      fail($sformatf("bench: %s write taken %0.1f ns after the release, not in hclk cycle %0d", what,
+                     transfers[write_id].taken_ns - release_ns, cycle));
+
+    limit = RUNNING_WAITS;
+    if (core_exit_ns > release_ns)
+      limit += int'($ceil((2 + INIT_CYCLES) * period_ns / HCLK_NS));
+    judge_after_release(write_id, limit, $sformatf("%s write", what));
+    judge_after_release(read_id, limit, $sformatf("%s read", what));
+    write_response = transfers[write_id].error ? "ERROR" : "OKAY";
+    read_response = transfers[read_id].error ? "ERROR" : "OKAY";
+    taken = transfers[write_id].core_running ? "" : " with the core in reset";
+    want = model.read(address);
+    if (!transfers[read_id].error && !transfers[read_id].abandoned && transfers[read_id].rdata !== want)
+      fail($sformatf("%s read of %h gave %h, expected %h (write %s)", what, address, transfers[read_id].rdata, want,
+                     write_response));
+    $display("%s: write taken in hclk cycle %0d%s, %s after %0d wait cycles, read %s after %0d", what, cycle, taken,
+             write_response, transfers[write_id].waits, read_response, transfers[read_id].waits);
+    check_model_word(address, $sformatf("%s, later read", what));
+    core_in_reset = !transfers[write_id].core_running;
   endtask
 
   function automatic real transfer_time();
@@ -1336,6 +1476,38 @@ module cma_eq_bench #(
     void'(append_block(0));
     void'(append_block(1));
     wait_stream_done();
+  endtask
+
+  // a write and its read-back in the first or second hclk cycle after a reset in mid-block, to a CONFIG or a tap
+  // word of the carrier, whose next block uses them
+  task automatic accesses_after_release(bit core, bit ahb, int carrier, string what);
+    int block;
+    int cycle;
+    real release_ns;
+    bit core_in_reset;
+    int in_reset;
+    period_check = 0;
+    in_reset = 0;
+    for (int n = 0; n < 8; n++) begin
+      for (int c = 0; c < 4; c++)
+        block = append_block(c);
+      wait_accepted(block, 20);
+      pulse_released_on_hclk(core, ahb, n / 4, release_ns);
+      cycle = 1 + (n / 2) % 2;
+      if (n % 2 == 0)
+        access_after_release(cycle, release_ns, config_address(carrier),
+                             config_word('h0300 + 64 * n, 3 + n, 7, carrier + n, 0), $sformatf("%s, CONFIG", what),
+                             core_in_reset);
+      else
+        access_after_release(cycle, release_ns, tap_address(carrier, 4 + n), tap_word(900 - 100 * n, 50 * n - 400),
+                             $sformatf("%s, tap", what), core_in_reset);
+      in_reset += core_in_reset;
+      void'(append_block(carrier));
+      void'(append_block(1));
+      wait_stream_done();
+    end
+    if (core && in_reset == 0)
+      fail($sformatf("bench: %s, no access taken while the core was in reset", what));
   endtask
 
   task automatic test_reset_core();
@@ -1354,7 +1526,7 @@ module cma_eq_bench #(
     void'(append_block(1));
     wait_accepted(block, 25);
     pulse_core_reset_probed(tap_address(0, 7));
-    first_cycle_read(tap_address(0, 7), 32'h4000_0000, "after core reset");
+    read_after_reset(tap_address(0, 7), 32'h4000_0000, "after core reset");
     check_model_word(config_address(0), "CONFIG after core reset");
     check_model_word(ENTER_ADDRESS, "ENTER after core reset");
     restart_carrier_zero();
@@ -1365,7 +1537,7 @@ module cma_eq_bench #(
         block = append_block(c);
     wait_accepted(block, 5);
     pulse_core_reset();
-    first_cycle_read(tap_address(3, 7), 32'h4000_0000, "after core reset in the lead-in");
+    read_after_reset(tap_address(3, 7), 32'h4000_0000, "after core reset in the lead-in");
     restart_carrier_zero();
 
     // swept over one bridge transfer
@@ -1383,11 +1555,13 @@ module cma_eq_bench #(
         wait (transfers_started > id);
         wait_until(transfers[id].start_ns + offset);
         pulse_core_reset();
-        first_cycle_read(tap_address(100, 7), 32'h4000_0000, $sformatf("core reset %0.1f ns into a transfer", offset));
+        read_after_reset(tap_address(100, 7), 32'h4000_0000, $sformatf("core reset %0.1f ns into a transfer", offset));
         if (!transfers[id].done)
           fail($sformatf("transfer cut by core reset at %0.1f ns not answered", offset));
         restart_carrier_zero();
       end
+
+    accesses_after_release(1, 0, 0, "core_rst_n released");
   endtask
 
   task automatic test_reset_ahb();
@@ -1427,7 +1601,7 @@ module cma_eq_bench #(
         wait (transfers_started > id);
         wait_until(transfers[id].start_ns + offset);
         pulse_ahb_reset();
-        first_cycle_read(tap_address(121, tap), model.read(tap_address(121, tap)),
+        read_after_reset(tap_address(121, tap), model.read(tap_address(121, tap)),
                          $sformatf("hresetn %0.1f ns into a transfer", offset));
         ahb_read_word(tap_address(120, tap), value);
         if (write) begin
@@ -1444,6 +1618,7 @@ module cma_eq_bench #(
         points++;
       end
 
+    accesses_after_release(0, 1, 110, "hresetn released");
     wait_stream_done();
     for (int t = 0; t < TAPS; t++) begin
       check_model_word(tap_address(120, t), "swept tap");
@@ -1462,7 +1637,7 @@ module cma_eq_bench #(
         block = append_block(c);
     wait_accepted(block, 30);
     pulse_both_resets();
-    first_cycle_read(config_address(0), config_word('h400, 8, 11, 0, 0), "after both resets");
+    read_after_reset(config_address(0), config_word('h400, 8, 11, 0, 0), "after both resets");
     restart_carrier_zero();
 
     ahb_write_word(tap_address(100, 7), tap_word(5, 6));
@@ -1480,9 +1655,11 @@ module cma_eq_bench #(
         wait (transfers_started > id);
         wait_until(transfers[id].start_ns + offset);
         pulse_both_resets();
-        first_cycle_read(tap_address(100, 7), 32'h4000_0000, $sformatf("both resets %0.1f ns into a transfer", offset));
+        read_after_reset(tap_address(100, 7), 32'h4000_0000, $sformatf("both resets %0.1f ns into a transfer", offset));
         restart_carrier_zero();
       end
+
+    accesses_after_release(1, 1, 0, "both resets released");
   endtask
 
   // run

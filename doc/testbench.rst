@@ -1,0 +1,351 @@
+cma_eq testbench
+================
+
+The testbench drives every port of ``cma_eq`` and checks every output
+against a bit-exact reference model. It is written from the specification
+and the interface specification, and it never looks inside the design. The
+same bench runs in Verilator for the sign-off command and in four states
+on the simulator, and a second top runs it at two lanes.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/cma_eq_tb.sv``
+     - ``cma_eq_tb``, the top, which connects the design to ``cma_eq_bench``, the driver and checker of every port (parameter ``LANES``)
+   * - ``tb/cma_model_pkg.sv``
+     - the reference model: ``cma_model`` (the adaptation order, step control and register map), ``cma_stager`` (splits the accepted samples into blocks as the stager does, short blocks included) and ``cma_source`` (QPSK at two samples a symbol through one multipath profile)
+   * - ``tests/cases/sui_profiles.svh``
+     - the delays and powers of the SUI-1 to SUI-6 profiles, from "Adaptive equalization in FPGA for WiMax channels", section 3.5.4
+   * - ``tests/lanes2_tb.sv``
+     - the top at ``LANES`` = 2, which reuses ``cma_eq_bench``
+   * - ``tb/models/``
+     - simulation models of the SRAM macro and the clock-gate cell
+
+``clk_core`` runs at the period given by ``+period_ns`` (13.333 ns by
+default) and ``hclk`` at 20 ns with a 3.7 ns offset, so the two clocks
+drift against each other. The scan inputs and ``test_mode`` are held at 0.
+The slave is alone on the bus, so ``ahb_ready`` follows ``ahb_readyout``.
+
+Each run starts with both resets asserted, releases ``core_rst_n`` at
+400 ns and ``hresetn`` 37 ns later, and then runs the test that
+``+test=NAME`` selects. The outputs of a domain are judged once its reset
+has been low for two clock edges.
+
+Sample and symbol streams
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test plans a stream of samples, block by block, with the gaps that the
+run asks for. Samples are offered at the falling edge of ``clk_core``, and
+the cycle in which each sample is accepted is recorded. When a block's
+``ch_sob`` sample is accepted, the block is run through the model at once,
+so the model sees blocks and completed AHB writes in the order in which
+the design accepts them. A block can also be held back behind a gate that
+the test opens later, which places an AHB access exactly between two
+blocks.
+
+Every symbol is compared with the model's next symbol in tag, I and Q. The
+bench also checks that ``sym_valid`` and the symbol stay unchanged until
+the symbol is taken, that no symbol arrives which the model does not
+expect, and that ``ch_ready`` and ``sym_valid`` are low from the asserting
+edge of ``core_rst_n`` and ``ch_ready`` stays low for the 256 cycles of
+the initialization.
+
+Where a run enables them, two timing checks apply:
+
+- latency, from the acceptance of a symbol's newest sample (position
+  2k + 15) to its first ``sym_valid`` cycle, at most 3G cycles (12 at four
+  lanes). The symbol 0 of a block that follows a block of its own carrier
+  may take 27 cycles at two lanes.
+- block period, 72 cycles between consecutive ``ch_sob`` acceptances at
+  four lanes. At two lanes it is 16G cycles, and 2G more after a block that
+  follows a block of its own carrier.
+
+AHB-Lite master
+~~~~~~~~~~~~~~~
+
+The master drives single word transfers at the falling edge of ``hclk``,
+each either after the previous response or pipelined into its data phase,
+and holds ``ahb_wdata`` through the data phase. It checks the two-cycle
+ERROR response, the zero-wait OKAY of IDLE, BUSY and unselected transfers,
+known ``ahb_readyout``, ``ahb_resp`` and read data, and ``ahb_readyout``
+high while ``hresetn`` is low. A transfer held for more than 4,000 wait
+states fails. An OKAY write enters the model when its response ends, which
+is the completion that the interface specification (Where requests meet)
+orders against block acceptance. A transfer in flight when ``hresetn``
+falls is recorded as abandoned, and its outcome is checked by the run.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - runs
+   * - ``signoff run signoff/cma_eq.toml --only lock,design,bench``
+     - every run in Verilator, as continuous integration does
+   * - ``make bench``
+     - the same with coverage and mutants
+   * - ``make sim``
+     - every run on the simulator in four states, logs in ``build/sim``
+   * - ``make lanes2``, ``make lanes2-sim``
+     - every run at two lanes, in Verilator and on the simulator
+
+The runs are the ``bench.plusargs`` entries of design.json. A run passes
+when its last line is ``BENCH PASS``. Each failed check prints a line
+``BENCH FAIL`` with its text, the time and the ``clk_core`` cycle, and the
+run stops after 20 of them (``+error_limit=N`` changes that). A watchdog
+ends a run after 4 ms of simulated time. Each run takes under 2 s in
+Verilator.
+
+Runs
+----
+
+Every run compares every symbol with the model and ends by waiting for
+the stream to drain and for every transfer to end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - stimulus
+     - checks beyond the symbols
+   * - ``workload``
+     - 128 carriers, each configured by AHB, three blocks each in turn, gapless, with the output always ready.
+     - Block period and latency. Prints the figures below and fails below 128 ksym/s.
+   * - ``sui``
+     - Six carriers on the six SUI profiles, 28 blocks each, with ENTER 256, EXIT 512 and BLOCKS 2, so that every carrier reaches tracking.
+     - STATE of each carrier against the model, tracking reached, mean dispersion of the last three blocks at most half that of the first, and every word of the carrier read back
+   * - ``gaps``
+     - Ten carriers, four rounds, random ``ch_valid`` gaps, most often before a block and before odd positions, which are the newest samples of symbols.
+     - Latency.
+   * - ``stall``
+     - Eight carriers, five rounds, ``sym_ready`` low for spells of 20 to 400 cycles, and short input gaps in every other round.
+     - Symbols only, since the stalls set the latency.
+   * - ``back_to_back``
+     - Runs of blocks of one carrier in a fixed order, with and without gaps. One carrier's block end against its next ``ch_sob`` at 24 offsets. A block end held by the output (below).
+     - Block period while gapless, latency, and every word of the carriers read back.
+   * - ``malformed``
+     - Blocks ended by ``ch_eob`` or by the next ``ch_sob`` at several positions, a late ``ch_sob`` in place of position 46, samples outside a block and blocks without ``ch_eob``.
+     - Latency, and every word of the carriers read back.
+   * - ``ahb_live``
+     - Tap and CONFIG writes between blocks, while a set retires, on a live carrier and on a kept set. Freeze set during a block and cleared between blocks, a bin rewritten between blocks, and tap reads while blocks run.
+     - A live tap read may return the value before one of the carrier's last two blocks. A frozen carrier's taps and STATE stay as they were. Every word is read back.
+   * - ``kept_writes``
+     - Every tap of a carrier rewritten while its block runs, then its next block released 0 to 19 or 30 cycles after the block's last sample, on frozen and on adapting carriers.
+     - Every write ends OKAY, and every word is read back.
+   * - ``registers``
+     - Every word after the initialization, the global registers and unused bits, wrong sizes and misaligned addresses, IDLE, BUSY and unselected transfers, unmapped words, pipelined writes and reads, and full-scale taps with the largest radius in traffic.
+     - Reset values, ERROR with no effect, zero-wait OKAY with no effect, unmapped words reading zero, and saturation through the model.
+   * - ``reset_core``
+     - ``core_rst_n`` alone in mid-block and in the lead-in, and swept over one bridge transfer in 6.1 ns steps. Accesses after the release (below).
+     - A read taken 30 to 50 ns into the reset ends in ERROR. After each reset the taps, CONFIG and the global registers read their defaults, and the next blocks start from them.
+   * - ``reset_ahb``
+     - ``hresetn`` alone, swept over one read and one write in 6.1 ns steps, with gapless traffic running. Accesses after the release (below).
+     - Block period and latency through every reset. A cut write leaves the old or the new value, a write answered OKAY is never lost, and an untouched reference tap reads unchanged.
+   * - ``reset_both``
+     - Both resets together in mid-block and swept over one transfer. Accesses after the release (below).
+     - As ``reset_core``.
+
+After the resets of the sweeps a read is issued at once, so it is taken in
+the first or the second ``hclk`` cycle after the release, depending on
+where the release falls. A read taken before the core left reset may end
+in ERROR, and it is then repeated.
+
+Accesses after a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset run ends with eight resets in mid-block. The pins are released
+1 ns after a rising edge of ``hclk``, and the master starts a write at the
+next falling edge, so the write is taken at the first rising edge after the
+release. The matching read of the same word follows in the write's data
+phase. In half of these resets the write instead starts one cycle later
+and is taken at the second rising edge. The words alternate between a
+CONFIG word and a tap word of one carrier, whose next block then runs with
+the written value against the model. The core leaves reset on the second
+``clk_core`` edge after ``core_rst_n`` rises, so half of the releases are
+placed where that edge comes after the first ``hclk`` edge. A write taken
+at that first edge then finds the core in reset, and a run that resets the
+core fails if no write was taken so.
+
+The bench records, for every transfer, whether the core had left reset
+when the transfer was taken, and judges each pair as follows:
+
+- A transfer taken while the core is in reset may end in ERROR, and then
+  has no effect. Any other transfer must end OKAY (interface
+  specification, Resets).
+- The read must return the model's value, that is the written value if
+  the write ended OKAY and the old value if it ended in ERROR. A further
+  read confirms the write's effect.
+- Each transfer may wait any number of cycles up to a bound. With the
+  core running the bound is 24 wait states, twice the 12 measured for a
+  bridge round trip. After a core reset it is 24 more than the ``hclk``
+  cycles that cover the core's reset synchronizer and its initialization
+  (258 ``clk_core`` cycles, or 172 ``hclk`` cycles at 13.333 ns), 196 in
+  all.
+- The bench checks its own timing: the write must be taken in the cycle
+  that the test names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset released
+     - write taken
+     - wait states, write
+     - wait states, read
+   * - ``hresetn``
+     - first or second cycle
+     - 10 to 12
+     - 11 to 12
+   * - ``core_rst_n``
+     - first or second cycle, core running or in reset
+     - 175 to 176
+     - 11 to 12
+   * - both
+     - first or second cycle, core running or in reset
+     - 175 to 176
+     - 11 to 12
+
+The figures come from the sign-off command's bench runs on the slave that
+holds a transfer addressed while its reset synchronizer releases. Every
+transfer there ended OKAY.
+
+Held block end
+~~~~~~~~~~~~~~
+
+The last part of ``back_to_back`` sends two blocks of one carrier back to
+back and holds ``sym_ready`` low from the moment the first block's symbol 10
+is taken until six cycles after the second block's position 14 is
+accepted. The first block's symbols 11 to 14 take the four output credits,
+so its symbol 15 cannot issue while the second block's lead-in arrives.
+The stager must then hold position 15 until the update side has drained
+four steps past the first block's last issue (specification, Update side),
+and the second block's symbol 0 is checked against the latency limit. The
+first block's own latency is not checked, because the held output sets
+it.
+
+Figures
+-------
+
+The ``workload`` run prints two lines that the sign-off command records as
+``bench_carrier_ksps`` and ``bench_latency_symbols``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - definition
+     - required
+     - measured
+   * - ``FIGURE carrier_ksps``
+     - the slowest carrier's symbol rate, 16 (n - 1) symbols over the time from the output of symbol 0 of its first block to that of its last, with n = 3 blocks
+     - at least 128
+     - 130.2
+   * - ``FIGURE latency_symbols``
+     - the worst latency of the run in cycles, divided by G
+     - at most 3
+     - 3.000 (12 cycles)
+
+The measured values come from the sign-off command's bench runs in
+Verilator at four lanes. At two lanes the same run prints 146.5 and 2.500
+on the simulator (``make lanes2-sim``).
+
+Mutants
+-------
+
+The sign-off command draws single-bit mutants from the RTL and reruns the
+bench against each (``make bench``). A mutant counts as caught when a run
+fails or hangs. Before the held block end was added, the bench caught 28
+of 30 mutants in the draw over all modules and 16 of 20 in control logic,
+and left six survivors. With it, the same draw gives 28 of 30 and 17 of
+20. The five survivors that remain cannot be told from the design at the
+ports, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - place
+     - change
+     - verdict
+   * - ``issue_control``, ``lead_ok``
+     - ``!drain_next || (drained_next >= 5'd4)`` stuck at 1
+     - caught by ``back_to_back`` (held block end): symbol 0 of the second block takes 16 cycles against 12
+   * - ``combiner``, saturation of ``rounded_i``
+     - bit 2 stuck at 1 at the input of ``value < -16'sd2048``
+     - equivalent
+   * - ``context_control``, ``end_done``
+     - bit 0 stuck at 1 in the OR that sets ``end_done[end_parity]``
+     - equivalent
+   * - ``context_control``, ``bank_request``
+     - request forced high in every cycle with no init, block start, state read or end write
+     - equivalent
+   * - ``lane_filter`` of lane 1, ``valid_2``
+     - reset lost
+     - equivalent
+   * - ``bridge_core``, ``access_valid``
+     - reset lost
+     - equivalent
+
+Saturation comparison
+~~~~~~~~~~~~~~~~~~~~~
+
+Forcing bit 2 high can only raise a value, by at most 4, so the comparison
+can change only for a value from -2052 to -2049. Those are 16'hF7FC to
+16'hF7FF, whose bit 2 is already 1. The comparison therefore gives the same
+result for every input, which an exhaustive check over all 65,536 values
+confirms.
+
+End flag of a slot
+~~~~~~~~~~~~~~~~~~
+
+``end_done[s]`` tells a back-to-back block in the other slot that the
+previous block's end state is ready, and nothing else reads it. The mutant
+also sets ``end_done[0]`` when a block in slot 1 ends. That differs from
+the design only when a block C in slot 1 bypasses the state read because
+it follows block B of its own carrier in slot 0, and B has not ended when
+C's state read comes. C then takes the last end state written, which is
+that of an earlier block, instead of waiting. A bypass is set only when B
+is full and not frozen, so B's end always follows, and at that end the
+design and the mutant both store B's end state into C's slot. The error
+unit first reads C's shift when C's symbol 0 leaves the combiner. That is
+at least 12 cycles after B's symbol 15 does, because C's first issue waits
+for 2G drain steps after B's last issue, and it is long after C's own
+``ch_sob``, which closes B. B's end state is stored five cycles after B's
+symbol 15 leaves the combiner, or three cycles after B is closed if that
+comes later. The wrong value is therefore always replaced before it is
+read. STATE reads come from the bank, which the mutant does not change.
+
+Idle context reads
+~~~~~~~~~~~~~~~~~~
+
+The mutant reads context word 0 in every cycle that requests nothing, with
+the write enable low. A read changes no memory word. Every user of the
+context bank's read data takes it exactly three cycles after its own
+request: the CONFIG and STATE loads at a block start (``config_delay[2]``
+and ``state_delay[2]``) and an AHB read (``bank_count`` equal to 1). An
+idle read is never issued in the cycle of such a request, so no user sees
+its data.
+
+Lost resets of valid_2 and access_valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without its reset, each register loads its normal next value at every
+``clk_core`` edge, also during reset. ``valid_2`` loads ``valid_1``, which
+the reset holds at 0, and ``access_valid`` loads the bridge's start
+condition, which is 0 while the reset holds the bridge in RELEASE. The
+core's reset synchronizer releases the core only on the second
+``clk_core`` edge after ``core_rst_n`` rises, and both edges come while the
+core is still in reset, so both registers are 0 when the core leaves
+reset, as in the design. Between the assertion of the reset and the next
+clock edge, ``access_valid`` is read only by ``context_control``, whose
+registers are held in reset, and ``valid_2`` only enables the lane sum,
+which is restarted by the first group of every symbol before it is used.
+With ``test_mode`` high the synchronizer is bypassed, but that mode loads
+every register through the scan chains.
