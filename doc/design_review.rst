@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan
-added cases D1 to D4, and the first placements added D5. Each finding below gives the failing case, its
+added cases D1 to D4, the first placements added D5, and the first routed
+sign-off added D6 and D7. Each finding below gives the failing case, its
 severity, the fix taken into the specification, and the testbench run or
 flow run that covers it. Run names are the testbench's plusargs
 (``+test=NAME``).
@@ -101,9 +102,19 @@ flow run that covers it. Run names are the testbench's plusargs
      - ``hresetn`` falling near the core's capture of a bridge write clears address bits while the write flag is still seen, so a write can land at another carrier's tap.
      - serious
      - The bridge's address, write flag and write data, and the read data returned, sit in registers without reset, loaded only while the handshake is idle.
-     - ``resets`` (``hresetn`` in each phase of a transfer)
+     - ``reset_ahb``, ``reset_both`` (``hresetn`` in each phase of a transfer)
    * - D5
      - With the lanes' registers fenced into the strips beside their banks, about 7,800 nets cross from the strips into the elbow over 240 to 390 um of edge, and global routing on met1 to met4 fails with a third of the die over capacity.
      - serious
      - The standard cells are placed freely around the macros, so the lanes gather in the elbow; the bank paths are register to register through the wrappers' launch and capture registers. Placed timing met with +1.38 ns and global routing left 24 overflows.
      - placement and global-route runs in runs/placement.rst; routed timing and sign-off slack
+   * - D6
+     - ``hresetn`` rises, and the next ``hclk`` cycle carries a write to a CONFIG word. The slave is still held by its reset synchronizer, so the data phase ends OKAY, the write is never performed, and a read-back returns the old value. An AHB-Lite master may start a transfer in the first cycle after reset.
+     - serious
+     - Two flops without reset take an address phase in the two cycles before the slave leaves reset and hold ``ahb_readyout`` low, and the slave then takes the transfer from its idle state. Nothing is taken on the first edge after ``hresetn`` falls, and the fabric keeps ``ahb_trans`` IDLE while ``hresetn`` is low.
+     - ``reset_ahb``, ``reset_both`` (write and read-back in the first and second cycle after each release); both failed on the frozen RTL
+   * - D7
+     - The equivalence proof of the placed netlist was taken to need the RTL's unknown values as don't-care, on a difference traced to reads past the end of three-entry arrays.
+     - minor
+     - No such read exists: every read of the three tap sets compares the set pointer with each set or uses one-hot selects, so a pointer of 3 reads 0. The proof now runs without the don't-care setting and closes.
+     - ``make equivalence`` (runs/equivalence.rst)

@@ -64,8 +64,10 @@ Clocks and resets
 ``clk_core`` (75 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
 Both enter on the south edge. Each reset is asserted asynchronously and
 leaves the block's logic on the second rising edge of its clock after the
-pin rises; the fabric may address the AHB slave from the third ``hclk``
-cycle after ``hresetn`` rises. Each reset must be held low for at least
+pin rises. The fabric may address the AHB slave from the first ``hclk``
+cycle after ``hresetn`` rises; the slave holds such a transfer with wait
+states until it has left reset. While ``hresetn`` is low the fabric must
+drive ``ahb_trans`` IDLE. Each reset must be held low for at least
 200 ns. After ``core_rst_n`` the block initializes its memories for 256
 cycles of ``clk_core``, with ``ch_ready`` low and AHB accesses waiting.
 

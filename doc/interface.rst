@@ -9,7 +9,8 @@ Ports
 -----
 
 Every input goes to a flip-flop and every output comes straight from a
-flip-flop, so no path runs from an input to an output.
+flip-flop, except ``ahb_readyout``, which is a gate on three flip-flops
+(see Resets). No path runs from an input to an output.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +343,14 @@ Resets
 
 Both resets may be asserted together. Each domain leaves reset on the
 second rising edge of its clock after its reset pin rises, because the
-release passes a two-stage synchronizer. The fabric's first transfer after
-``hresetn`` may therefore start in the third ``hclk`` cycle after the rise,
-and a transfer addressed earlier is not taken. A transfer in the first
-cycle after that is taken as usual and answered once the bridge is idle.
+release passes a two-stage synchronizer. The fabric may start a transfer in
+the first ``hclk`` cycle after ``hresetn`` rises. A transfer addressed in
+that cycle or the next is held with ``ahb_readyout`` low until the slave
+has left reset, and is then taken as usual. While ``hresetn`` is low the
+fabric must drive ``ahb_trans`` IDLE, as AHB-Lite requires of every master;
+an address phase still on the bus at the first ``hclk`` edge after
+``hresetn`` falls is ignored, and ``ahb_readyout`` stays high throughout
+the reset.
 
 The AHB side sees the core's reset state through a synchronizer, 35 to
 90 ns late. A transfer taken while the core is in reset gets ERROR after

@@ -36,7 +36,15 @@ module ahb_slave (
   logic        acknowledge_sync;
   logic        core_ready;
   logic        take;
+  logic        reset_held;
+  logic        early_first;
+  logic        early_second;
+  logic        early;
+  logic        accept;
+  logic        readyout;
+  logic        transfer_malformed;
   logic        malformed;
+  logic        accept_malformed;
   logic        waiting;
   logic        start;
   logic        complete;
@@ -69,6 +77,22 @@ module ahb_slave (
   assign take = ahb_sel & ahb_ready & ahb_trans[1];
   assign malformed = (ahb_size != 3'b010) | (ahb_addr[1:0] != 2'b00);
 
+  // transfers addressed while the reset synchronizer releases
+  // These flops have no reset, so that they can take an address phase in the two cycles before rst_n rises;
+  // the slave holds such a transfer with wait states and starts it from READY. Nothing is taken on the first
+  // edge after rst_n falls, because the master may still show its address phase then, and AHB-Lite keeps
+  // HTRANS IDLE for the rest of the reset.
+  always_ff @(posedge hclk) begin
+    reset_held <= !rst_n;
+    early_first <= reset_held & !rst_n & take;
+    early_second <= !rst_n & early_first;
+  end
+
+  assign early = early_first | early_second;
+  assign accept = take | early;
+  assign accept_malformed = early ? transfer_malformed : malformed;
+  assign ahb_readyout = readyout & !early;
+
   // bridge handshake
   assign waiting = (state == DATA) | (state == PENDING);
   assign start = waiting & !acknowledge_sync & core_ready;
@@ -81,18 +105,18 @@ module ahb_slave (
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= READY;
-      ahb_readyout <= 1'b1;
+      readyout <= 1'b1;
       ahb_resp <= 1'b0;
       bridge_request <= 1'b0;
       settle <= '0;
     end else begin
       case (state)
         READY: begin
-          ahb_readyout <= !take;
-          ahb_resp <= take & malformed;
-          if (take & malformed) begin
+          readyout <= !accept;
+          ahb_resp <= accept & accept_malformed;
+          if (accept & accept_malformed) begin
             state <= ERROR;
-          end else if (take) begin
+          end else if (accept) begin
             state <= DATA;
           end
           settle <= '0;
@@ -118,19 +142,19 @@ module ahb_slave (
             bridge_request <= 1'b0;
           end else if (acknowledge_sync) begin
             state <= READY;
-            ahb_readyout <= 1'b1;
+            readyout <= 1'b1;
             bridge_request <= 1'b0;
           end
         end
 
         ERROR: begin
           state <= READY;
-          ahb_readyout <= 1'b1;
+          readyout <= 1'b1;
         end
 
         default: begin
           state <= READY;
-          ahb_readyout <= 1'b1;
+          readyout <= 1'b1;
           ahb_resp <= 1'b0;
           bridge_request <= 1'b0;
         end
@@ -152,6 +176,7 @@ module ahb_slave (
     if ((state == READY) & take) begin
       transfer_address <= ahb_addr[13:2];
       transfer_write <= ahb_write;
+      transfer_malformed <= malformed;
     end
 
     if ((state == DATA) & transfer_write) begin
