@@ -49,7 +49,7 @@ synth: $(FLOW)/synth/$(TOP).v
 # stage(name, previous database, scripts, further steps)
 define stage
 $(STAMPS)/$(1): $(RESULTS)/$(2).odb FORCE
-	@scripts/stamp.sh $$@ $(RESULTS)/$(2).odb flow/config.mk $(3)
+	@scripts/stamp.sh $$@ $(RESULTS)/$(2).odb flow/config.mk flow/layer_rc.tcl $(3)
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(FLOW)/make
@@ -72,11 +72,11 @@ $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl)
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,flow/pins.tcl))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/place_repair.tcl))
-$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/place_legalize.tcl,do-3_place do-3_place.sdc))
+$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/place_legalize.tcl flow/scan_stitch.tcl,do-3_place do-3_place.sdc))
 
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts_post.tcl,do-4_cts))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts_pre.tcl flow/cts_post.tcl,do-4_cts))
 $(eval $(call stage,5_1_grt,4_1_cts,flow/route_antennas.tcl))
-$(eval $(call stage,5_2_route,5_1_grt))
+$(eval $(call stage,5_2_route,5_1_grt,flow/route_decap.tcl))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
 
@@ -94,7 +94,7 @@ ECO := $(FLOW)/results/sky130hd/$(TOP)/eco
 ECO_FILL := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
-	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl
+	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl
 
 $(ECO)/6_1_fill.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO) $(FLOW)/make
@@ -188,7 +188,14 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(WITHDRAWN_CHECK) $(FLOW)/6_final.v $(FLOW)/final.def || status=1; \
+	rm -rf $(FLOW)/clock_report $(FLOW)/clock_report.txt; \
+	$(MAKE) --no-print-directory clock-report SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
 	exit $$status
+
+# scan links of the final database: buffers on them, length and the longest jump
+.PHONY: scan-report
+scan-report: $(ECO)/6_final.odb
+	DATABASE=$< $(PNR) scripts/scan_report.tcl 2>&1 | grep "^scan_report"
 
 # the placed layout as a picture
 image: $(FLOW)/3_5_place_dp.def
@@ -206,3 +213,5 @@ bench: kit
 .PHONY: ci bench
 ci: bench ci-flow equivalence early check-floorplan xprop
 	@echo "6 passed, 0 failed"
+
+include clock_report.mk

@@ -25,11 +25,16 @@ export FAST_LIB_FILES = $(call kit_list,cells_fast) $(call kit_list,design_lib)
 
 export NUM_CORES = 8
 
+# wire values measured against the kit's extraction, in place of the platform's
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/layer_rc.tcl
+
 # floorplan: the bounding box less its north-east quarter
 export DIE_AREA = 0 0 2571.40 0 2571.40 1275.68 1285.70 1275.68 1285.70 2551.36 0 2551.36
 export CORE_AREA = 10.12 10.88 2561.28 10.88 2561.28 1264.80 1275.58 1264.80 1275.58 2540.48 10.12 2540.48
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macro_place.tcl
+# tap banks: ends (far ends of the legs) or elbow (beside the elbow, port 0 facing it)
+export BANK_ARRANGEMENT ?= ends
 # the macro script sets its own keep-outs
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
@@ -47,12 +52,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_legalize.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
-# clock tree: timing repair runs in the hook, after the constraints are read against the tree
+# clock tree: gates moved to their registers first; timing repair runs in the hook, after the constraints
+# are read against the tree
+export PRE_CTS_TCL = $(PROJECT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing: the stock antenna repair after global routing, then ours with margin; metal fill is left out
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_decap.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export USE_FILL = 0

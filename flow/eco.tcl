@@ -6,7 +6,7 @@ foreach lib [split [string trim [exec cat $::env(KIT)/cells_typical.list $::env(
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 
 # only new and resized cells move
 remove_fillers

@@ -32,25 +32,67 @@ if {[array size bank] != 9} {
 set column_gap 60.0
 set row_gap 64.8
 
-# west leg: banks 0 to 3 in the north-west corner, port 0 (mirrored to the south-east corner) toward lanes 0 and 1
-set left $west
-set right [expr {$west + $width + $column_gap}]
-set upper [expr {$north - $height}]
-set lower [expr {$north - 2 * $height - $row_gap}]
-place_macro -macro_name $bank(0) -location [list $left $upper] -orientation MY -exact
-place_macro -macro_name $bank(1) -location [list $right $upper] -orientation MY -exact
-place_macro -macro_name $bank(2) -location [list $left $lower] -orientation MY -exact
-place_macro -macro_name $bank(3) -location [list $right $lower] -orientation MY -exact
+# soft keep-outs 30 um deep over the mouths of a block's channels that open into the core
+proc keep_channels_clear {left bottom bank_width bank_height column_gap row_gap} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set depth 30.0
+  set right [expr {$left + 2 * $bank_width + $column_gap}]
+  set top [expr {$bottom + 2 * $bank_height + $row_gap}]
+  set row_low [expr {$bottom + $bank_height}]
+  set row_high [expr {$row_low + $row_gap}]
+  set column_low [expr {$left + $bank_width}]
+  set column_high [expr {$column_low + $column_gap}]
+  if {$left * $dbu > [$core xMin] + $dbu} {
+    create_blockage -soft -region [list $left $row_low [expr {$left + $depth}] $row_high]
+  }
+  if {$right * $dbu < [$core xMax] - $dbu} {
+    create_blockage -soft -region [list [expr {$right - $depth}] $row_low $right $row_high]
+  }
+  if {$bottom * $dbu > [$core yMin] + $dbu} {
+    create_blockage -soft -region [list $column_low $bottom $column_high [expr {$bottom + $depth}]]
+  }
+  if {$top * $dbu < [$core yMax] - $dbu} {
+    create_blockage -soft -region [list $column_low [expr {$top - $depth}] $column_high $top]
+  }
+}
 
-# south leg: banks 4 to 7 in the south-east corner, port 0 (mirrored to the north-west corner) toward lanes 2 and 3
-set left [expr {$east - 2 * $width - $column_gap}]
-set right [expr {$east - $width}]
-set upper [expr {$south + $height + $row_gap}]
-set lower $south
-place_macro -macro_name $bank(4) -location [list $left $upper] -orientation MX -exact
-place_macro -macro_name $bank(5) -location [list $left $lower] -orientation MX -exact
-place_macro -macro_name $bank(6) -location [list $right $upper] -orientation MX -exact
-place_macro -macro_name $bank(7) -location [list $right $lower] -orientation MX -exact
+# a 2 x 2 block of banks from its south-west corner, listed west to east in the lower row, then the upper
+proc place_block {banks left bottom bank_width bank_height column_gap row_gap orientation} {
+  set right [expr {$left + $bank_width + $column_gap}]
+  set upper [expr {$bottom + $bank_height + $row_gap}]
+  foreach name $banks location [list [list $left $bottom] [list $right $bottom] [list $left $upper] [list $right $upper]] {
+    place_macro -macro_name $name -location $location -orientation $orientation -exact
+  }
+  keep_channels_clear $left $bottom $bank_width $bank_height $column_gap $row_gap
+}
+
+set arrangement $::env(BANK_ARRANGEMENT)
+if {$arrangement eq "ends"} {
+  # west leg: banks 0 to 3 in the north-west corner, port 0 (mirrored to the south-east corner) toward lanes 0 and 1
+  place_block [list $bank(2) $bank(3) $bank(0) $bank(1)] $west [expr {$north - 2 * $height - $row_gap}] \
+    $width $height $column_gap $row_gap MY
+
+  # south leg: banks 4 to 7 in the south-east corner, port 0 (mirrored to the north-west corner) toward lanes 2 and 3
+  place_block [list $bank(5) $bank(7) $bank(4) $bank(6)] [expr {$east - 2 * $width - $column_gap}] $south \
+    $width $height $column_gap $row_gap MX
+} elseif {$arrangement eq "elbow"} {
+  # west leg: banks 0 to 3 just north of the elbow, port 0 facing south into it; the block's bottom is moved
+  # down from the north edge by whole 6.9 um routing cells, to the first line above the south leg's core
+  set elbow_north [expr {$north - ($north - $south) / 2}]
+  set bottom [expr {$north - 2 * $height - $row_gap}]
+  set bottom [expr {$bottom - 6.9 * floor(($bottom - $elbow_north) / 6.9)}]
+  place_block [list $bank(2) $bank(3) $bank(0) $bank(1)] $west $bottom $width $height $column_gap $row_gap MY
+
+  # south leg: banks 4 to 7 just east of the elbow, mirrored so that port 0's address pins face west into it
+  # and its data pins face north, or west along the channel between the rows; turning the banks would lay
+  # their met4 supply pins along the met5 straps
+  set elbow_east [expr {$west + ($east - $west) / 2}]
+  place_block [list $bank(5) $bank(7) $bank(4) $bank(6)] [expr {$elbow_east + $column_gap / 2}] $south \
+    $width $height $column_gap $row_gap MX
+} else {
+  utl::error FLW 903 "BANK_ARRANGEMENT is ends or elbow, not $arrangement"
+}
 
 # context bank in the elbow's south-west corner, port 0 toward the elbow
 place_macro -macro_name $bank(8) -location [list $west $south] -orientation R180 -exact
@@ -58,14 +100,3 @@ place_macro -macro_name $bank(8) -location [list $west $south] -orientation R180
 foreach number [array names bank] {
   [$block findInst $bank($number)] setPlacementStatus FIRM
 }
-
-# soft keep-outs over the channel mouths, 30 um deep
-set depth 30.0
-set west_block_east [expr {$west + 2 * $width + $column_gap}]
-set west_block_south [expr {$north - 2 * $height - $row_gap}]
-set south_block_west [expr {$east - 2 * $width - $column_gap}]
-set south_block_north [expr {$south + 2 * $height + $row_gap}]
-create_blockage -soft -region [list [expr {$west_block_east - $depth}] [expr {$north - $height - $row_gap}] $west_block_east [expr {$north - $height}]]
-create_blockage -soft -region [list [expr {$west + $width}] $west_block_south [expr {$west + $width + $column_gap}] [expr {$west_block_south + $depth}]]
-create_blockage -soft -region [list $south_block_west [expr {$south + $height}] [expr {$south_block_west + $depth}] [expr {$south + $height + $row_gap}]]
-create_blockage -soft -region [list [expr {$east - $width - $column_gap}] [expr {$south_block_north - $depth}] [expr {$east - $width}] $south_block_north]

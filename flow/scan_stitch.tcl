@@ -1,4 +1,5 @@
-# chains by location after the first global placement: chains 0 to 7 on clk_core, chain 8 on hclk
+# chains by location, after the first global placement and again on the legal placement:
+# chains 0 to 7 on clk_core, chain 8 on hclk
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains {clk_core {0 1 2 3 4 5 6 7} hclk {8}}
@@ -38,23 +39,84 @@ foreach inst [$block getInsts] {
     utl::error FLW 930 "scan flop [$inst getName] is clocked by no chain's clock ($clock)"
   }
   lassign [$inst getLocation] x y
-  lappend members($clock) [list $inst $x $y]
+  lappend members($clock) [list $inst $x $y [[$inst findITerm CLK] getNet]]
 }
 
-# serpentine over bands 100 um tall, west to east and back
-set band [expr {100 * $dbu}]
+# serpentine over bands of a given height, west to east and back
 proc serpentine {items band} {
   set keyed {}
   foreach item $items {
     lassign $item inst x y
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
   }
   set order {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend order [lindex $item 2]
   }
   return $order
+}
+
+proc chain_length {items} {
+  set length 0
+  set previous ""
+  foreach item $items {
+    lassign $item inst x y
+    if {$previous ne ""} {
+      lassign $previous - x0 y0
+      incr length [expr {abs($x - $x0) + abs($y - $y0)}]
+    }
+    set previous $item
+  }
+  return $length
+}
+
+# flops behind one clock gate kept together, the gates taken in serpentine order of their centres
+proc grouped {items band} {
+  set groups [dict create]
+  foreach item $items {
+    dict lappend groups [lindex $item 3] $item
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $members {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set order {}
+  foreach centre [serpentine $centres $band] {
+    lappend order {*}[serpentine [dict get $groups [lindex $centre 0]] $band]
+  }
+  return $order
+}
+
+# the shortest of a few band heights, with and without the clock gates' groups
+proc shortest_order {items} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach band_um {10 15 20 30 50 100} {
+    set band [expr {$band_um * $dbu}]
+    foreach kind {flat grouped} order [list [serpentine $items $band] [grouped $items $band]] {
+      set length [chain_length $order]
+      if {$best eq "" || $length < $best_length} {
+        set best $order
+        set best_length $length
+        set best_band $band_um
+        set best_kind $kind
+      }
+    }
+  }
+  utl::info FLW 934 "scan order: $best_kind, bands of $best_band um, [format %.1f [expr {$best_length / double($dbu) / 1000}]] mm"
+  set result {}
+  foreach item $best {
+    lappend result [lindex $item 0]
+  }
+  return $result
 }
 
 # a synchronizer's first stage is followed by its own second stage, so that no chain ends on it
@@ -90,10 +152,16 @@ proc is_first_stage {inst} {
   return [regexp {\.stage1(\$.*)?$} [$inst getName]]
 }
 
-# the scan output leaves its tie and takes the last flop's output
+# the scan output takes the last flop's output: through the port's own buffer where there is one, else
+# directly, with the tie that held it removed
 proc drive_port {block port net} {
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
+  set driver [$old getFirstOutput]
+  if {$driver ne "NULL" && [string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+    [[$driver getInst] findITerm A] connect $net
+    return
+  }
   $bterm disconnect
   $bterm connect $net
   for {set depth 0} {$depth < 2 && $old ne "NULL"} {incr depth} {
@@ -117,11 +185,80 @@ proc drive_port {block port net} {
   }
 }
 
+# the scan input's net behind the port's own buffer, where there is one
+proc port_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match *__buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+# buffers and inverters left driving nothing
+proc sweep {block} {
+  set removed 0
+  set swept 1
+  while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+      if {![regexp {__(buf|inv|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output "NULL"
+      set input "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        } elseif {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$input ne "NULL" && [llength [$input getBTerms]]} {
+        continue
+      }
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set swept 1
+    }
+  }
+  return $removed
+}
+
+set flops {}
 foreach {clock numbers} $chains {
-  set order [pair_stages [serpentine $members($clock) $band]]
+  foreach member $members($clock) {
+    lappend flops [lindex $member 0]
+  }
+}
+set stitched 0
+foreach inst $flops {
+  if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched} {
+  foreach inst $flops {
+    [$inst findITerm SCD] disconnect
+  }
+  utl::info FLW 932 "chains taken apart: [sweep $block] cells that served only them removed"
+}
+
+foreach {clock numbers} $chains {
+  set order [pair_stages [shortest_order $members($clock)]]
   set count [llength $numbers]
   set total [llength $order]
   set start 0
+  set length 0
   foreach number $numbers {
     set index [lsearch $numbers $number]
     set end [expr {($index + 1) * $total / $count}]
@@ -131,7 +268,7 @@ foreach {clock numbers} $chains {
     set chain [lrange $order $start [expr {$end - 1}]]
     set start $end
 
-    set previous [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set previous [port_net $block "scan_in\[$number\]"]
     foreach inst $chain {
       [$inst findITerm SCD] connect $previous
       set previous [[$inst findITerm Q] getNet]
@@ -139,4 +276,7 @@ foreach {clock numbers} $chains {
     drive_port $block "scan_out\[$number\]" $previous
     utl::info FLW 931 "chain $number on $clock: [llength $chain] flops"
   }
+}
+if {$stitched} {
+  utl::info FLW 933 "after stitching: [sweep $block] more cells removed"
 }

@@ -21,7 +21,7 @@ foreach corner {slow fast} {
 }
 read_db $database
 read_sdc constraints/cma_eq.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
   set extract_corners {slow max fast min}
   source flow/extract.tcl
