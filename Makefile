@@ -215,3 +215,6 @@ ci: bench ci-flow equivalence early check-floorplan xprop
 	@echo "6 passed, 0 failed"
 
 include clock_report.mk
+
+# hand-off views for chip integration, read back by the tools that use them
+include handoff.mk
