@@ -49,8 +49,8 @@ Power
 The block's supplies are VDD and VSS (the SRAMs' vccd1 and vssd1 are
 joined to them). Its own grid ends on met4: met1 rails and met4 straps
 1.6 um wide at a 54.4 um pitch for each net. The block expects the chip's
-met5 grid of 1.6 um straps at a 100 um pitch, VDD on y = 50 + 100 k um and
-VSS on y = 100 + 100 k um in the block's coordinates, and joins it at every
+met5 grid of 1.6 um straps at a 100 um pitch, VDD on y = 100 + 100 k um and
+VSS on y = 50 + 100 k um in the block's coordinates, and joins it at every
 crossing with its met4 straps. Over each SRAM the block carries its own
 met5 straps on exactly those tracks, extended 60 um to either side, because
 the SRAMs' rings can only be reached from met5. The chip's met5 straps must
@@ -106,6 +106,72 @@ Test
 ----
 
 Scan chains 0 to 7 run on ``clk_core`` and chain 8 on ``hclk``, with 809
-or 810 flops on each ``clk_core`` chain and 137 on chain 8 in the placed
-layout (the scan shift simulation prints the figures for each layout).
+or 810 flops on each ``clk_core`` chain and 141 on chain 8 in the final
+layout (the scan shift simulation prints the figures for each layout). The
+chains are ordered by position within each clock, so the chip's test
+program must take the order from the final netlist.
 Shift runs at 20 MHz with ``scan_en`` and ``test_mode`` high.
+
+Fill and decoupling
+-------------------
+
+The block's whitespace holds 1.9 nF of decap cells (49,376 cells of
+sky130_fd_sc_hd__decap_3 to decap_12), placed before detailed routing, and
+the rest of each row holds the kit's fill cells, so every row is full from
+end to end. The block has no metal fill, and the kit's density rules were
+not run on it. The chip's fill must therefore keep out of the block's
+outline on li1 and met1 to met4, and keep met5 fill off the tracks of the
+chip grid's straps; the block's LEF obstructs those layers over the L, and
+met5 only over the SRAMs' straps.
+
+Hand-off views
+--------------
+
+``make handoff``, after ``make signoff``, writes the views into
+build/handoff and reads each one back with the tool that uses it
+(runs/handoff.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - cma_eq.gds
+     - kit cells and SRAMs merged, pin shapes drawn as metal
+   * - abstract
+     - cma_eq.lef
+     - SIZE is the bounding box; obstructions cover the L on li1 and met1 to met4, and met5 over the SRAMs; the notch stays open for the channelizer's buffer; gate and diffusion areas on the pins
+   * - timing models
+     - cma_eq_ss_100C_1v60.lib, cma_eq_tt_025C_1v80.lib, cma_eq_ff_n40C_1v95.lib
+     - the func mode, one corner per session, from constraints without the input driving cell
+   * - netlists
+     - cma_eq.v, cma_eq.pg.v
+     - without and with supply pins
+   * - parasitics
+     - cma_eq_ss_100C_1v60.spef and the tt and ff files
+     - the kit's extraction rules (max, nom, min)
+   * - constraints
+     - cma_eq_func.sdc, cma_eq_shift.sdc
+     - as the timer holds them with the clock tree built
+
+The timing models carry the block's derates in their setup and hold arcs
+but not in their delay arcs, so the chip applies its own 5% cell derate to
+the instance. Against the flat netlist with the same parasitics, a model
+reads at most 20 ps more slack at a port (the model is written by the
+router's delay calculator), so the chip should keep 20 ps of margin on the
+block's port paths. The func models keep the arcs to ``scan_out``, which
+the chip's constraints must set false in functional mode. There is no
+shift-mode model.
+
+Not checked
+-----------
+
+These were not checked on the block and are left to the chip or to a later
+release: current density in the grid and on signal wires; metal density
+and fill; timing through the SRAMs at ss and ff, which rests on their
+typical-only Liberty (the timer's figures there are estimates); placement
+and routing of a chip against the LEF; dynamic IR drop and the decap's
+effect on it; DRC and LVS of the hand-off GDS apart from the sign-off run on
+the same layout.

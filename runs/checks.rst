@@ -57,3 +57,11 @@ Its chain tracing first failed on the good layout too, because it did not
 follow the repair's buffer and inverter cells (``bufbuf``, ``bufinv``); the
 list of cells it follows was widened until all 6,612 scan flops were found
 on their chains.
+
+The notch pins' order is checked on the final database too. With
+``ch_valid`` moved 10 um north along the notch's west edge in a scratch
+copy of the final database, the check fails::
+
+   FAIL: port ch_valid is not on the notch's inner edges
+   FAIL: port ch_valid lies 35.02 um along the notch's west edge, not 20.0 um
+   check_floorplan: 2 failures

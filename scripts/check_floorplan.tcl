@@ -201,6 +201,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# notch pins in the integration notes' order: one every 5 um from 20 um off the notch's corner
+proc bits {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+set notch_order [list west [concat ch_valid ch_ready ch_sob ch_eob [bits ch_tag 7]] \
+  south [concat [bits ch_i 10] [bits ch_q 10]]]
+foreach {edge names} $notch_order {
+  set along 20.0
+  foreach name $names {
+    set box [[lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0] getBox]
+    if {$edge eq "west"} {
+      set offset [expr {([$box yMin] + [$box yMax]) / 2.0 - $notch_y}]
+    } else {
+      set offset [expr {([$box xMin] + [$box xMax]) / 2.0 - $notch_x}]
+    }
+    if {abs($offset / $dbu - $along) > 0.5} {
+      fail "port $name lies [um $offset] um along the notch's $edge edge, not $along um"
+    }
+    set along [expr {$along + 5.0}]
+  }
+}
+
 # scan: no plain flop left, nine chains within their clock, none ending on a synchronizer's first stage
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

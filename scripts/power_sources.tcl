@@ -1,4 +1,4 @@
-# feed points of the chip grid: where its met5 straps (100 um pitch, VDD at 50 um, VSS at 100 um) cross the
+# feed points of the chip grid: where its met5 straps (100 um pitch, VDD at 100 um, VSS at 50 um) cross the
 # block's met4 straps of the same net, and on each met5 strap over the SRAMs
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -11,7 +11,7 @@ set met5 [$tech findLayer met5]
 
 set channel [open $::env(SOURCES) w]
 puts $channel "\[power\]"
-foreach name {VDD VSS} first {50 100} {
+foreach name {VDD VSS} first {100 50} {
   set points {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
