@@ -111,6 +111,51 @@ so every figure through them is an estimate.
      -
      -
      - equivalence.rst
+   * - two lanes, both simulators
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes2.rst
+   * - wire values measured against the kit's extraction
+     - timing of saved databases
+     - +0.67 measured, +0.88 sign-off (first layout)
+     - 0
+     - +0.085
+     -
+     -
+     -
+     - correlation.rst
+   * - measured wire values, scan order, gates at their registers, decap; banks at the ends and beside the elbow
+     - global route
+     - +1.40 ends, +1.33 elbow (estimate)
+     - 0
+     - +0.108 ends
+     - 0.5% and 1.2% of the die over 100%
+     -
+     -
+     - closure.rst
+   * - new flow to GDS, sign-off's slack, clocks, electrical, power and ir checks
+     - GDS
+     - +1.56 (sign-off)
+     - 0
+     - +0.097
+     - 0.5% (global route)
+     - 31 (router)
+     - 455,374 (sign-off)
+     - closure.rst, correlation.rst
+   * - hand-off views
+     - views and read-back
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the last placement's cell density (blue sparse, red full)

@@ -5,9 +5,9 @@ Until a net is routed, the flow prices it from its Steiner tree with
 per-micron values: global placement, the clock tree and every timing repair
 time the design on these estimates. Sign-off extracts the routed metal with
 the kit's rules instead (max at ss, nominal at tt, min at ff) and sets its own
-via resistances. The flow still sources the platform's values at every stage,
-so this record is the state before it takes the measured ones in
-flow/layer_rc.tcl.
+via resistances. The first part of this record is the state before the flow
+took the measured values in flow/layer_rc.tcl; the section With the
+measured values gives the layout that the flow builds now.
 
 Layer values
 ------------
@@ -343,6 +343,78 @@ clk_core, though, both estimates read 11 ps optimistic on average (sd
 18 ps), and over those of hclk 19 ps (platform) and 32 ps (measured). These
 hold figures also come from separate sessions whose script is not kept.
 
+With the measured values
+------------------------
+
+The flow now reads flow/layer_rc.tcl in every stage (LAYER_PARASITICS_FILE,
+and again in the detailed-placement hook, since that stage reads the
+platform's file itself), as do the ECO and the project's timing reports.
+The same script timed the new flow's databases in the functional mode, with
+sign-off's SPEF files of the same layout from a run of the slack, clocks,
+electrical, power and ir checks.
+
+.. list-table:: Estimated and extracted on the new layout, func, ns
+   :header-rows: 1
+
+   * - database
+     - wires
+     - setup ss
+     - hold ff
+     - clock slew tt
+     - clock slew ss
+     - mean clock arrival ss
+   * - placement
+     - platform
+     - +1.611
+     - +0.127
+     -
+     -
+     -
+   * - placement
+     - measured
+     - +1.464
+     - +0.131
+     -
+     -
+     -
+   * - clock tree
+     - platform
+     - +1.401
+     - +0.104
+     - 0.114
+     - 0.182
+     - 2.475
+   * - clock tree
+     - measured
+     - +1.314
+     - +0.108
+     - 0.122
+     - 0.195
+     - 2.572
+   * - routed
+     - flow's extraction
+     - +1.360
+     - +0.102
+     - 0.106
+     - 0.171
+     - 2.525
+   * - routed
+     - sign-off's SPEF
+     - +1.557
+     - +0.099
+     - 0.114
+     - 0.182
+     - 2.566
+
+Over the worst setup endpoints of the routed layout, the measured values read
+on average 44 ps pessimistic against sign-off's SPEF (sd 71 ps, 448
+endpoints), the platform's 86 ps optimistic (sd 79 ps) and the flow's
+extraction 219 ps pessimistic. The mean clock arrival at ss estimated with the
+measured values (2.572 ns at the tree) lies 6 ps from sign-off's (2.566 ns);
+the platform's values read it 91 ps early. The tree was built on the measured
+values and its worst clock-pin slew at tt is 106 to 114 ps, so the ECO that
+upsized five clock drivers in the first layout now finds none to change.
+
 Commands
 --------
 
@@ -366,10 +438,7 @@ values).
 Not checked
 -----------
 
-No stage of the flow has run with the measured values yet, so their effect
-on placement, the tree and repair is unknown. The flow sources the
-platform's setRC.tcl in every stage. flow/layer_rc.tcl takes effect only
-once the stages source it after that. The capacitance of li1 and met5 and
+The capacitance of li1 and met5 and
 the resistance of via4 were not measured. The fit rests on one layout, and
 its per-layer capacitance carries the pin density and routing crowding of
 this block. The clock-pin slews here include the SRAM clock pins, which

@@ -25,7 +25,10 @@ with Verilator and runs them in two states with random start values.
 Results
 -------
 
-Both targets passed every run on the frozen RTL. The run times below come
+Both targets passed every run on the frozen RTL, and again after the AHB
+slave's change for transfers during its reset release, with the bench's new
+first-cycle accesses (``make lanes2-sim`` 12 of 12, ``make lanes2`` 12 of
+12). The run times below come
 from a second pass of the same commands, run by hand one at a time. The
 simulator's times include its compile, and the Verilator build itself took
 about two minutes. The whole of ``make lanes2-sim`` took 7 s and

@@ -1,16 +1,16 @@
 name,figure,value
 cma_eq,bench_carrier_ksps,130.2
 cma_eq,bench_latency_symbols,3
-cma_eq,cell_area_um2,445675
+cma_eq,cell_area_um2,455374
 cma_eq,core_area_um2,6.45341e+06
 cma_eq,die_area_um2,6.56057e+06
-cma_eq,excepted_endpoints,2359
+cma_eq,excepted_endpoints,2365
 cma_eq,exceptions,11
-cma_eq,hold_slack_ns,0.097071
+cma_eq,hold_slack_ns,0.096809
 cma_eq,max_delays_ns,94.9995
 cma_eq,period_ns,13.333
-cma_eq,power_mw,103.512
-cma_eq,setup_slack_ns,0.881304
-cma_eq,synth_cells,36669
-cma_eq,timed_endpoints,29603
-cma_eq,wire_length_um,2.79607e+06
+cma_eq,power_mw,104.529
+cma_eq,setup_slack_ns,1.55798
+cma_eq,synth_cells,36097
+cma_eq,timed_endpoints,29619
+cma_eq,wire_length_um,2.67114e+06
