@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc $undriven
 
 # the kit's extraction rules of this corner
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 set ::env(SPEF_DIR) $handoff/work
 set extract_corners [list $corner $::env(RULES)]
 source flow/extract.tcl
