@@ -71,6 +71,74 @@ drive ``ahb_trans`` IDLE. Each reset must be held low for at least
 200 ns. After ``core_rst_n`` the block initializes its memories for 256
 cycles of ``clk_core``, with ``ch_ready`` low and AHB accesses waiting.
 
+Clock insertion delay
+---------------------
+
+The chip's tree must balance to the block's insertion delay. The figures
+below are the earliest and latest arrival at the block's register and SRAM
+clock pins, from the clock port, on sign-off's extraction of the final
+layout (``make clock-report``, run by ``make signoff``), one corner per
+session. The func and shift modes give the same figures, because the scan
+enable only selects data. Skew is the latest arrival less the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - earliest (ns)
+     - latest (ns)
+     - skew (ns)
+     - worst clock-pin slew (ns)
+   * - ``clk_core``
+     - ss_100C_1v60
+     - 6484
+     - 2.374
+     - 2.640
+     - 0.266
+     - 0.181
+   * - ``clk_core``
+     - tt_025C_1v80
+     - 6484
+     - 1.327
+     - 1.476
+     - 0.150
+     - 0.114
+   * - ``clk_core``
+     - ff_n40C_1v95
+     - 6484
+     - 0.898
+     - 0.995
+     - 0.096
+     - 0.083
+   * - ``hclk``
+     - ss_100C_1v60
+     - 141
+     - 0.563
+     - 0.572
+     - 0.008
+     - 0.111
+   * - ``hclk``
+     - tt_025C_1v80
+     - 141
+     - 0.326
+     - 0.331
+     - 0.005
+     - 0.070
+   * - ``hclk``
+     - ff_n40C_1v95
+     - 141
+     - 0.226
+     - 0.230
+     - 0.004
+     - 0.053
+
+The SRAMs' unused second clock pins are tied off and not counted. The slew
+column includes the SRAMs' clock pins, which are the worst at every corner;
+over the registers alone, sign-off reads 99 ps at tt. With 5% derates the
+arrivals spread by a further 5% either way.
+
 Port timing
 -----------
 

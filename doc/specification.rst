@@ -9,9 +9,10 @@ in sky130hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros, timed at
 75 MHz on ``clk_core`` at the ss, 1.60 V, 100 C corner. Configuration and
 readback use a 32-bit AHB-Lite slave on ``hclk``.
 
-The RTL is frozen at commit 9da6ec3, and the outline with it (Floorplan
+The RTL was frozen at commit 9da6ec3, and the outline with it (Floorplan
 below). Later RTL changes need a reason from a sign-off report, a review
-or a failing test.
+or a failing test; the one since is review case D6, the AHB slave's
+transfers during its reset release.
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
@@ -441,7 +442,10 @@ global routing grid. Bank 8 lies in the elbow's south-west corner, near the
 west and south pins. Each bank is oriented so that its port-0 pins face the
 channel that opens toward the elbow. Soft keep-outs 30 um deep cover the
 channels' mouths. The launch and capture registers of each bank are placed
-beside their macro.
+beside their macro. With the two bank blocks beside the elbow instead, port 0
+facing it, the bank nets were a third shorter, but routed length, buffers
+and hold repair at global route did not improve (runs/closure.rst), so the
+banks stay at the legs' far ends.
 
 The standard cells are placed freely around the fixed macros, so the
 lanes, the combiner, the error unit and the control gather in the elbow
@@ -465,7 +469,10 @@ ring lies inside its vssd1 ring on met3 and met4 with obstructions around
 it, so it can only be reached from met5: the block puts met5 straps (1.6 um
 wide, 100 um pitch, VDD and VSS 50 um apart) over each SRAM, on the tracks
 of the chip's met5 grid, and extends them 60 um to each side, past the
-nearest block strap of each net. No other met5 is used. The static IR
+nearest block strap of each net. No other met5 is used. The whitespace
+holds 1.9 nF of decap cells, ten times the capacitance that the logic
+switches in a cycle (45.5 mW at 1.8 V and 75 MHz is 187 pF a cycle), placed
+before detailed routing where the grid's static drop is largest. The static IR
 analysis feeds each rail at the crossings of the block's met4 straps with
 the chip's met5 tracks and at the macro straps.
 
@@ -490,6 +497,13 @@ request is replayed or answered by a stale acknowledge. The core's reset
 state reaches the AHB side through a synchronizer; while the core is in
 reset, the AHB slave answers core accesses with ERROR.
 
+The AHB slave leaves its reset two ``hclk`` edges after ``hresetn`` rises.
+Two flops without reset take an address phase in those two cycles, hold
+``ahb_readyout`` low until the slave has left reset, and let the slave take
+the transfer from its idle state. They take nothing on the first edge after
+``hresetn`` falls, and the fabric drives ``ahb_trans`` IDLE for the rest of
+the reset.
+
 Each reset must be held low for at least 200 ns. That covers the other
 domain's synchronizer and a whole handshake round trip (two ``hclk`` and two
 ``clk_core`` synchronizer stages and the access itself), so a pending
@@ -500,6 +514,8 @@ Scan
 
 Full scan covers both domains. Chains 0 to 7 are on ``clk_core`` and chain
 8 on ``hclk``. No chain crosses a domain or ends on a synchronizer's first
-stage. The scan ports stand in the RTL with ``scan_out`` tied low, and the
-chains are stitched by location after the first global placement. In
+stage. The scan ports stand in the RTL with ``scan_out`` tied low. The
+chains are stitched by location after the first global placement, and
+taken apart and ordered again on the legal placement before the clock tree,
+in the shortest of serpentine orders over bands of 10 to 100 um. In
 ``func`` mode ``scan_out`` carries no functional data.
