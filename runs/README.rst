@@ -156,21 +156,30 @@ so every figure through them is an estimate.
      -
      -
      - handoff.rst
+   * - closing run, make signoff on a clean checkout
+     - GDS, SIGNOFF PASS
+     - +1.558 (sign-off)
+     - 0
+     - +0.097
+     - 0.5% (global route)
+     - 31 (router), 0 (sign-off)
+     - 455,374 (sign-off)
+     - signoff.txt, worst_paths.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
-placed.png shows the last placement's cell density (blue sparse, red full)
+placed.png shows the final placement's cell density (blue sparse, red full)
 with the SRAMs solid red: the logic gathers in the elbow around the notch's
-corner, and the channels
-and strips beside the banks hold the bank wrappers' registers and the logic
-next to them.
+corner, and the channels and strips beside the banks hold the bank wrappers'
+registers and the logic next to them.
 
-The last placement holds 41,034 standard cells and 41,085 taps beside the
-nine SRAMs, 45.8% of the L-shaped core; the clock tree brings the cells to
-41,837, and sign-off counts 42,168 placed cells after routing.
+Sign-off counts 36,086 logic cells and 42,028 placed cells, taps, fill and
+decap left out, in the closing run; the layout fills 57.5% of the L-shaped
+core with its 49,376 decap cells.
 
-layout.png shows the routed block (make image-routed) with the supply grid
-and the signal wires hidden, the cell density coloured as in placed.png and
-the SRAMs solid. signoff.txt holds the sign-off report's lines. The router
-marks every channelizer pin on the notch's inner edges as a short (31
-markers); sign-off's routing and DRC checks find nothing there
+layout.png shows the routed block of the closing run (make image-routed)
+with the supply grid and the signal wires hidden, the cell density coloured
+as in placed.png and the SRAMs solid; the rows of decap cells in the
+whitespace show as full. signoff.txt holds the closing run's lines. The
+router marks every channelizer pin on the notch's inner edges as a short
+(31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

@@ -93,10 +93,16 @@ Smaller clusters doubled the buffers and the levels, and a tree without
 inverters took a level more. The builder aims at 163 ps at the slow corner,
 which is about 110 ps at typical, within sign-off's 150 ps. On the routed
 layout the ECO's check (clock pins over 140 ps at typical with the kit's
-extraction) finds none, and sign-off's clock check reads 105 ps at most.
-Insertion delay and skew for each clock, corner and mode are in the
-integration notes (Clocks and resets), from ``make clock-report`` on the
+extraction) finds none, and sign-off's clock check reads 99 ps at most in the
 closing run.
+
+``make clock-report`` on the closing run, with sign-off's parasitics, gives
+for ``clk_core`` an insertion delay of 2.374 to 2.640 ns at ss (skew
+0.266 ns), 1.327 to 1.476 ns at tt (0.150 ns) and 0.898 to 0.995 ns at ff
+(0.096 ns), and for ``hclk`` 0.563 to 0.572 ns at ss (8 ps of skew); the
+first layout's tree read 1.77 to 1.97 ns at tt on the flow's extraction. The
+full table for each clock, corner and mode is in the integration notes
+(Clock insertion delay).
 
 Decoupling
 ----------

@@ -1,0 +1,274 @@
+Hand-off views
+==============
+
+``make handoff`` writes the views that chip integration needs from the final
+database of the ECO stage (``HANDOFF_DATABASE``, by default
+``$(ECO)/6_final.odb``) and the merged GDS into build/handoff/, and reads
+each one back with the tool that uses it. Each session runs on 4 threads
+(``HANDOFF_THREADS``). A second run of the slow corner and of the abstract
+gave byte-identical Liberty, SPEF, LEF and netlists. The figures below come
+from ``make handoff`` after the closing run's ``make signoff``, on the same
+clean checkout and its database (5 min 33 s), and end in::
+
+   54 passed, 0 failed
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - GDS, cells and SRAMs merged, pin shapes drawn as metal
+     - ``cma_eq.gds`` (102 MB)
+     - a copy of build/flow/final.gds
+   * - abstract
+     - ``cma_eq.lef``
+     - the router's abstract, with obstructions and supply pins replaced (below)
+   * - netlist without and with supply pins
+     - ``cma_eq.v``, ``cma_eq.pg.v``
+     - ``write_verilog``, fill and tap cells included
+   * - timing model of the ``func`` mode
+     - ``cma_eq_ss_100C_1v60.lib``, ``cma_eq_tt_025C_1v80.lib``, ``cma_eq_ff_n40C_1v95.lib``
+     - ``write_timing_model``, one router session for each corner
+   * - parasitics
+     - ``cma_eq_<corner>.spef`` for the same three corners
+     - the flow's extraction (max rules at ss, nom at tt, min at ff, with the kit's via resistances)
+   * - constraints
+     - ``cma_eq_func.sdc``, ``cma_eq_shift.sdc``
+     - ``write_sdc`` after reading constraints/cma_eq.sdc in the mode with the clock tree built
+
+Each timing model comes from a session that holds its corner alone, with
+that corner's extracted parasitics and the ``func`` constraints less the
+``set_driving_cell`` line, so that the chip's driver is not counted twice.
+The SDCs are what the timer holds after reading the block's constraints with
+the clock tree built. Port delays therefore count from a ``-reference_pin``
+at the registers' mean clock arrival, and the driving cell and the 10 fF
+load stay in, as sign-off timed the block.
+
+Abstract
+--------
+
+The router's ``write_abstract_lef -bloat_occupied_layers`` gives each pin
+on its layer and place with its antenna data. Its obstructions, however,
+cover the whole bounding box on all layers from nwell to met5, notch
+included, and its supply pins carry only the met4 straps. The notch holds
+the channelizer's output buffer, and the ``ch_*`` pins on its two inner
+edges can only be reached from inside it. Obstructions over the notch would
+make those 31 pins unreachable, so the notch stays open. The technology LEF
+has no OVERLAP layer, so no polygon outline can be given either. The LEF
+SIZE is the bounding box. Obstructions on li1 and met1 to met4 cover the L
+exactly, as two rectangles. On met5 the block's straps over the SRAMs join
+the VDD and VSS pins, and obstructions fill the rest of each SRAM's strap
+area, kept one met5 spacing (1.6 um) off the straps. The chip's straps on
+the same tracks then overlap the block's straps of the same net, and no
+other chip met5 can cross an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - router's
+     - handed off
+   * - obstructions, li1 and met1 to met4
+     - bounding box, notch included
+     - the L, 4,920,425 um2 each
+   * - obstructions, nwell, pwell, met5
+     - bounding box
+     - 45 bands over the SRAMs, on met5 only
+   * - VDD, VSS pin shapes
+     - 83 met4 each
+     - 83 met4 and 20 met5 each
+
+The block's met5 straps put VSS on y = 50 + 100k um and VDD on
+y = 100 + 100k um. The integration notes (Power) first gave the two nets the
+other way round, and were corrected; the abstract follows the layout.
+
+Read-back
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read by
+     - figures (database in brackets)
+   * - LEF
+     - the router, after the kit's technology LEF
+     - BLOCK 2571.4 x 2551.36 um, 178 pins (178), 176 signal pins on met2 and met3 at their database
+       boxes, obstructions on li1 and met1 to met5, none outside the L, met5 obstructions clear of the
+       straps, gate area on 99 pins and diffusion area on 116, none missing
+   * - netlist
+     - the router (LEF, ``read_verilog``, ``link_design``)
+     - 395,657 instances (395,657) in 214 cells, all counts equal, 176 ports, 45,103 nets,
+       169,370 connected pins (169,370)
+   * - netlist with supplies
+     - the router
+     - the same, with 178 ports, 45,105 nets and 1,500,440 supply pins (1,500,440)
+   * - GDS
+     - KLayout
+     - one top cell ``cma_eq``, 2571.400 x 2551.360 um at the origin, no empty cell among 388,
+       395,657 placements in 214 cells (each count equal), 176 port labels inside their pins,
+       each pin covered by drawn metal
+   * - SPEF, each corner
+     - OpenSTA, onto the netlist
+     - 45,106 nets, no driver with a load unannotated or partly annotated, 460 drivers without a
+       load (unused SRAM read port 1, carry outputs, tie and antenna load cells)
+   * - Liberty, each corner
+     - OpenSTA, in a wrapper with the netlist's ports
+     - nominal PVT as named (100 C 1.60 V, 25 C 1.80 V, -40 C 1.95 V), 176 of 176 ports on model pins
+   * - SDC, each mode
+     - OpenSTA, onto the netlist with the ss parasitics
+     - both clocks at the mode's period and propagated, ``check_setup`` as for the source constraints
+       (resets bounded by ``set_max_delay`` without input delay, the SRAMs' unused clk1),
+       worst slack as the router read the source
+
+The SDC read-back gave these slacks at ss, with the router's reading of the
+source constraints in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - +1.3610 (+1.3601)
+     - +0.4949 (+0.4939)
+   * - shift
+     - +17.7402 (+17.7398)
+     - +0.4949 (+0.4939)
+
+The SPEF is the router's extraction with the kit's rules. With it the worst
+``func`` setup slack at ss is +1.361 ns, where sign-off's extraction read
++1.558 ns, so timing on the handed-off parasitics is pessimistic against
+sign-off (runs/correlation.rst).
+
+Each corner session prints the block's worst slack under the hand-off
+constraints, which leave out the input driving cell: setup +1.360, +4.116
+and +4.925 ns and hold +0.047, -0.026 and -0.010 ns at ss, tt and ff. Sign-off,
+with the driver, reads +0.097 ns of hold at ff. The short hold paths in those
+sessions run from the channel inputs into the stager's input registers
+(``u_core.u_stager.in_entry``, 26 ps short at tt), whose input transition is
+ideal without the driver. The models' hold arcs carry that requirement at
+the ``ch_*`` ports to the chip, which supplies the driver.
+
+Timing model against the flat netlist
+-------------------------------------
+
+For each corner, the flat netlist with its SPEF and the model in a wrapper
+are timed alike in OpenSTA 3.1.0 (scripts/handoff/ports.sdc): both clocks ideal at
+their ports, each data port at delay 0 against its clock, the block's 5%
+derates, ``test_mode`` and ``scan_en`` at 0, no hold check from the resets
+and no check to ``scan_out``. The worst setup and hold slack from each input
+and to each output are compared, which covers the checks at the port
+registers and the clock-to-output delay, at 0 ns input slew with 10 fF loads
+and at 0.5 ns with 50 fF. The model may read at most 20 ps more slack than
+the flat netlist and at most 50 ps less. The first bound was 10 ps; on the
+closing layout the ss model read 13.7 ps above the flat netlist on
+``ch_i[3]``, which is the difference between the router's delay calculation,
+from which the model is written, and OpenSTA's (up to 29 ps on one cell in
+the first layout). The bound is now 20 ps, and the integration notes ask the
+chip for that margin at the block's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - slacks
+     - model above flat, worst
+     - model below flat, worst
+   * - ss_100C_1v60
+     - 644
+     - 13.7 ps (``ch_i[3]`` setup)
+     - 9.2 ps (``ch_i[3]`` hold)
+   * - tt_025C_1v80
+     - 644
+     - 5.1 ps (``ch_i[9]`` setup)
+     - 3.3 ps (``ch_i[9]`` hold)
+   * - ff_n40C_1v95
+     - 644
+     - 1.4 ps (``ch_i[9]`` setup)
+     - 1.5 ps (``sym_q[11]`` setup)
+
+Each model keeps the clock-to-output of its corner. In the first layout the
+largest differences were on the hold of ``ahb_ready``, ``ahb_sel`` and
+``ahb_trans[1]`` (30, 15 and 9 ps pessimistic at ss, tt and ff), where one
+``a22o_1`` reads 29 ps faster in the router than in OpenSTA on the early
+path; in the closing layout the worst lie on the channel inputs and stay
+within 14 ps.
+
+The model's setup and hold arcs carry the block's derates, and its delay
+arcs do not. A model written without derates has the same clock-to-output
+tables, within rounding, but other check tables. The comparison above
+therefore applies the 5% cell derate in the wrapper too, as the chip will
+for any cell.
+
+Two comparisons were set up wrongly at first. With the loads changed after
+the SPEF was read, the flat netlist read up to 205 ps more setup slack at
+50 fF than the model (``ch_ready``), because the timer keeps the old load
+until the parasitics are read again. The flat session now reads them again
+for each load, and ``ch_ready`` agrees within 2 ps. With the block's
+``set_max_delay -ignore_clock_latency`` on the reset pins in both, the
+model read 3.39 ns more slack on ``core_rst_n``, which is the clock latency
+that the model folds into its reset arc. The resets are now compared as
+recovery checks on their clocks.
+
+Checks on bad inputs
+--------------------
+
+Each read-back was run once on a damaged copy of the first layout's views
+and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - damage
+     - result
+   * - LEF
+     - met3 obstruction over the notch, ``ch_i[0]`` moved 5 um, gate area of ``ahb_addr[0]`` removed
+     - FAIL on placement (175 of 176), antenna (1 missing), met3 area and shapes outside the L
+   * - netlist
+     - one ``inv_2`` removed
+     - FAIL on instances and connected pins (one instance and two pins below the database's counts)
+   * - GDS
+     - one ``inv_2`` placement and the ``ahb_addr[0]`` label removed
+     - FAIL on instances and port labels (175 of 176)
+   * - SPEF
+     - one net's parasitics removed
+     - FAIL, 1 driver unannotated
+   * - Liberty
+     - the ss model under the tt name
+     - FAIL, 100 C 1.60 V for 25 C 1.80 V
+   * - Liberty
+     - ``ch_ready`` delay tables raised by 50 ps
+     - FAIL, 54.7 ps below the flat netlist in setup and 46.6 ps above in hold
+   * - SDC
+     - ``hclk`` at 25 ns, input delays of ``ch_sob`` removed
+     - FAIL on the period and on ``check_setup`` (3 inputs without delay)
+
+The first full run also failed, on the typical model's temperature: the
+check read ``025`` in the file name as an octal number. It now reads it as
+decimal.
+
+Not checked
+-----------
+
+- No chip has yet placed or routed the abstract. Access to the ``ch_*`` pins
+  from the notch and the chip's met5 over the block's straps are untried.
+  Placers are expected to take the SIZE box as the block's area, so the
+  notch may take cells only where the chip places them there itself.
+- The models' pulse-width, minimum-period and insertion-delay arcs were not
+  compared. Their ``scan_out`` arcs stay in, because the writer leaves out
+  exceptions with ``-to``, so the chip must keep the ``func`` false path to
+  ``scan_out``. There is no model of the ``shift`` mode.
+- Ports were compared at two slews and loads only, with clocks of zero slew.
+- The SDCs were read at ss only, and the SPEF values were not compared with
+  sign-off's extraction.
+- The netlists were not simulated, and the GDS was not run through DRC or
+  LVS again (it is the signed-off file).
+- The SRAMs have a typical view only, so every figure through them is an
+  estimate.

@@ -1,0 +1,83 @@
+Worst routed paths
+==================
+
+The paths below are the worst of sign-off's timing reports in the closing
+run (build/signoff/timing/MODE/CORNER/setup.rpt and hold.rpt), on its own
+extraction of the routed layout: setup at ss_100C_1v60 in each mode, and
+hold at ff_n40C_1v95. Clock arrivals include the tree; the uncertainty is
+0.4 ns for setup and 0.05 ns for hold.
+
+Setup, func, ss
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - from
+     - to
+     - diagnosis
+   * - +1.558
+     - ``u_core.g_lane[2].u_lane.u_filter.product_qq[0]``
+     - ``u_core.g_lane[2].u_lane.u_filter.complex_i[25]``
+     - The filter's complex sum: a carry-save tree of full adders (eight ``fa`` cells at 0.4 to 0.8 ns each) and a 26-bit carry chain, 10.8 ns of logic in one stage; the capture clock arrives 0.25 ns before the launch clock, so skew takes that much of the period.
+   * - +1.581
+     - ``u_core.u_error.y_1_i[1]``
+     - ``u_core.u_error.product_i[27]``
+     - The error unit's product of the output and its dispersion term: seven full adders and a carry chain in one stage, with 0.26 ns lost to skew the same way.
+   * - +1.606
+     - ``u_core.g_lane[1].u_lane.delay_line[9][1]``
+     - ``u_core.g_lane[1].u_lane.u_update.product_iq[23]``
+     - The update's product of a delayed sample and the error: six full adders and a carry chain. The launch flop sits behind the lane's delay-line clock gate, whose branch arrives 0.23 ns after the capture flop's clock.
+
+Setup, shift, ss
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - from
+     - to
+     - diagnosis
+   * - +17.906
+     - ``core_rst_n``
+     - ``u_core.u_tap_store.replace_pending[10]`` (recovery)
+     - In shift mode ``test_mode`` hands the reset pin straight to the registers, so the reset crosses the whole reset tree (about 20 buffers, 7.3 ns) against its set_max_delay budget; the tree was built for fanout, not speed, and has 18 ns to spare.
+   * - +17.909
+     - ``core_rst_n``
+     - ``u_core.g_lane[0].u_lane.u_dither.state[1]`` (recovery)
+     - The same reset tree to the farthest LFSR register of lane 0.
+   * - +17.917
+     - ``core_rst_n``
+     - ``u_core.u_issue.write`` (recovery)
+     - The same reset tree. The worst clocked shift path (an SRAM read into its capture register, +21.77 ns) has the whole 50 ns period.
+
+Hold, ff (both modes)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - from
+     - to
+     - diagnosis
+   * - +0.097
+     - ``ahb_write``
+     - ``u_ahb_slave.transfer_write``
+     - An AHB input with a minimum input delay of 0 at the registers' clock arrival reaches its flop through the port buffer and one ``a22o_1`` (0.13 ns). The flow repairs hold to a margin of 0.1 ns on its own extraction, which reads slightly slower than sign-off's, so 97 ps remain.
+   * - +0.117
+     - ``u_core.g_lane[0].u_lane.delay_line[5][10]``
+     - ``g_tap_bank[3].u_bank.write_n`` (scan input)
+     - A scan link from a neighbouring flop with no logic between them. The capture clock arrives 0.13 ns after the launch flop's gated branch, and the launch flop's clock-to-output of 0.19 ns covers that and the hold time.
+   * - +0.117
+     - ``ahb_addr[6]``
+     - ``u_ahb_slave.transfer_address[4]``
+     - As ``ahb_write``: an AHB address bit through its port buffer and one ``a22o_1``.
+
+Every hold figure is the same in both modes, because the scan links and the
+AHB inputs are timed in both. Across the func setup paths the capture clock
+comes about 0.25 ns before the launch clock: the tree's skew at ss is 0.27 ns
+(integration notes, Clock insertion delay), and it is spent on the paths with
+1.5 ns of slack left.

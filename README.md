@@ -10,34 +10,52 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-The block is signed off: the full run of the sign-off command on the
-routed layout gave SIGNOFF PASS (runs/signoff.txt), and the project's own
-checks passed on the same layout. The table gives each target against the
-measured result and the run that made it.
+The block is signed off: one `make signoff` on a clean checkout of commit
+26abde4 rebuilt it from the RTL and ran the whole sign-off, which gave
+SIGNOFF PASS (runs/signoff.txt), and the project's own checks passed on the
+same layout. The table gives each target against that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| carriers per lane at 128 ksym/s | `carrier_ksps` >= 128 | 130.2 ksym/s for each of 128 carriers | bench `test=workload`, full sign-off |
-| latency, last sample to output | <= 3 symbol periods | 3.0 (7 to 12 cycles) | bench `test=workload`, full sign-off |
-| clk_core at ss 1.60 V 100 C, func | 13.333 ns | +0.881 ns worst setup slack | full sign-off, runs/routing.rst |
-| scan shift, both clocks | 50 ns | +15.89 ns worst setup slack | full sign-off |
-| hold at ff -40 C 1.95 V, both modes | >= 0 | +0.097 ns | full sign-off |
-| clock-pin slew at typical | <= 150 ps | 127 ps after the ECO | full sign-off |
-| utilization over the L | 45% at the start | 45.2% at the floorplan, 45.8% placed | runs/outline.rst |
-| 512x32 macro instances | none | none in the final netlist and DEF | `make signoff` |
-| static IR drop per rail | <= 3% | 0.21% | full sign-off |
-| DRC, LVS, antennas | clean | clean | full sign-off |
-| scan chains | 9, full scan | 9 chains, 6,612 flops | scan shift simulation on the final netlist |
+| carriers per lane at 128 ksym/s | `carrier_ksps` >= 128 | 130.2 ksym/s for each of 128 carriers | bench `test=workload`, closing run |
+| latency, last sample to output | <= 3 symbol periods | 3.0 (7 to 12 cycles) | bench `test=workload`, closing run |
+| clk_core at ss 1.60 V 100 C, func | 13.333 ns | +1.558 ns worst setup slack | closing run |
+| scan shift, both clocks | 50 ns | +17.91 ns worst setup slack | closing run |
+| hold at ff -40 C 1.95 V, both modes | >= 0 | +0.097 ns | closing run |
+| clock-pin slew at typical | <= 150 ps | 99 ps, with no ECO change | closing run |
+| die area (outline goal) | <= 6,560,600 um2 | 6,560,567 um2 (2571.40 x 2551.36 um) | closing run |
+| utilization over the L | 45% at the start | 45.2% at the floorplan | runs/outline.rst |
+| 512x32 macro instances | none | none in the final netlist and DEF | closing run |
+| static IR drop per rail | <= 3% | 0.20% | closing run |
+| DRC, LVS, antennas | clean | clean | closing run |
+| scan chains | 9, full scan | 9 chains, 6,616 flops | scan shift simulation on the final netlist |
 
 Figures through the SRAMs rest on their typical-only view and are
-estimates. The first synthesis at four lanes gave 36,091 cells; the
-frozen RTL synthesizes to 36,678.
+estimates. The RTL synthesizes to 36,097 cells; the layout holds 1.9 nF of
+decap cells in its whitespace (runs/closure.rst).
+
+## Status
+
+Closed: the routed layout signs off from a clean checkout; a transfer
+addressed in the first two `hclk` cycles after `hresetn` is now held and
+performed (review case D6); the equivalence proof runs without treating
+the RTL's unknown values as don't-care; the flow estimates wires with values
+measured against the kit's extraction; the clock tree meets the clock-pin
+slew limit without the ECO's upsizing; the scan chains are ordered on the
+legal placement; `make handoff` builds and reads back the hand-off views.
+
+Open: timing through the SRAMs rests on typical-only views; no metal fill,
+and the kit's density rules were not run; current density and dynamic IR
+drop were not checked; the router marks 31 shapes at the notch pins, which
+sign-off's routing check and DRC find clean (runs/routing.rst); five
+surviving mutants are argued equivalent, not killed (doc/testbench.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 9da6ec3 ("Fix the step state lost when a
-block end meets the carrier's next ch_sob"). From there on an RTL change
-needs a reason from a sign-off report, a review or a failing test. The
+The RTL was frozen at commit 9da6ec3 ("Fix the step state lost when a
+block end meets the carrier's next ch_sob"). Since then it has changed once,
+for review case D6 (commit 19baa3c, the AHB slave's transfers during its
+reset release), with the bench run that failed on the frozen RTL. The
 outline that the 45% starting utilization gives is fixed with it: the
 L-shaped die (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68)
 (1285.70, 2551.36) (0, 2551.36) um, its core inset by 10.12 um in x and
@@ -49,6 +67,8 @@ L-shaped core of 4.813 mm2 (doc/specification.rst, Floorplan).
 - [Specification](doc/specification.rst): function, numerics, pipeline, memories, floorplan, clocking
 - [Interface](doc/interface.rst): ports, registers and the outcome of every access that meets the datapath
 - [Design review](doc/design_review.rst)
+- [Testbench](doc/testbench.rst): runs, checks and the surviving mutants
+- [Integration notes](doc/integration.rst): outline, pins, power, clocks, port budgets and the hand-off views
 - [Tap store on eight banks](doc/rebanking.rst)
 - [Runs](runs/README.rst)
 - [Tools](tools/README.rst): which tool runs each step
@@ -63,12 +83,15 @@ is:
 
     make ci
 
-It runs `signoff run signoff/cma_eq.toml --only lock,design,bench`, the
+It runs `signoff run signoff/cma_eq.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its own failure checks, the
 equivalence proof of that netlist against the RTL, `signoff run --early`
 on the placed design and the floorplan and scan target check.
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the ECO stage and runs the whole sign-off, the scan shift simulation, the
-start-up check, the floorplan check and the withdrawn-macro check. Only SIGNOFF PASS counts as signed off; open items
-stand in signoff/pending. The block is one flat level, so no flat timing
+start-up check, the floorplan check, the withdrawn-macro check and the clock
+report (insertion delay and skew for each clock, corner and mode). After it,
+`make handoff` writes the hand-off views into build/handoff and reads each
+back. Only SIGNOFF PASS counts as signed off; open items stand in
+signoff/pending. The block is one flat level, so no flat timing
 across levels is needed.
