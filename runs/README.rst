@@ -165,6 +165,15 @@ so every figure through them is an estimate.
      - 31 (router), 0 (sign-off)
      - 455,374 (sign-off)
      - signoff.txt, worst_paths.rst
+   * - release 1.0, signoff --release on the closing layout
+     - SIGNOFF PASS, nothing open
+     - +1.558 (sign-off)
+     - 0
+     - +0.097
+     -
+     - 0 (sign-off)
+     - 455,374 (sign-off)
+     - release.txt
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)

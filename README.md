@@ -34,6 +34,14 @@ Figures through the SRAMs rest on their typical-only view and are
 estimates. The RTL synthesizes to 36,097 cells; the layout holds 1.9 nF of
 decap cells in its whitespace (runs/closure.rst).
 
+## Release 1.0
+
+Release 1.0 is commit b7e1baf (tag `v1.0`). `signoff run
+signoff/cma_eq.toml --release` on the closing run's layout, in the same
+checkout, gave SIGNOFF PASS with all 30 checks passed and nothing open
+(runs/release.txt). `make handoff` on that layout builds the hand-off views
+and reads each back (54 passed, 0 failed; runs/handoff.rst).
+
 ## Status
 
 Closed: the routed layout signs off from a clean checkout; a transfer
