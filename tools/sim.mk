@@ -5,10 +5,11 @@ SIMULATE_INCLUDED := 1
 SIMULATE = poppy sim --threads 2 -f $(1) --top $(2) --seed $(3) $(4)
 
 SIM_DIR ?= build/sim
+DESIGN_JSON ?= design.json
 SIM_SEED ?= 1
-SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 SIM_FILES := tb/cma_model_pkg.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-  tb/models/sky130_fd_sc_hd__sdlclkp_2.v $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  tb/models/sky130_fd_sc_hd__sdlclkp_2.v $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') \
   tb/cma_eq_tb.sv
 
 .PHONY: sim
@@ -31,7 +32,7 @@ sim:
 xprop:
 	@mkdir -p $(SIM_DIR)/xprop
 	@printf '%s\n' $(abspath tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_fd_sc_hd__sdlclkp_2.v \
-	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tests/xprop_tb.sv) \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') tests/xprop_tb.sv) \
 	  > $(SIM_DIR)/xprop/files.f
 	cd $(SIM_DIR)/xprop && $(call SIMULATE,files.f,cma_eq_xprop_tb,1,) > xprop.log 2>&1 || (tail -n 20 xprop.log; exit 1)
 	@grep -q '^XPROP PASS' $(SIM_DIR)/xprop/xprop.log

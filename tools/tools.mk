@@ -8,16 +8,19 @@ export OPENROAD_EXE = $(LAYPNR)
 
 # equivalence of the last netlist of ci-flow with the RTL: scan held off, scan outputs removed from both,
 # run in the real folder with the inputs one folder below
-EQUIVALENCE := $(FLOW)/eqcheck
+EQUIVALENCE ?= $(FLOW)/eqcheck
+EQUIVALENCE_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
+EQUIVALENCE_SYNTH ?= $(FLOW)/synth
+EQUIVALENCE_RTL ?= $(RTL_FILES)
 EQUIVALENCE_LIBS = $(shell cat $(KIT)/cells_slow.list $(KIT)/design_lib.list)
 
 .PHONY: equivalence
-equivalence: $(RESULTS)/3_3_place_gp.odb $(FLOW)/synth/$(TOP).v
+equivalence: $(EQUIVALENCE_DATABASE) $(EQUIVALENCE_SYNTH)/$(TOP).v
 	rm -rf $(EQUIVALENCE)
 	mkdir -p $(EQUIVALENCE)/in
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out -o $(EQUIVALENCE)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE)/ref.log 2>&1
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out -o $(EQUIVALENCE)/in/ref.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE)/ref.log 2>&1
 	DATABASE=$< NETLIST=$(EQUIVALENCE)/in/netlist.v REMOVE_PORTS='scan_out*' $(PNR) scripts/write_netlist.tcl > $(EQUIVALENCE)/netlist.log 2>&1
-	cp -r $(FLOW)/synth/stages $(EQUIVALENCE)/in/stages
+	cp -r $(EQUIVALENCE_SYNTH)/stages $(EQUIVALENCE)/in/stages
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQUIVALENCE)/job.yaml
 	cd $$(realpath $(EQUIVALENCE)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
