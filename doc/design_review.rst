@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan
 added cases D1 to D4, the first placements added D5, and the first routed
-sign-off added D6 and D7. Each finding below gives the failing case, its
-severity, the fix taken into the specification, and the testbench run or
-flow run that covers it. Run names are the testbench's plusargs
-(``+test=NAME``).
+sign-off added D6 and D7. The plan of release 1.1, the TELEMETRY register
+made as an ECO on the 1.0 layout, was reviewed in the same way and added
+E1 to E4. Each finding below gives the failing case, its severity, the fix
+taken into the specification, and the testbench run or flow run that
+covers it. Run names are the testbench's plusargs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,23 @@ flow run that covers it. Run names are the testbench's plusargs
      - minor
      - No such read exists: every read of the three tap sets compares the set pointer with each set or uses one-hot selects, so a pointer of 3 reads 0. The proof now runs without the don't-care setting and closes.
      - ``make equivalence`` (runs/equivalence.rst)
+   * - E1
+     - With the event detectors beside the context control, every tapped stager or y-register net of release 1.0 takes a branch of about 1 mm (about 200 fF). Its slew and each signed-off path through it change, and with repair kept to new nets the ECO sign-off fails on slew or setup and leaves no fix.
+     - serious
+     - Each event is detected and registered beside its source, and only the registered flag travels to the counters. The slack and slew of every 1.0 net that the ECO loads (tapped outputs, the read path, the clock and reset buffers joined) are read before the change and held after it.
+     - before-and-after table of slack and slew of the loaded 1.0 nets (runs/eco.rst); the ECO sign-off's slack and electrical checks
+   * - E2
+     - A count reads 16'hFFFF, 200 more events arrive, and software writes 16'hFFFF back. The count becomes 0, so the rule that a write-back loses no event is false at the hold value.
+     - minor
+     - The rule is stated for counts below 16'hFFFF only, and 16'hFFFF reads as at least that many, in the specification and the model.
+     - ``telemetry`` (a count driven to 16'hFFFF, read, added to and written back)
+   * - E3
+     - A sample with ``ch_sob`` and ``ch_eob`` arrives while a block is open and closes both that block and its own. A counter that adds at most one a cycle counts one short block where the model counts two.
+     - minor
+     - Two short blocks that close on one sample count two.
+     - ``telemetry`` (``ch_sob`` with ``ch_eob`` in an open block and at position 46)
+   * - E4
+     - The 1.0 layout is filled with fill and decap cells, so the new cells displace some of them, and repair, hold and antenna cells come on top of the patch's logic. A cell target set on the patch's logic alone fails a correct run.
+     - minor
+     - Fill and decap cells are taken out where the new cells go, each listed, and put back after routing. Added cells are bounded by the patch's new logic plus the repair, hold and antenna cells that the ECO's own steps report, fill and decap aside.
+     - the ECO sign-off's frozen figures (cells_added, cells_removed, cells_moved) against its own goals

@@ -3,7 +3,9 @@ cma_eq interface
 
 This document states what is seen at the ports and registers of
 ``cma_eq``, fully enough to verify the block from. Numerics, pipeline and
-memories are in the specification (doc/specification.rst).
+memories are in the specification (doc/specification.rst). It describes
+release 1.1, which differs from release 1.0 only in the TELEMETRY
+register.
 
 Ports
 -----
@@ -229,6 +231,10 @@ Byte addresses; every register is a 32-bit word.
      - BLOCKS
      - read, write
      - bits 3:0, blocks below ENTER that start tracking; reset 4
+   * - 16'h300C
+     - TELEMETRY (release 1.1)
+     - read, write (subtracts)
+     - event counts, below; in release 1.0 reads zero and ignores writes
    * - any other
      -
      - read, write
@@ -288,8 +294,30 @@ STATE[c], owned by the datapath:
      - 0
      - the carrier uses its tracking shift
 
+TELEMETRY, counted by the datapath (release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - function
+   * - 15:0
+     - full_scale
+     - 0
+     - output symbols whose I or Q is at full scale
+   * - 31:16
+     - short_blocks
+     - 0
+     - short blocks
+
+The specification (Telemetry) defines the events, the hold at 16'hFFFF and
+the subtraction by a write.
+
 Defaults are written by the initialization after every core reset. The
-global registers ENTER, EXIT and BLOCKS reset with the core.
+global registers ENTER, EXIT and BLOCKS and the TELEMETRY counts reset with
+the core.
 
 Where requests meet
 -------------------
@@ -299,7 +327,8 @@ outcomes below are stated against the acceptance of each block's
 ``ch_sob`` sample. An access that is still in flight (from its address
 phase to its response) while a ``ch_sob`` of the same carrier is accepted
 may fall before or after that block; the order is free there, and the
-outcome is one of the two below.
+outcome is one of the two below. TELEMETRY accesses are stated against the
+``clk_core`` cycle in which the core performs them.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +353,18 @@ outcome is one of the two below.
      - The second block starts from every update of the first, including its symbol 15, with no idle cycle in a gapless stream.
    * - malformed blocks
      - As the specification states under Short and malformed blocks.
+   * - TELEMETRY write and an event that reaches the count in its cycle
+     - The write's field is subtracted first, stopping at zero, and the event is then counted. A write-back of the value read therefore loses no event while the count is below 16'hFFFF.
+   * - TELEMETRY write of more than the count
+     - The count stops at zero. The excess is not taken from later events.
+   * - TELEMETRY read and events in flight
+     - Both fields are the counts in the cycle of the read. An event reaches its count at most four ``clk_core`` cycles after the combiner produces the symbol or the stager closes the block. A read in that window may or may not include it, and an event still in its detector's register appears in a later read.
+   * - two short blocks closing on one sample
+     - A sample with ``ch_sob`` and ``ch_eob`` while a block is open ends the open block and its own, and ``short_blocks`` grows by two. A ``ch_sob`` where position 46 would be counts one, and a ``ch_eob`` at position 46 counts none.
+   * - TELEMETRY write-back at the hold value
+     - Events are lost. If a field reads 16'hFFFF, 200 more events arrive and 16'hFFFF is written back, the count is 0. A field that reads 16'hFFFF means at least that many events.
+   * - TELEMETRY and the two resets
+     - ``core_rst_n`` clears both counts, and accesses get ERROR while the core is in reset, as for every core register. ``hresetn`` alone leaves the counts and the counting as they were. A write cut by ``hresetn`` is subtracted in full or not at all.
 
 Resets
 ------
@@ -336,10 +377,10 @@ Resets
      - effect
    * - ``core_rst_n``
      - 200 ns
-     - Clears the datapath, the tap sets, the LFSRs, the queue, the global registers and the core side of the bridge. ``ch_ready`` and ``sym_valid`` are low from the asserting edge. AHB transfers get ERROR until the core reset has ended, then wait for the 256-cycle initialization, which rewrites every tap and context word to its default.
+     - Clears the datapath, the tap sets, the LFSRs, the queue, the global registers, the TELEMETRY counts and the core side of the bridge. ``ch_ready`` and ``sym_valid`` are low from the asserting edge. AHB transfers get ERROR until the core reset has ended, then wait for the 256-cycle initialization, which rewrites every tap and context word to its default.
    * - ``hresetn``
      - 200 ns
-     - Clears the AHB slave and its side of the bridge. A transfer in flight is abandoned: a write reaches the core intact or not at all, and no later transfer takes its response. The sample and symbol streams run on.
+     - Clears the AHB slave and its side of the bridge. A transfer in flight is abandoned: a write reaches the core intact or not at all, and no later transfer takes its response. The sample and symbol streams run on, and the TELEMETRY counts go on counting.
 
 Both resets may be asserted together. Each domain leaves reset on the
 second rising edge of its clock after its reset pin rises, because the

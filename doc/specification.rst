@@ -14,6 +14,12 @@ below). Later RTL changes need a reason from a sign-off report, a review
 or a failing test; the one since is review case D6, the AHB slave's
 transfers during its reset release.
 
+Release 1.1 adds the TELEMETRY register (Telemetry below). It is made as a
+functional ECO on the routed layout of release 1.0. The frozen RTL and the
+1.0 flow stay as they are, so the 1.0 database still builds and signs off,
+and the RTL and testbench change is a patch in eco/ that the build applies
+to a copy.
+
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
 document gives the function, the numerics, the pipeline, the memories, the
@@ -227,6 +233,50 @@ discarded. The tag of a sample without ``ch_sob`` is ignored, and so is
 where position 46 would be closes the open block at position 45 as a short
 block.
 
+Telemetry (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 counts two kinds of event, so that software can see a carrier
+driven into overload and a channelizer that cuts blocks short. The two
+16-bit counts are read and cleared through the TELEMETRY register
+(interface specification, Register map). Release 1.0 has no counts, and
+the register reads zero there.
+
+``full_scale`` counts output symbols whose I or Q is at full scale (2047 or
+-2048). A symbol counts in the cycle in which the combiner produces it,
+unless it is suppressed, and whether or not ``sym_ready`` then holds it.
+Symbols of frozen carriers count.
+
+``short_blocks`` counts each short block once, when the stager closes it
+early. A block is closed early by ``ch_eob`` before position 46, or by a
+``ch_sob`` while it is open, which includes a ``ch_sob`` where position 46
+would be. A sample with both ``ch_sob`` and ``ch_eob`` that arrives while a
+block is open ends the open block and its own, and counts two. A block
+ended by ``ch_eob`` at position 46 is full and is not counted.
+
+A write subtracts each field of its data from that count, stopping at
+zero. Events that reach a count in the cycle of the write are added after
+the subtraction, and each count holds at 16'hFFFF. In a cycle without a
+write the field is zero::
+
+   count' = min(16'hFFFF, max(0, count - field) + events)
+
+Software that writes back what it read therefore clears what it saw, and
+as long as the count stays below 16'hFFFF no event between the read and the
+write is lost. At the hold value events are lost, so 16'hFFFF reads as at
+least that many. A read returns both fields from the same ``clk_core``
+cycle. ``core_rst_n`` clears both counts, and ``hresetn`` alone leaves
+them as they are.
+
+Each event is detected and registered beside its source, the full-scale
+flag beside the combiner's output registers and the short-block flag
+beside the stager. Only the registered flags travel to the counters, which
+sit with the global registers in the context and step control. An event
+therefore reaches its count a few ``clk_core`` cycles after it occurs
+(interface specification, Where requests meet). A tapped net of release
+1.0 gains only one nearby pin, and the slack and slew of its paths are held
+(Floorplan, review case E1).
+
 Data flow and units
 -------------------
 
@@ -237,13 +287,13 @@ Data flow and units
      - function
      - place
    * - stager
-     - accepts samples, tracks the block position, paces ``ch_ready``, pads short blocks, fills the lanes' windows
+     - accepts samples, tracks the block position, paces ``ch_ready``, pads short blocks, fills the lanes' windows, and from release 1.1 flags short blocks
      - inner corner of the notch
    * - lane (x LANES)
      - tap slice (active, next and retiring registers of its taps, each set with a valid bit), filter lane, update lane, regressor delay line, LFSR
      - beside its own banks
    * - combiner
-     - sum of the lane accumulators, symmetric rounding, saturation to 12 bits
+     - sum of the lane accumulators, symmetric rounding, saturation to 12 bits, and from release 1.1 the full-scale flag
      - elbow of the L
    * - error unit
      - squares, dispersion, error multiply, step shift, symmetric rounding and saturation of e
@@ -252,7 +302,7 @@ Data flow and units
      - set rotation, next-set load, write-back, same-carrier wait, initialization, AHB arbitration
      - elbow
    * - context and step control
-     - radius, step shifts, error power, step state, bin and freeze, global registers
+     - radius, step shifts, error power, step state, bin and freeze, global registers, and from release 1.1 the telemetry counters
      - elbow, beside bank 8
    * - output queue
      - four credits, a queue bypassed when empty, output registers
@@ -476,6 +526,32 @@ before detailed routing where the grid's static drop is largest. The static IR
 analysis feeds each rail at the crossings of the block's met4 straps with
 the chip's met5 tracks and at the macro straps.
 
+Release 1.1 is placed and routed as an ECO on the signed-off 1.0 database,
+so the 1.0 closure stands and only the new logic is placed, routed and timed
+again. The patched RTL is synthesized with the same script, and that
+netlist is the ECO's reference. The ECO adds the event flags, the counters
+and their clock gates, and changes only the cells of the fourth global word
+in the read multiplexer and the write decode. It adds about 34 flip-flops
+and two 16-bit add-subtract paths, a few hundred cells against the 36,086
+logic cells of release 1.0 and the cell limit of 80,000, and well under 1% of
+the power. No 1.0 cell is moved. Fill and decap cells are taken out where
+the new cells go, each one listed, and put back after routing. The new
+registers are clocked through clock gates on nearby ``clk_core`` tree
+buffers. Only the new nets are repaired, the touched nets are routed
+incrementally, and antennas are repaired before the GDS is written.
+
+Before the change is placed, the slack and slew of every 1.0 net that the
+ECO loads are read from the 1.0 sign-off. These are the outputs of the
+tapped registers, the read path, and the clock and reset buffers that the
+new gates and registers join. Each must hold after the ECO. The ECO has its
+own sign-off configuration with the same limits. Its frozen table starts
+from the 1.0 database and keeps the ports, pins, pin order, outline and
+placement, with every removed cell listed with its reason. Its own targets
+are that no 1.0 cell moves, that the cells added stay within the patch's
+new logic plus the repair, hold and antenna cells that the ECO's own steps
+report (fill and decap aside), and that the rerouted nets are bounded in
+the same way. The hand-off views of release 1.1 come from the ECO database.
+
 Clocks and resets
 -----------------
 
@@ -519,3 +595,6 @@ chains are stitched by location after the first global placement, and
 taken apart and ordered again on the legal placement before the clock tree,
 in the shortest of serpentine orders over bands of 10 to 100 um. In
 ``func`` mode ``scan_out`` carries no functional data.
+
+In release 1.1 the telemetry registers are stitched into the nearest
+``clk_core`` chain.
