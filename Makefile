@@ -193,14 +193,6 @@ equivalence-1.1: $(TELEMETRY)/6_final.odb $(ECO_SYNTH)/$(TOP).v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE=$(FLOW)/eqcheck-1.1 EQUIVALENCE_DATABASE=$(TELEMETRY)/6_final.odb \
 	  EQUIVALENCE_SYNTH=$(ECO_SYNTH) EQUIVALENCE_RTL="$$(tclsh scripts/design.tcl $(ECO_DESIGN) files)"
 
-# the frozen table of release 1.1's sign-off, with the cells that the eco removed; fails when the
-# committed table differs
-.PHONY: eco-frozen
-eco-frozen: $(TELEMETRY)/6_1_fill.odb scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py $(FLOW)/make/eco_telemetry_changes.txt > $(FLOW)/cma_eq_1_1.frozen.toml
-	diff -q signoff/$(TOP)_1_1.frozen.toml $(FLOW)/cma_eq_1_1.frozen.toml \
-	  || (echo "eco-frozen: the committed table differs from the eco's, see $(FLOW)/cma_eq_1_1.frozen.toml"; exit 1)
-
 .PHONY: eco-synth telemetry equivalence-1.1
 telemetry: $(TELEMETRY_VIEWS)/final.def $(TELEMETRY_VIEWS)/final.gds $(TELEMETRY_VIEWS)/6_final.v
 
@@ -284,7 +276,6 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(TELEMETRY)/6_final.odb CLOCK_REPORT=$(FLOW)/clock_report_1_1 \
 	  CLOCK_SUMMARY=$(FLOW)/clock_report_1_1.txt SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff-1.1/parasitics) || status=1; \
 	$(MAKE) --no-print-directory eco-nets || status=1; \
-	$(MAKE) --no-print-directory eco-frozen || status=1; \
 	exit $$status
 
 # slack and slew of each 1.0 net that the eco loads, before and after, from each release's sign-off parasitics

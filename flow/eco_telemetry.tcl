@@ -319,11 +319,28 @@ hold_old LOCKED
 set_placement_padding -instances [lmap inst $created {sta::db_inst_to_sta $inst}] -left 1 -right 1
 detailed_placement
 
-# each new clock gate drives a counter's sixteen flops alone, so it takes the strongest drive
+# each new clock gate drives its counter's flops through a clock buffer at their centre, since the
+# gate alone leaves their clock pins near 300 ps at typical
 foreach inst $created {
-  if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+    continue
   }
+  $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      lappend points [eco::center [$iterm getInst]]
+    }
+  }
+  set leaf [new_net "[$inst getName]_leaf"]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  lappend created [gate clkbuf_16 "[$inst getName]_buffer" [list A $gated X $leaf] [eco::mean $points]]
 }
 
 proc new_insts {} {

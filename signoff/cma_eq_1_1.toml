@@ -1,4 +1,4 @@
-include = ["signoff/cma_eq.limits.toml", "signoff/cma_eq.common.toml", "signoff/cma_eq_1_1.frozen.toml"]
+include = ["signoff/cma_eq.limits.toml", "signoff/cma_eq.common.toml"]
 name = "cma_eq-1.1"
 design = "build/eco/design.json"
 
@@ -6,6 +6,11 @@ design = "build/eco/design.json"
 synth = "build/eco/synth/cma_eq.v"
 def = "build/flow/telemetry/final.def"
 gds = "build/flow/telemetry/final.gds"
+
+# the 1.0 layout as the start; fill and decap cells that the eco takes out are not placement changes
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # bounds from the eco stage's own report (runs/eco.rst): the patch's cells, the read path's 37 gates, and the
 # repair, hold and antenna cells; fill and decap put back in the gaps come on top
