@@ -6,6 +6,35 @@ ASIC. This note gives what the chip needs to place, power, clock and
 connect it. The function and the ports are in the specification and the
 interface specification.
 
+Releases
+--------
+
+Two releases of the block exist, built from one repository. Release 1.0 is
+the signed-off layout. Release 1.1 adds the TELEMETRY register (AHB address
+16'h300C, two 16-bit counts of full-scale output symbols and of short
+blocks, cleared by software writing back what it read; the interface
+specification gives the fields and rules) as an ECO on the routed 1.0
+layout. Ports, pins, pin order, outline, supplies and the placement of
+every 1.0 cell are the same in both, so a chip floorplan made for 1.0 takes
+1.1 unchanged. In 1.0 the address reads zero and ignores writes, so
+software written for 1.1 sees zero counts on a 1.0 block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - built by
+     - hand-off views
+   * - 1.0
+     - ``make final``
+     - ``make handoff HANDOFF_RELEASE=1.0``, into build/handoff-1.0
+   * - 1.1
+     - ``make telemetry`` (the ECO stage on the 1.0 database)
+     - ``make handoff``, into build/handoff
+
+The figures below are those of release 1.1 where they differ from 1.0, and
+say so.
+
 Outline and placement
 ---------------------
 
@@ -195,9 +224,11 @@ met5 only over the SRAMs' straps.
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the views into
-build/handoff and reads each one back with the tool that uses it
-(runs/handoff.rst):
+``make handoff``, after ``make signoff``, writes the release 1.1 views
+from the ECO database into build/handoff and reads each one back with the
+tool that uses it (runs/handoff.rst). ``make handoff HANDOFF_RELEASE=1.0``
+does the same for release 1.0 into build/handoff-1.0. The file names are
+the same in both releases:
 
 .. list-table::
    :header-rows: 1

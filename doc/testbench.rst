@@ -349,3 +349,57 @@ registers are held in reset, and ``valid_2`` only enables the lane sum,
 which is restarted by the first group of every symbol before it is used.
 With ``test_mode`` high the synchronizer is bypassed, but that mode loads
 every register through the scan chains.
+
+Release 1.1
+-----------
+
+The release 1.1 testbench is the patch eco/bench.patch, which the build
+applies with the RTL patch to a copy under build/eco/source. Its
+design description lists twelve runs, the limit of the sign-off command.
+To make room for ``telemetry``, ``gaps`` and ``stall`` run as one run,
+``gaps_stall``: both send plain traffic on the first ten carriers with the
+same CONFIG, and differ only in handshake timing. The stream drains and the
+latency check is switched off between the two parts, so every check of
+both is kept, and each part can still be run alone by its own name. The
+``registers`` run uses 16'h3014 as its unmapped word in place of 16'h300C,
+and the ``workload`` run reads TELEMETRY at its end and compares it with
+the model.
+
+The model counts both events as the interface specification gives them.
+Its stager reports how many short blocks each sample closes: none, one,
+or two for a sample with ``ch_sob`` and ``ch_eob`` in an open block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - stimulus
+     - checks beyond the symbols
+   * - ``telemetry``
+     - Ten directed blocks on a frozen carrier whose taps make each output an exact sum of chosen samples (2047, 2046, 2048 saturated, -2047, -2048, -2049 and beyond, on I and Q). A carrier driven into overload while it adapts. ``ch_eob`` at positions 1 to 45, ``ch_sob`` in an open block and where position 46 would be, ``ch_sob`` with ``ch_eob`` in an open block and at position 46, single-sample blocks, and blocks that are full or outside any block. Write-back rounds in traffic and with ``sym_ready`` low. Writes swept over 16 ``hclk`` offsets and 3 start phases against the events. 4,097 gapless saturated blocks to drive ``full_scale`` to 16'hFFFF. Each reset alone and both together, each followed by a read in the first ``hclk`` cycle.
+     - Exact counts once the stream has drained; a read in traffic lies between the events seen at the ports and those planned. The zero floor, the hold at 16'hFFFF, a write-back there, ERROR and no effect for wrong sizes and misaligned accesses, counts kept by ``hresetn`` alone and cleared by ``core_rst_n``, and counts of frozen carriers and of symbols held by ``sym_ready``.
+
+On the 1.0 RTL the run fails at its first exact check (``TELEMETRY
+short_blocks 0 full_scale 0, expected short_blocks 0 full_scale 16``), and
+the other eleven runs pass. On the patched RTL every run passes. The
+telemetry run takes 2.4 to 5.3 s in Verilator, most of it in the
+16'hFFFF phase, and all runs together 8.9 s. Its watchdog is 2 ms for
+each group of lanes.
+
+These are not covered. ``short_blocks`` is never driven to 16'hFFFF,
+since 65,535 short blocks would take about 63 ms of simulated time. Whether
+an event in the cycle of a write is added after the subtraction shows at
+the ports only at the zero floor or at the hold value, where it cannot be
+told from a one-cycle change in the counting lag, so those two cases are
+checked with no event in flight; the ordering itself was checked by a unit
+test of the context control during design, not by this testbench. That
+both fields of a read come from one ``clk_core`` cycle is bounded, not
+proved. The ``workload`` run has no overload and no short blocks, so its
+TELEMETRY check only rules out false counts. The check of symbols held by
+``sym_ready`` assumes exactly four output credits.
+
+The mutants of the patched copy (``make bench-1.1``) are drawn from each
+expression's text, and none of the 50 fell in the new logic; 28 of 30 and
+17 of 20 were caught, and the survivors are those of release 1.0 argued
+above.
