@@ -392,8 +392,8 @@ since 65,535 short blocks would take about 63 ms of simulated time. Whether
 an event in the cycle of a write is added after the subtraction shows at
 the ports only at the zero floor or at the hold value, where it cannot be
 told from a one-cycle change in the counting lag, so those two cases are
-checked with no event in flight; the ordering itself was checked by a unit
-test of the context control during design, not by this testbench. That
+checked with no event in flight, and the ordering itself rests on the
+equivalence proof against the RTL. That
 both fields of a read come from one ``clk_core`` cycle is bounded, not
 proved. The ``workload`` run has no overload and no short blocks, so its
 TELEMETRY check only rules out false counts. The check of symbols held by
