@@ -294,8 +294,7 @@ eco-nets: $(TELEMETRY)/6_final.odb
 	      || { tail -5 $(ECO_NETS)/$${release}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	$(PYTHON) scripts/eco_nets_table.py $(ECO_NETS) > $(ECO_NETS)/table.txt
-	tail -3 $(ECO_NETS)/table.txt
+	$(PYTHON) scripts/eco_nets_table.py $(ECO_NETS) > $(ECO_NETS)/table.txt; status=$$?; tail -3 $(ECO_NETS)/table.txt; exit $$status
 
 # scan links of the final database: buffers on them, length and the longest jump
 .PHONY: scan-report

@@ -35,4 +35,6 @@ for net in before_setup:
           f"{shown(setup_before):>8s} {shown(setup_after):>8s} {shown(hold_before):>8s} {shown(hold_after):>8s}")
 print(f"nets {len(before_setup)}")
 print(f"after: worst slew {worst_slew:.3f} ns, worst setup {shown(worst_setup)} ns, worst hold {shown(worst_hold)} ns")
-print("eco_nets " + ("PASS" if worst_setup >= 0 and worst_hold >= 0 else "FAIL") + ": every loaded net keeps non-negative slack")
+held = worst_setup >= 0 and worst_hold >= 0
+print("eco_nets " + ("PASS: every loaded net keeps" if held else "FAIL: a loaded net has lost its") + " non-negative slack")
+sys.exit(0 if held else 1)

@@ -12,16 +12,19 @@ gds = "build/flow/telemetry/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# bounds from the eco stage's own report (runs/eco.rst): the patch's cells, the read path's 37 gates, and the
-# repair, hold and antenna cells; fill and decap put back in the gaps come on top
+# bounds from the eco stage's own report (runs/eco.rst): cells added are the resynthesized netlist's 381
+# new cells, the read path's 69 gates and buffers and the 2 clock buffers (452), plus the 172 repair,
+# hold and antenna cells that the stage reports, fill and decap aside (624); nets rerouted are the
+# 136 1.0 nets whose pins changed, the new nets, and the neighbours that the router moves with them
+# (1,346 in the first sign-off run), with 10% for the router
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 624
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 1500
