@@ -28,19 +28,34 @@ same layout. The table gives each target against that run.
 | 512x32 macro instances | none | none in the final netlist and DEF | closing run |
 | static IR drop per rail | <= 3% | 0.20% | closing run |
 | DRC, LVS, antennas | clean | clean | closing run |
+| workload power at tt | (recorded) | 104.5 mW (1.0), 104.6 mW (1.1) | closing run; release 1.1 sign-off runs |
 | scan chains | 9, full scan | 9 chains, 6,616 flops | scan shift simulation on the final netlist |
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates. The RTL synthesizes to 36,097 cells; the layout holds 1.9 nF of
 decap cells in its whitespace (runs/closure.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit b7e1baf (tag `v1.0`). `signoff run
-signoff/cma_eq.toml --release` on the closing run's layout, in the same
-checkout, gave SIGNOFF PASS with all 30 checks passed and nothing open
-(runs/release.txt). `make handoff` on that layout builds the hand-off views
-and reads each back (54 passed, 0 failed; runs/handoff.rst).
+Release 1.0 is the layout that one `make signoff` on a clean checkout of
+commit 26abde4 built and signed off (SIGNOFF PASS, runs/signoff.txt); `signoff
+run signoff/cma_eq.toml --release` on that layout also passed
+(runs/release.txt, recorded in commit dcbc9c8). No git tag is part of the
+repository.
+
+Release 1.1 adds the TELEMETRY register (16'h300C) as an ECO on the 1.0
+database (runs/eco.rst): `make telemetry` applies eco/rtl.patch and
+eco/bench.patch to a copy, synthesizes it and runs flow/eco_telemetry.tcl.
+Two `signoff run signoff/cma_eq_1_1.toml` runs on commit 2f8b934's layout
+cover every check: all pass except equiv, which stays open in
+signoff/pending (301 lane-filter multiplier registers undecided against the
+resynthesized reference; eqcheck proves the routed netlist equal to the
+patched RTL), so release 1.1 is SIGNOFF OPEN, not signed off. Setup
++0.764 ns at ss, hold +0.097 ns at ff, clock-pin slew 129 ps, 623 cells
+added, no 1.0 cell moved. `make handoff` builds the 1.1 views (54 passed,
+0 failed); `make handoff HANDOFF_RELEASE=1.0` the 1.0 views. A single
+`make signoff` of both releases on a clean checkout and the `--release`
+run of 1.1 have not completed.
 
 ## Status
 
