@@ -174,6 +174,15 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 455,374 (sign-off)
      - release.txt
+   * - release 1.1 eco, two sign-off runs on its layout (2f8b934)
+     - SIGNOFF OPEN: equiv pending, every other check passed
+     - +0.764 (sign-off)
+     - 0
+     - +0.097
+     -
+     - 0 (sign-off)
+     - 459,846 (sign-off)
+     - eco.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)
