@@ -168,6 +168,46 @@ column includes the SRAMs' clock pins, which are the worst at every corner;
 over the registers alone, sign-off reads 99 ps at tt. With 5% derates the
 arrivals spread by a further 5% either way.
 
+In release 1.1 the 1.0 sinks keep these arrivals. The ECO adds 34
+``clk_core`` sinks (the 32 TELEMETRY counter flops and their two clock
+gates), and the counter flops arrive later, behind their clock gate and a
+``clkbuf_16``. The table gives ``clk_core`` for release 1.1 from the same
+report on release 1.1's sign-off extraction (``make signoff``, second
+configuration); ``hclk`` is unchanged. None of the later sinks is a port
+register, so the port budgets below hold for both releases.
+
+.. list-table:: ``clk_core``, release 1.1
+   :header-rows: 1
+
+   * - corner
+     - sinks
+     - earliest (ns)
+     - latest (ns)
+     - skew (ns)
+     - worst clock-pin slew (ns)
+   * - ss_100C_1v60
+     - 6518
+     - 2.375
+     - 3.395
+     - 1.021
+     - 0.212
+   * - tt_025C_1v80
+     - 6518
+     - 1.327
+     - 1.878
+     - 0.551
+     - 0.130
+   * - ff_n40C_1v95
+     - 6518
+     - 0.898
+     - 1.259
+     - 0.361
+     - 0.092
+
+The skew of 1.0 ns at ss lies between the counters and the rest of the
+block; a chip that balances its tree to the block's insertion delay should
+use the 1.0 figures, which hold for every sink that meets a port.
+
 Port timing
 -----------
 

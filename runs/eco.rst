@@ -135,7 +135,10 @@ The worst func setup paths are now the counters' own loop,
 ``short_count[0]`` to ``short_count[10]`` (+0.764 ns): 10.7 ns of
 subtraction, floor, increment and hold logic in one stage, launched 3.56 ns
 after the clock edge at the flops behind the new gate and buffer. The worst
-1.0 path keeps +1.558 ns. The 129 ps clock-pin slew is at
+path between 1.0 registers is now ``u_core.u_combiner.y_i[0]`` to
+``u_core.u_error.dispersion_1[23]`` at +1.156 ns (+1.676 ns on the same
+path in 1.0): the full-scale detector's taps load the combiner's output
+flop (runs/worst_paths.rst, Release 1.1). The 129 ps clock-pin slew is at
 ``u_context_bank.address_q[6]``, a 1.0 register on the tree leaf
 (``clknet_leaf_78_clk_core``) that both new clock gates joined.
 

@@ -81,3 +81,53 @@ AHB inputs are timed in both. Across the func setup paths the capture clock
 comes about 0.25 ns before the launch clock: the tree's skew at ss is 0.27 ns
 (integration notes, Clock insertion delay), and it is spent on the paths with
 1.5 ns of slack left.
+
+Release 1.1
+-----------
+
+The same reports of release 1.1's sign-off run on the ECO layout
+(build/signoff-1.1/timing, configuration cma_eq-1.1, on the layout of
+commit 2f8b934). Only the func setup paths changed their order; the shift
+setup paths are the same reset tree (+17.889 ns to
+``u_core.u_tap_store.replace_pending[10]``) and the hold paths are those
+above, with one new scan link among them.
+
+.. list-table:: Setup, func, ss, release 1.1
+   :header-rows: 1
+
+   * - slack (ns)
+     - from
+     - to
+     - diagnosis
+   * - +0.764
+     - ``u_core.u_context.short_count[0]``
+     - ``u_core.u_context.short_count[10]``
+     - The short-block counter's own loop: the software write-back's subtraction, the floor at zero, the increment and its hold at 16'hFFFF in one stage, 10.7 ns of logic. The launch flop sits behind the new clock gate and its ``clkbuf_16``, which arrive 3.56 ns after the clock edge against 2.3 to 2.6 ns for 1.0 registers; capture shares that branch, so the branch delay itself costs only the reconvergence left after pessimism removal, and the logic depth is what remains.
+   * - +0.810
+     - ``u_core.u_context.short_count[0]``
+     - ``u_core.u_context.short_count[12]``
+     - The same loop to a higher bit.
+   * - +0.980
+     - ``u_core.u_context.short_count[0]``
+     - ``u_core.u_context.short_count[14]``
+     - The same loop to a higher bit.
+   * - +1.156
+     - ``u_core.u_combiner.y_i[0]``
+     - ``u_core.u_error.dispersion_1[23]``
+     - The worst 1.0 path after the ECO (+1.676 ns in 1.0 on the same path, build/flow/eco_nets/table.txt). The full-scale detector's taps on the combiner's output add two pins to ``y_i[0]``, whose ``sdfxtp_1`` now drives 34 fF at 0.51 ns slew (1.03 ns clock-to-output) into the rebuffered multiply of the error unit.
+
+.. list-table:: Hold, ff, release 1.1 (both modes)
+   :header-rows: 1
+
+   * - slack (ns)
+     - from
+     - to
+     - diagnosis
+   * - +0.097
+     - ``ahb_write``
+     - ``u_ahb_slave.transfer_write``
+     - Unchanged from 1.0.
+   * - +0.119
+     - ``u_core.u_error.dispersion_1[6]``
+     - ``u_core.u_context.full_scale_count[7]`` (scan input)
+     - The ECO's scan link into chain 1: a direct wire from a 1.0 flop to a counter flop whose clock arrives 0.35 ns later, behind the new clock gate; the launch flop's clock-to-output of 0.29 ns and the reconvergence credit cover the difference and the hold time.
