@@ -183,6 +183,15 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 459,846 (sign-off)
      - eco.rst
+   * - release 1.1, signoff --release on the same layout
+     - SIGNOFF FAIL: equiv refused (the pending item), 30 checks passed
+     - +0.764 (sign-off)
+     - 0
+     - +0.097
+     -
+     - 0 (sign-off)
+     - 459,846 (sign-off)
+     - release-1.1.txt
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)
