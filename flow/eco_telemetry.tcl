@@ -353,24 +353,48 @@ proc new_insts {} {
   return $found
 }
 
-# repair of the new nets alone: every 1.0 cell and net is left as it is
-proc repair_new {setup_margin hold_margin} {
+# the signal nets on an instance's pins
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# 1 keeps repair off every 1.0 cell and net, 0 lets go again
+proc hold_old_logic {flag} {
   foreach inst $::old_insts_kept {
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch $flag
   }
   foreach net $::old_nets {
-    $net setDoNotTouch 1
+    $net setDoNotTouch $flag
   }
+}
+
+# ends the incremental global route, and routes the given nets again from scratch in detail
+proc reroute {nets} {
+  global_route -end_incremental
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $::reports/eco_telemetry_route_drc.rpt -verbose 1
+}
+
+# repair of the new nets alone: every 1.0 cell and net is left as it is
+proc repair_new {setup_margin hold_margin} {
+  hold_old_logic 1
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  foreach inst $::old_insts_kept {
-    $inst setDoNotTouch 0
-  }
-  foreach net $::old_nets {
-    $net setDoNotTouch 0
-  }
+  hold_old_logic 0
 }
 
 # incremental routing of every net whose pins changed: the 1.0 nets that new cells load, and the new nets
@@ -380,25 +404,15 @@ proc route_new {} {
   }
   set nets $::touched_nets
   foreach inst [new_insts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-        if {[info exists ::old_net_name([$net getName])]} {
-          lappend ::touched_nets $net
-        }
+    foreach net [signal_nets $inst] {
+      lappend nets $net
+      if {[info exists ::old_net_name([$net getName])]} {
+        lappend ::touched_nets $net
       }
     }
   }
   set ::touched_nets [lsort -unique $::touched_nets]
-  global_route -end_incremental
-  foreach net [lsort -unique $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $::reports/eco_telemetry_route_drc.rpt -verbose 1
+  reroute $nets
 }
 
 # placement estimates read these wires short, so setup is repaired with a wide margin
@@ -416,40 +430,18 @@ foreach inst [new_insts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-foreach inst $::old_insts_kept {
-  $inst setDoNotTouch 1
-}
-foreach net $::old_nets {
-  $net setDoNotTouch 1
-}
+hold_old_logic 1
 repair_timing -setup -setup_margin 0.2 -sequence size
 detailed_placement
-foreach inst $::old_insts_kept {
-  $inst setDoNotTouch 0
-}
-foreach net $::old_nets {
-  $net setDoNotTouch 0
-}
+hold_old_logic 0
 set resized_nets {}
 foreach inst [new_insts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend resized_nets $net
-      }
-    }
+    lappend resized_nets {*}[signal_nets $inst]
   }
 }
-global_route -end_incremental
-foreach net [lsort -unique $resized_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-detailed_route -output_drc $::reports/eco_telemetry_route_drc.rpt -verbose 1
+reroute $resized_nets
 source flow/extract.tcl
 utl::info FLW 974 "eco: sized, [llength [lsort -unique $resized_nets]] nets routed again, setup [format %.3f [worst_slack -max -corner slow]] ns at ss, hold [format %.3f [worst_slack -min -corner fast]] ns at ff"
 hold_old PLACED
@@ -465,12 +457,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # fill and decap back where no new cell stands, new fill in the rest
-set added {}
-foreach inst [$block getInsts] {
-  if {![info exists old_name([$inst getName])]} {
-    lappend added $inst
-  }
-}
+set added [new_insts]
 set kept 0
 set lost {}
 foreach spacer $removed {
