@@ -156,7 +156,7 @@ so every figure through them is an estimate.
      -
      -
      - handoff.rst
-   * - closing run, make signoff on a clean checkout
+   * - closing run, make signoff on a clean checkout of 26abde4 (release 1.0 only)
      - GDS, SIGNOFF PASS
      - +1.558 (sign-off)
      - 0
@@ -164,7 +164,7 @@ so every figure through them is an estimate.
      - 0.5% (global route)
      - 31 (router), 0 (sign-off)
      - 455,374 (sign-off)
-     - signoff.txt, worst_paths.rst
+     - worst_paths.rst; its lines are signoff.txt as committed in dcbc9c8
    * - release 1.0, signoff --release on the closing layout
      - SIGNOFF PASS, nothing open
      - +1.558 (sign-off)
@@ -183,7 +183,16 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 459,846 (sign-off)
      - eco.rst
-   * - release 1.1, signoff --release on the same layout
+   * - closing run of both releases, make signoff on a clean checkout of 672d10a
+     - 1.0 SIGNOFF PASS (figures as the 26abde4 run); 1.1 SIGNOFF OPEN, equiv pending, 30 checks passed; every project check passed on both
+     - +1.558 (1.0), +0.764 (1.1)
+     - 0
+     - +0.097
+     -
+     - 0 (sign-off)
+     - 455,374 (1.0), 459,846 (1.1)
+     - signoff.txt, worst_paths.rst
+   * - release 1.1, signoff --release on the same ECO layout (clean run of ca62104)
      - SIGNOFF FAIL: equiv refused (the pending item), 30 checks passed
      - +0.764 (sign-off)
      - 0
@@ -206,7 +215,7 @@ core with its 49,376 decap cells.
 layout.png shows the routed block of the closing run (make image-routed)
 with the supply grid and the signal wires hidden, the cell density coloured
 as in placed.png and the SRAMs solid; the rows of decap cells in the
-whitespace show as full. signoff.txt holds the closing run's lines. The
+whitespace show as full. signoff.txt holds the lines of the closing run of both releases. The
 router marks every channelizer pin on the notch's inner edges as a short
 (31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

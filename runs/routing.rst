@@ -46,7 +46,7 @@ and read setup +0.656 ns at ss and hold +0.104 ns at ff, against sign-off's
 First sign-off
 --------------
 
-The full run failed on four checks (signoff.txt)::
+The full run failed on four checks; its failing lines were::
 
    FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": ahb_trans[0]
    FAIL  electrical   fail slew/func/ss_100C_1v60: 3 pins over; worst g_tap_bank[7].u_bank.u_sram/addr1[0] 0.1436 ns (at most 0.04)

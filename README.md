@@ -10,10 +10,13 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-The block is signed off: one `make signoff` on a clean checkout of commit
-26abde4 rebuilt it from the RTL and ran the whole sign-off, which gave
-SIGNOFF PASS (runs/signoff.txt), and the project's own checks passed on the
-same layout. The table gives each target against that run.
+Release 1.0 of the block is signed off: one `make signoff` on a clean
+checkout of commit 26abde4 rebuilt it from the RTL and ran the whole
+sign-off, which gave SIGNOFF PASS, and the project's own checks passed on
+the same layout. The closing run of both releases, one `make signoff` on a
+clean checkout of commit 672d10a (runs/signoff.txt), gave release 1.0
+SIGNOFF PASS again with the same figures, and release 1.1 SIGNOFF OPEN
+(below). The table gives each target against the 1.0 closing run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,7 +41,9 @@ decap cells in its whitespace (runs/closure.rst).
 ## Releases
 
 Release 1.0 is the layout that one `make signoff` on a clean checkout of
-commit 26abde4 built and signed off (SIGNOFF PASS, runs/signoff.txt); `signoff
+commit 26abde4 built and signed off (SIGNOFF PASS; its lines are
+runs/signoff.txt as committed in dcbc9c8, and the closing run of both
+releases gave the same); `signoff
 run signoff/cma_eq.toml --release` on that layout also passed
 (runs/release.txt, recorded in commit dcbc9c8). No git tag is part of the
 repository.
@@ -46,16 +51,23 @@ repository.
 Release 1.1 adds the TELEMETRY register (16'h300C) as an ECO on the 1.0
 database (runs/eco.rst): `make telemetry` applies eco/rtl.patch and
 eco/bench.patch to a copy, synthesizes it and runs flow/eco_telemetry.tcl.
-Two `signoff run signoff/cma_eq_1_1.toml` runs on commit 2f8b934's layout
-cover every check: all pass except equiv, which stays open in
-signoff/pending (301 lane-filter multiplier registers undecided against the
-resynthesized reference; eqcheck proves the routed netlist equal to the
-patched RTL), so release 1.1 is SIGNOFF OPEN, not signed off. Setup
-+0.764 ns at ss, hold +0.097 ns at ff, clock-pin slew 129 ps, 623 cells
-added, no 1.0 cell moved. `make handoff` builds the 1.1 views (54 passed,
-0 failed); `make handoff HANDOFF_RELEASE=1.0` the 1.0 views. A single
-`make signoff` of both releases on a clean checkout and the `--release`
-run of 1.1 have not completed.
+In the closing run of both releases (clean checkout of commit 672d10a,
+102 min, runs/signoff.txt) `signoff run signoff/cma_eq_1_1.toml` passed 30
+checks and left equiv open, which stands in signoff/pending as a fault of
+the command's proof: 301 lane-filter multiplier registers stay undecided
+against the resynthesized reference, and eqcheck (`make equivalence-1.1`)
+proves the routed netlist equal to the patched RTL instead. Release 1.1 is
+therefore SIGNOFF OPEN, not signed off; `signoff run
+signoff/cma_eq_1_1.toml --release` on the same ECO layout refuses the open
+item (runs/release-1.1.txt). Figures of that run: setup +0.764 ns at ss
+(the short-block counter's own loop), shift +17.889 ns, hold +0.097 ns at
+ff, clock-pin slew 129 ps, workload power 104.59 mW, DRC, LVS and antennas
+clean, 623 cells added and 1,346 nets rerouted against the 1.0 database,
+no 1.0 cell moved. Scan shift simulation (9 chains, 6,650 flops), the
+four-state start-up check, the floorplan and withdrawn-macro checks and the
+loaded-net table (worst loaded 1.0 net +0.761 ns) passed on the ECO layout
+in the same run. `make handoff` builds the 1.1 views (54 passed, 0 failed);
+`make handoff HANDOFF_RELEASE=1.0` the 1.0 views.
 
 ## Status
 
@@ -72,6 +84,12 @@ and the kit's density rules were not run; current density and dynamic IR
 drop were not checked; the router marks 31 shapes at the notch pins, which
 sign-off's routing check and DRC find clean (runs/routing.rst); five
 surviving mutants are argued equivalent, not killed (doc/testbench.rst).
+For release 1.1: sign-off's equiv item (a fault of the command's proof,
+with eqcheck's proof standing in); `short_blocks` is never driven to
+16'hFFFF in the bench; the order of a write-back and an event in the same
+cycle rests on the equivalence proof against the RTL, not on a test; the
+counters' clock arrives up to 0.76 ns after the 1.0 registers' at ss; the
+workload power has no overload or short blocks in it.
 
 ## RTL freeze
 
