@@ -2,13 +2,18 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that chip integration needs from the final
-database of the ECO stage (``HANDOFF_DATABASE``, by default
-``$(ECO)/6_final.odb``) and the merged GDS into build/handoff/, and reads
-each one back with the tool that uses it. Each session runs on 4 threads
-(``HANDOFF_THREADS``). A second run of the slow corner and of the abstract
-gave byte-identical Liberty, SPEF, LEF and netlists. The figures below come
-from ``make handoff`` after the closing run's ``make signoff``, on the same
-clean checkout and its database (5 min 33 s), and end in::
+database of a release (``HANDOFF_RELEASE``: 1.1 by default, from the
+TELEMETRY ECO's database, into build/handoff/; 1.0 from the 1.0 ECO
+stage's database, ``$(ECO)/6_final.odb``, into build/handoff-1.0/; or any
+``HANDOFF_DATABASE``) and the merged GDS, and reads each one back with the
+tool that uses it. Each session runs on 4 threads (``HANDOFF_THREADS``). A
+second run of the slow corner and of the abstract gave byte-identical
+Liberty, SPEF, LEF and netlists. The figures below are release 1.0's,
+from ``make handoff`` after the 1.0 closing run's ``make signoff`` (commit
+26abde4, when the target built the 1.0 views), on the same clean checkout
+and its database (5 min 33 s); after the closing run of both releases (commit
+672d10a), ``make handoff`` built and read back the 1.1 views on its clean
+checkout (4 min 51 s). Both end in::
 
    54 passed, 0 failed
 
