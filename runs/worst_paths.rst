@@ -86,8 +86,9 @@ Release 1.1
 -----------
 
 The same reports of release 1.1's sign-off run on the ECO layout
-(build/signoff-1.1/timing, configuration cma_eq-1.1, on the layout of
-commit 2f8b934). Only the func setup paths changed their order; the shift
+(build/signoff-1.1/timing, configuration cma_eq-1.1) in the closing run of
+both releases (commit 672d10a); the first sign-off runs on commit 2f8b934's
+layout wrote the same reports to the byte. Only the func setup paths changed their order; the shift
 setup paths are the same reset tree (+17.889 ns to
 ``u_core.u_tap_store.replace_pending[10]``) and the hold paths are those
 above, with one new scan link among them.
