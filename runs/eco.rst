@@ -100,7 +100,7 @@ at -0.21 ns, and was dropped.
 Timing and power
 ----------------
 
-.. list-table:: Sign-off figures, release 1.0 (closing run) and 1.1 (build/signoff-1.1)
+.. list-table:: Sign-off figures, release 1.0 and 1.1, closing run of both releases (commit 672d10a; 1.0's are also the 26abde4 closing run's)
    :header-rows: 1
 
    * - figure
@@ -199,13 +199,16 @@ fell by up to 6 ns but stays above +1.1 ns.
 Checks on the ECO layout
 ------------------------
 
-The scan shift simulation passed through all nine chains (chain 1 with 841
-flops), the four-state start-up check passed on the patched RTL, the
+In the closing run of both releases (runs/signoff.txt), as in the first
+runs on commit 2f8b934's layout, the scan shift simulation passed through
+all nine chains (chain 1 with 841 flops), the four-state start-up check passed on the patched RTL, the
 floorplan check passed on the ECO database (outline, pins and pin order,
 keep-outs, macros, chains, layers), and no withdrawn macro is in the ECO
 netlist or DEF. ``make equivalence-1.1`` proved the routed ECO netlist
 equal to the patched RTL (EQUIVALENT, exit 0). Sign-off's rtl check passed
-on the same netlist. Its equiv check, against the resynthesized reference,
+on the same netlist, with 803 of 20,251 compare points (the same
+lane-filter products) resting on 20,000 random cycles rather than on proof,
+as in release 1.0's runs. Its equiv check, against the resynthesized reference,
 left 301 registers undecided, all of them products in the lane filters,
 whose multipliers in the ECO netlist are those of 1.0 while synthesis built
 the reference's anew; a run with four times the time-outs (2,509 s) left
