@@ -56,8 +56,9 @@ In the closing run of both releases (clean checkout of commit 672d10a,
 checks and left equiv open, which stands in signoff/pending as a fault of
 the command's proof: 301 lane-filter multiplier registers stay undecided
 against the resynthesized reference, and eqcheck (`make equivalence-1.1`)
-proves the routed netlist equal to the patched RTL instead. Release 1.1 is
-therefore SIGNOFF OPEN, not signed off; `signoff run
+proves the routed netlist equal to the patched RTL instead. Release 1.1 is the
+ECO layout of that run, built from commit 672d10a, and it is SIGNOFF OPEN,
+not signed off; `signoff run
 signoff/cma_eq_1_1.toml --release` on the same ECO layout refuses the open
 item (runs/release-1.1.txt). Figures of that run: setup +0.764 ns at ss
 (the short-block counter's own loop), shift +17.889 ns, hold +0.097 ns at
