@@ -193,7 +193,26 @@ equivalence-1.1: $(TELEMETRY)/6_final.odb $(ECO_SYNTH)/$(TOP).v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE=$(FLOW)/eqcheck-1.1 EQUIVALENCE_DATABASE=$(TELEMETRY)/6_final.odb \
 	  EQUIVALENCE_SYNTH=$(ECO_SYNTH) EQUIVALENCE_RTL="$$(tclsh scripts/design.tcl $(ECO_DESIGN) files)"
 
-.PHONY: eco-synth telemetry equivalence-1.1
+# the logical eco netlist, release 1.1's synthesis reference, and its proof against the patched RTL
+ECO_REFERENCE := $(BUILD)/eco/reference
+
+$(STAMPS)/eco_reference: $(FLOW)/synth/$(TOP).v $(ECO_SYNTH)/$(TOP).v FORCE
+	@scripts/stamp.sh $@ $(FLOW)/synth/$(TOP).v $(ECO_SYNTH)/$(TOP).v scripts/eco_reference.tcl scripts/eco_cones.tcl
+
+$(ECO_REFERENCE)/$(TOP).v: $(STAMPS)/eco_reference
+	@mkdir -p $(ECO_REFERENCE)
+	KIT=$(KIT) TOP=$(TOP) SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v NETLIST=$(ECO_SYNTH)/$(TOP).v \
+	  OUTPUT=$@ OUTPUT_DB=$(ECO_REFERENCE)/$(TOP).odb \
+	  $(PNR) scripts/eco_reference.tcl > $(ECO_REFERENCE)/reference.log 2>&1 || (tail -20 $(ECO_REFERENCE)/reference.log; exit 1)
+	@grep -E "FLW-097" $(ECO_REFERENCE)/reference.log
+
+eco-reference: $(ECO_REFERENCE)/$(TOP).v
+
+equivalence-reference: $(ECO_REFERENCE)/$(TOP).v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE=$(BUILD)/eco/eqcheck-reference EQUIVALENCE_DATABASE=$(ECO_REFERENCE)/$(TOP).odb \
+	  EQUIVALENCE_SYNTH=$(ECO_SYNTH) EQUIVALENCE_RTL="$$(tclsh scripts/design.tcl $(ECO_DESIGN) files)"
+
+.PHONY: eco-synth telemetry equivalence-1.1 eco-reference equivalence-reference
 telemetry: $(TELEMETRY_VIEWS)/final.def $(TELEMETRY_VIEWS)/final.gds $(TELEMETRY_VIEWS)/6_final.v
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -258,7 +277,7 @@ check-final: $(FINAL_DATABASE)
 # fails the target
 .PHONY: signoff check-final
 signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v \
-  $(TELEMETRY_VIEWS)/final.def $(TELEMETRY_VIEWS)/final.gds $(TELEMETRY_VIEWS)/6_final.v
+  $(TELEMETRY_VIEWS)/final.def $(TELEMETRY_VIEWS)/final.gds $(TELEMETRY_VIEWS)/6_final.v $(ECO_REFERENCE)/$(TOP).v
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/6_final.v || status=1; \
@@ -267,6 +286,8 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v \
 	$(WITHDRAWN_CHECK) $(FLOW)/6_final.v $(FLOW)/final.def || status=1; \
 	rm -rf $(FLOW)/clock_report $(FLOW)/clock_report.txt; \
 	$(MAKE) --no-print-directory clock-report SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
+	$(MAKE) --no-print-directory equivalence-reference || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	signoff run signoff/$(TOP)_1_1.toml --out $(BUILD)/signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(TELEMETRY_VIEWS)/6_final.v SCAN_DIR=$(BUILD)/scan-1.1 || status=1; \
 	$(MAKE) --no-print-directory xprop DESIGN_JSON=$(ECO_DESIGN) SIM_DIR=$(BUILD)/sim-1.1 || status=1; \
@@ -324,10 +345,12 @@ bench-1.1: kit $(ECO_DESIGN)
 
 # everything that continuous integration runs
 .PHONY: ci bench bench-1.1
-ci: bench bench-1.1 ci-flow equivalence early check-floorplan xprop
-	@echo "7 passed, 0 failed"
+ci: bench bench-1.1 ci-flow equivalence early check-floorplan xprop formal equivalence-reference
+	@echo "9 passed, 0 failed"
 
 include clock_report.mk
+
+include formal.mk
 
 # hand-off views for chip integration, read back by the tools that use them
 include handoff.mk

@@ -31,44 +31,7 @@ foreach inst $old_insts {
 
 global_route -start_incremental
 
-# new registers and their cones
-eco::read_netlist $::env(NETLIST)
-set changed {u_core.u_context.access_read_data*}
-set cells [eco::new_cells $changed]
-utl::info FLW 970 "eco: [llength $cells] cells from the resynthesized netlist"
-
-set registers {}
-foreach inst $old_insts {
-  if {[eco::sequential [[$inst getMaster] getName]]} {
-    lappend registers [string map {\\ ""} [$inst getName]] $inst
-  }
-}
-
-proc instance {pattern} {
-  set found {}
-  foreach {name inst} $::registers {
-    if {[string match $pattern $name]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "eco: [llength $found] instances match $pattern"
-  }
-  return [lindex $found 0]
-}
-
-proc q_net {pattern} {
-  return [[[instance $pattern] findITerm Q] getNet]
-}
-
-# the counters' flops by name, for the read path
-set counter_names {}
-foreach count {full_scale_count short_count} {
-  for {set bit 0} {$bit < 16} {incr bit} {
-    dict lappend counter_names $count [lsearch -inline -glob $cells "u_core.u_context.$count\\\[$bit\\\]*"]
-  }
-}
-set positions [eco::positions $cells $changed {}]
+# new registers and their cones, and the read path
 set scan_twin {
   sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
   sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
@@ -80,60 +43,8 @@ set scan_twin {
   sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
   sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
 }
-set created [eco::build $cells $positions $changed $scan_twin]
-
-# read path: 1.0 loads zero into the read data for word 3, so the word is OR-ed in there, beside the
-# read registers; a buffer beside each counter flop drives the way there
-proc gate {cell_master name connections place} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell_master] $name]
-  foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
-  }
-  $inst setLocation [expr {int([lindex $place 0])}] [expr {int([lindex $place 1])}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
-}
-
-set address {}
-set address_places {}
-for {set bit 0} {$bit < 12} {incr bit} {
-  lappend address [q_net "u_bridge_core.access_address\\\[$bit\\\]*"]
-  lappend address_places [eco::center [instance "u_bridge_core.access_address\\\[$bit\\\]*"]]
-}
-set decode_place [eco::mean $address_places]
-set upper_zero [new_net eco_read_upper_zero]
-set lower_zero [new_net eco_read_lower_zero]
-set word_ones [new_net eco_read_word_ones]
-set idle [new_net eco_read_idle]
-set select [new_net eco_read_select]
-lappend created [gate nor4_1 eco_read_upper_nor [list A [lindex $address 9] B [lindex $address 8] C [lindex $address 7] D [lindex $address 6] Y $upper_zero] $decode_place]
-lappend created [gate nor4_1 eco_read_lower_nor [list A [lindex $address 5] B [lindex $address 4] C [lindex $address 3] D [lindex $address 2] Y $lower_zero] $decode_place]
-lappend created [gate and4_1 eco_read_word_and [list A [lindex $address 11] B [lindex $address 10] C [lindex $address 1] D [lindex $address 0] X $word_ones] $decode_place]
-lappend created [gate nor4b_1 eco_read_idle_nor [list A [q_net {u_core.u_init.busy$*}] B [q_net {u_bridge_core.access_valid$*}] C [q_net {u_bridge_core.access_write$*}] D_N [q_net {u_core.u_context.pending$*}] Y $idle] $decode_place]
-lappend created [gate and4_1 eco_read_select_and [list A $upper_zero B $lower_zero C $word_ones D $idle X $select] $decode_place]
-
-set touched_nets {}
-foreach {count offset} {full_scale_count 0 short_count 16} {
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set read [instance "u_core.u_context.access_read_data\\\[[expr {$bit + $offset}]\\\]*"]
-    set data [$read findITerm D]
-    set old_data [$data getNet]
-    set new_data [new_net "eco_read_data_[expr {$bit + $offset}]"]
-    $data disconnect
-    $data connect $new_data
-    set counter [$block findInst [lindex [dict get $counter_names $count] $bit]]
-    set count_q [[$counter findITerm Q] getNet]
-    set count_far [new_net "eco_read_count_[expr {$bit + $offset}]"]
-    lappend created [gate buf_2 "eco_read_buffer_[expr {$bit + $offset}]" [list A $count_q X $count_far] [eco::center $counter]]
-    lappend created [gate a21o_1 "eco_read_or_[expr {$bit + $offset}]" [list A1 $select A2 $count_far B1 $old_data X $new_data] [eco::center $read]]
-    lappend touched_nets $old_data
-  }
-}
+lassign [eco::telemetry $::env(NETLIST) $scan_twin] created touched_nets
+set registers $eco::registers
 
 # scan: each group of new flops joins the clk_core chain link nearest to it
 proc clock_root {inst} {
@@ -335,12 +246,12 @@ foreach inst $created {
       lappend points [eco::center [$iterm getInst]]
     }
   }
-  set leaf [new_net "[$inst getName]_leaf"]
+  set leaf [eco::new_net "[$inst getName]_leaf"]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $leaf
   }
-  lappend created [gate clkbuf_16 "[$inst getName]_buffer" [list A $gated X $leaf] [eco::mean $points]]
+  lappend created [eco::gate clkbuf_16 "[$inst getName]_buffer" [list A $gated X $leaf] [eco::mean $points]]
 }
 
 proc new_insts {} {

@@ -2,8 +2,12 @@ include = ["signoff/cma_eq.limits.toml", "signoff/cma_eq.common.toml"]
 name = "cma_eq-1.1"
 design = "build/eco/design.json"
 
+# the logical eco netlist (make eco-reference): 1.0's synthesized netlist with the telemetry cones and
+# read path put in by the procedure that edits the layout, proved equal to the patched RTL by make
+# equivalence-reference; a resynthesis of the patched RTL rebuilds every lane-filter multiplier, which
+# the register-by-register comparison with the routed 1.0 multipliers cannot decide
 [files]
-synth = "build/eco/synth/cma_eq.v"
+synth = "build/eco/reference/cma_eq.v"
 def = "build/flow/telemetry/final.def"
 gds = "build/flow/telemetry/final.gds"
 

@@ -1,0 +1,64 @@
+# property proof of the telemetry counters on the patched context control, and on copies with a known fault
+FORMAL := $(BUILD)/formal
+FORMAL_FILES := formal/telemetry.sby formal/telemetry_check.sv formal/clock_toggle.v formal/sky130_fd_sc_hd__sdlclkp_2.sv
+FORMAL_FAULTS := reversed_full_scale reversed_short unsaturated_short
+FORMAL_COVERS = $(shell grep -c ': cover' formal/telemetry_check.sv)
+FORMAL_PROOF = sby -f -j 2 telemetry.sby
+
+# event added before the subtraction, saturated as before
+formal_reversed = -e "s/17'($(1)_left) + /17'($(1)_count) + /" \
+  -e "s/$(1)_difference = 17'($(1)_count)/$(1)_difference = 17'($(1)_sum[16] ? 16'hFFFF : $(1)_sum[15:0])/" \
+  -e "s/$(1)_left = $(1)_count;/$(1)_left = $(1)_sum[16] ? 16'hFFFF : $(1)_sum[15:0];/" \
+  -e "s/$(1)_count <= $(1)_sum.*/$(1)_count <= $(1)_left;/"
+
+# sed expressions, lines they change and the assertion that must fail
+FORMAL_EDIT_reversed_full_scale := $(call formal_reversed,full_scale)
+FORMAL_LINES_reversed_full_scale := 4
+FORMAL_FAILS_reversed_full_scale := full_scale_next
+FORMAL_EDIT_reversed_short := $(call formal_reversed,short)
+FORMAL_LINES_reversed_short := 4
+FORMAL_FAILS_reversed_short := short_next
+FORMAL_EDIT_unsaturated_short := -e "s/short_count <= short_sum.*/short_count <= short_sum[15:0];/"
+FORMAL_LINES_unsaturated_short := 1
+FORMAL_FAILS_unsaturated_short := short_next
+
+define formal_fault
+	@mkdir -p $(FORMAL)/$(1)
+	@cp $(FORMAL_FILES) $(ECO_SOURCE)/rtl/clock_gate.sv $(FORMAL)/$(1)/
+	sed $(FORMAL_EDIT_$(1)) $(ECO_SOURCE)/rtl/context_control.sv > $(FORMAL)/$(1)/context_control.sv
+	@test "$$(diff $(ECO_SOURCE)/rtl/context_control.sv $(FORMAL)/$(1)/context_control.sv | grep -c '^>')" = $(FORMAL_LINES_$(1)) \
+	  || { echo "formal: $(1) changes other than $(FORMAL_LINES_$(1)) lines"; exit 1; }
+
+endef
+
+.PHONY: formal
+
+# the patched copy must prove and reach every cover, and each faulty copy must fail its own assertion
+formal: $(ECO_DESIGN)
+	@rm -rf $(FORMAL)
+	@mkdir -p $(FORMAL)/patched
+	@cp $(FORMAL_FILES) $(ECO_SOURCE)/rtl/clock_gate.sv $(ECO_SOURCE)/rtl/context_control.sv $(FORMAL)/patched/
+	$(foreach fault,$(FORMAL_FAULTS),$(call formal_fault,$(fault)))
+	@status=0; \
+	(cd $(FORMAL)/patched && $(FORMAL_PROOF) prove > prove.log 2>&1); \
+	result=$$(cut -d' ' -f1 $(FORMAL)/patched/telemetry_prove/status 2>/dev/null); \
+	if [ "$$result" = PASS ] && grep -q "successful proof by k-induction" $(FORMAL)/patched/telemetry_prove/logfile.txt; then \
+	  echo "formal: patched prove $$result, successful proof by k-induction"; \
+	else echo "formal: patched prove $${result:-ERROR}, see $(FORMAL)/patched/prove.log"; status=1; fi; \
+	(cd $(FORMAL)/patched && $(FORMAL_PROOF) cover > cover.log 2>&1); \
+	result=$$(cut -d' ' -f1 $(FORMAL)/patched/telemetry_cover/status 2>/dev/null); \
+	reached=$$(cat $(FORMAL)/patched/telemetry_cover/logfile.txt 2>/dev/null | grep -c "Reached cover statement"); \
+	if [ "$$result" = PASS ] && [ "$$reached" = $(FORMAL_COVERS) ]; then \
+	  echo "formal: patched cover $$result, $$reached of $(FORMAL_COVERS) covers reached"; \
+	else echo "formal: patched cover $${result:-ERROR}, $$reached of $(FORMAL_COVERS) covers reached, see $(FORMAL)/patched/cover.log"; status=1; fi; \
+	for run in $(foreach fault,$(FORMAL_FAULTS),$(fault):$(FORMAL_FAILS_$(fault))); do \
+	  fault=$${run%%:*}; expected=$${run##*:}; \
+	  (cd $(FORMAL)/$$fault && $(FORMAL_PROOF) prove > prove.log 2>&1); \
+	  result=$$(cut -d' ' -f1 $(FORMAL)/$$fault/telemetry_prove/status 2>/dev/null); \
+	  failed=$$(grep -o "Assert failed in context_control: u_telemetry_check\.[a-z_]*" $(FORMAL)/$$fault/telemetry_prove/logfile.txt \
+	    | sed 's/.*\.//' | sort -u | xargs); \
+	  if [ "$$result" = FAIL ] && echo " $$failed " | grep -q " $$expected "; then \
+	    echo "formal: $$fault prove $$result on $$failed (required)"; \
+	  else echo "formal: $$fault prove $${result:-ERROR} on $${failed:-no assertion}, where $$expected must fail, see $(FORMAL)/$$fault/prove.log"; status=1; fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,19 @@
+module sky130_fd_sc_hd__sdlclkp_2 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  // open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable <= GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
