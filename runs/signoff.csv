@@ -26,6 +26,6 @@ cma_eq-1.1,max_delays_ns,94.9995
 cma_eq-1.1,period_ns,13.333
 cma_eq-1.1,power_mw,104.635
 cma_eq-1.1,setup_slack_ns,0.764306
-cma_eq-1.1,synth_cells,37435
+cma_eq-1.1,synth_cells,36547
 cma_eq-1.1,timed_endpoints,29827
 cma_eq-1.1,wire_length_um,2.73002e+06
