@@ -6,7 +6,7 @@ and who worked concrete cases through it. A second reading of the plan
 added cases D1 to D4, the first placements added D5, and the first routed
 sign-off added D6 and D7. The plan of release 1.1, the TELEMETRY register
 made as an ECO on the 1.0 layout, was reviewed in the same way and added
-E1 to E4. Each finding below gives the failing case, its severity, the fix
+E1 to E4, and its first sign-off added E5 to E7. Each finding below gives the failing case, its severity, the fix
 taken into the specification, and the testbench run or flow run that
 covers it. Run names are the testbench's plusargs (``+test=NAME``).
 
@@ -128,7 +128,7 @@ covers it. Run names are the testbench's plusargs (``+test=NAME``).
      - A count reads 16'hFFFF, 200 more events arrive, and software writes 16'hFFFF back. The count becomes 0, so the rule that a write-back loses no event is false at the hold value.
      - minor
      - The rule is stated for counts below 16'hFFFF only, and 16'hFFFF reads as at least that many, in the specification and the model.
-     - ``telemetry`` (a count driven to 16'hFFFF, read, added to and written back)
+     - ``telemetry`` for ``full_scale`` (driven to 16'hFFFF, read, added to and written back); ``make formal`` for both counts (a write of 0 and of 1 at the hold value, with an event in the same cycle)
    * - E3
      - A sample with ``ch_sob`` and ``ch_eob`` arrives while a block is open and closes both that block and its own. A counter that adds at most one a cycle counts one short block where the model counts two.
      - minor
@@ -139,3 +139,18 @@ covers it. Run names are the testbench's plusargs (``+test=NAME``).
      - minor
      - Fill and decap cells are taken out where the new cells go, each listed, and put back after routing. Added cells are bounded by the patch's new logic plus the repair, hold and antenna cells that the ECO's own steps report, fill and decap aside.
      - the ECO sign-off's frozen figures (cells_added, cells_removed, cells_moved) against its own goals
+   * - E5
+     - The ECO's synthesis reference is an independent resynthesis of the patched RTL. Synthesis rebuilds every lane-filter multiplier, while the routed ECO netlist keeps those of 1.0, so sign-off's register-by-register equivalence leaves 301 product registers undecided and the release is refused.
+     - serious
+     - The reference is the logical ECO netlist: the 1.0 synthesized netlist with the ECO's cones and read-path edit, put in by the same procedure that edits the layout, and proved equal to the patched RTL.
+     - sign-off's equiv and rtl on the ECO layout; ``make equivalence-reference``
+   * - E6
+     - Nothing checks the order of a write-back and an event in the same cycle. At the zero floor and at the hold value, an RTL that added the event before the subtraction passes every test, and an equivalence proof only ties the netlist to that RTL.
+     - serious
+     - A check of the order that fails when the order is reversed, for both counts, at the floor, at the hold value and in between.
+     - ``make formal`` (fails on a copy with the order reversed for each count)
+   * - E7
+     - ``short_blocks`` is never driven to 16'hFFFF, so the case of E2 is tested for ``full_scale`` alone.
+     - minor
+     - The hold value is reached and written back for both counts.
+     - ``make formal`` (hold and write-back at 16'hFFFF for both counts; fails on a copy where ``short_blocks`` wraps)

@@ -9,8 +9,8 @@ interface specification.
 Releases
 --------
 
-Two releases of the block exist, built from one repository. Release 1.0 is
-the signed-off layout. Release 1.1 adds the TELEMETRY register (AHB address
+Two releases of the block exist, built from one repository, and both are
+signed off. Release 1.1 adds the TELEMETRY register (AHB address
 16'h300C, two 16-bit counts of full-scale output symbols and of short
 blocks, cleared by software writing back what it read; the interface
 specification gives the fields and rules) as an ECO on the routed 1.0

@@ -387,17 +387,38 @@ telemetry run takes 2.4 to 5.3 s in Verilator, most of it in the
 16'hFFFF phase, and all runs together 8.9 s. Its watchdog is 2 ms for
 each group of lanes.
 
-These are not covered. ``short_blocks`` is never driven to 16'hFFFF,
-since 65,535 short blocks would take about 63 ms of simulated time. Whether
-an event in the cycle of a write is added after the subtraction shows at
-the ports only at the zero floor or at the hold value, where it cannot be
-told from a one-cycle change in the counting lag, so those two cases are
-checked with no event in flight, and the ordering itself rests on the
-equivalence proof against the RTL. That
-both fields of a read come from one ``clk_core`` cycle is bounded, not
-proved. The ``workload`` run has no overload and no short blocks, so its
-TELEMETRY check only rules out false counts. The check of symbols held by
-``sym_ready`` assumes exactly four output credits.
+The order of a TELEMETRY write and an event in the same cycle, and the
+hold at 16'hFFFF, are checked for both counts by a property proof
+(``make formal``, in formal/) rather than by the testbench. The proof runs
+on the patched ``context_control`` with a behavioural model of the
+clock-gate cell, and shows by k-induction that each count follows
+min(16'hFFFF, max(0, count - field) + event) after every ``clk_core`` edge
+and is zero during a core reset. A write is taken from the access
+signals (a write to word 16'h300C followed by ``access_done``), not from
+the RTL's own write strobe, so the write decode is proved too. Its twelve
+covers reach, for each count, a write with an event in the same cycle at
+the zero floor (field equal to or above the count), at the hold value
+(write of 0 and of 1) and in between, and an event in the cycle after
+such a write, which is how the two short blocks of one sample reach the
+counter. The target fails unless the same proof fails on three copies: the
+event added before the subtraction for each count, and ``short_blocks``
+wrapping past 16'hFFFF. Each copy failed its own assertion at the hold
+value, and the proof, covers and faulty copies take 14 s together.
+
+These are not covered. The covers start from a free register state, not
+from reset, because the hold value is 65,535 events away, so the rest of
+their start state is not shown to be reachable. The proof assumes a clock
+edge at every solver step and leaves every other input free, and it rests
+on the cell model. The stager's generation of ``short_flag``, including the
+two closes of one sample falling in different cycles, is tested by the
+``telemetry`` run alone, and the combiner's full-scale detection, the read
+path and the AHB bridge are outside the proof. ``short_blocks`` is never
+driven to 16'hFFFF in simulation, since 65,535 short blocks would take
+about 63 ms of simulated time. That both fields of a read come from one
+``clk_core`` cycle is bounded, not proved. The ``workload`` run has no
+overload and no short blocks, so its TELEMETRY check only rules out false
+counts. The check of symbols held by ``sym_ready`` assumes exactly four
+output credits.
 
 The mutants of the patched copy (``make bench-1.1``) are drawn from each
 expression's text, and none of the 50 fell in the new logic; 28 of 30 and

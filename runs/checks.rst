@@ -65,3 +65,32 @@ copy of the final database, the check fails::
    FAIL: port ch_valid is not on the notch's inner edges
    FAIL: port ch_valid lies 35.02 um along the notch's west edge, not 20.0 um
    check_floorplan: 2 failures
+
+Telemetry counter proof
+-----------------------
+
+``make formal`` holds its own damaged copies: the patched
+``context_control`` with the event added before the subtraction (once for
+each count) and with ``short_blocks`` wrapping past 16'hFFFF. The target
+fails unless each fails its own assertion, and they do (commit f5a86a4)::
+
+   formal: patched prove PASS, successful proof by k-induction
+   formal: patched cover PASS, 12 of 12 covers reached
+   formal: reversed_full_scale prove FAIL on full_scale_next (required)
+   formal: reversed_short prove FAIL on short_next (required)
+   formal: unsaturated_short prove FAIL on short_next (required)
+
+The target also failed when the proof tool could not run and when the
+expected assertion's name was wrong. Taking the write out of the
+``short_count`` clock gate's enable, by hand, failed ``short_next`` too.
+
+Logical ECO netlist
+-------------------
+
+In a scratch copy of the logical ECO netlist's database, the cone gate
+``eco_cell_34004_`` (a NAND2 in the ``short_count`` adder) was made a NOR2.
+``make equivalence`` on that copy against the patched RTL failed (exit 2,
+13 min). The proof saw paired registers differ in its runs but found no
+port that showed the difference within its budget, so it ended without a
+verdict rather than as not equivalent, and the target fails on that
+(the tool's lines are in tools/log_excerpts.rst).

@@ -5,11 +5,14 @@ Release 1.1 adds the TELEMETRY register to the signed-off 1.0 layout as a
 functional ECO. The 1.0 RTL, bench and layout scripts are unchanged, and
 ``make`` still builds and signs off the 1.0 database. The RTL and bench
 change is the pair of patches in eco/, which make applies to a copy under
-build/eco/source; the copy is synthesized with the 1.0 synthesis script,
-and that netlist (37,435 cells) is the ECO's synthesis reference.
+build/eco/source; the copy is synthesized with the 1.0 synthesis script
+(37,435 cells), and the ECO takes its new logic from that netlist.
 flow/eco_telemetry.tcl then edits the routed 1.0 database
 (``make telemetry``), and signoff/cma_eq_1_1.toml signs the result off
-with the same locked limits.
+with the same locked limits. Its synthesis reference is the logical ECO
+netlist (``make eco-reference``): the 1.0 synthesized netlist with the
+same cones and read-path edit, put in by the procedure ``eco::telemetry``
+(scripts/eco_cones.tcl) that also edits the layout.
 
 Method
 ------
@@ -208,12 +211,55 @@ netlist or DEF. ``make equivalence-1.1`` proved the routed ECO netlist
 equal to the patched RTL (EQUIVALENT, exit 0). Sign-off's rtl check passed
 on the same netlist, with 803 of 20,251 compare points (the same
 lane-filter products) resting on 20,000 random cycles rather than on proof,
-as in release 1.0's runs. Its equiv check, against the resynthesized reference,
-left 301 registers undecided, all of them products in the lane filters,
-whose multipliers in the ECO netlist are those of 1.0 while synthesis built
-the reference's anew; a run with four times the time-outs (2,509 s) left
-the same 301. That item stands in signoff/pending as a fault of the
-command's proof, with the eqcheck proof standing in.
+as in release 1.0's runs.
+
+Equivalence with the synthesis reference
+----------------------------------------
+
+Sign-off's equiv compares the routed netlist with ``files.synth`` register
+by register and fails on any point it cannot decide. With an independent
+resynthesis of the patched copy as the reference, every lane-filter
+multiplier of the reference was built anew, while the ECO netlist keeps
+those of 1.0, and the products stayed undecided. Giving the command more
+time did not change that. The reference is now the logical ECO netlist,
+whose multipliers are 1.0's, and the comparison closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - reference
+     - run
+     - undecided registers
+     - equiv
+   * - resynthesized patched RTL
+     - closing run of 672d10a
+     - 301 (lane-filter products)
+     - FAIL
+   * - the same, four times the time-outs
+     - 2,509 s, same layout
+     - 301
+     - FAIL
+   * - logical ECO netlist
+     - ``--only equiv,rtl`` on the same layout, commit f5a86a4
+     - 0
+     - PASS, 6 of 6 items, 38 s
+
+In the closing run of both releases (clean checkout of c17aa91,
+runs/signoff.txt) equiv passed 6 of 6 items in 248 s, and release 1.1
+signed off with nothing pending. The run before it, on f5a86a4, passed
+equiv too but failed the record check, since runs/signoff.csv still held
+the old reference's 37,435 cells against the logical netlist's 36,547.
+
+``make equivalence-reference`` proves the logical ECO netlist equal to the
+patched RTL (EQUIVALENT, exit 0, 45 s on commit f5a86a4). On a
+copy with one cone gate changed (``eco_cell_34004_``, a NAND2 in the
+``short_count`` adder, made a NOR2) the target failed: the proof ended
+without a verdict (exit 2) when its search for a relation used up its
+budget at 788 s, having seen paired registers differ but no port show it
+(runs/checks.rst). The ECO
+layout's DEF is byte-identical (md5 632c0acd) before and after the cone
+insertion became the shared procedure.
 
 Clock figures
 -------------
