@@ -201,6 +201,42 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 459,846 (sign-off)
      - release-1.1.txt
+   * - release 1.1, equiv and rtl against the logical ECO netlist (--only, same ECO layout, f5a86a4)
+     - equiv PASS (6 of 6 items, 0 undecided, was 301), rtl PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco.rst
+   * - closing run of both releases, make signoff on a clean checkout of f5a86a4
+     - 1.0 SIGNOFF PASS; 1.1 SIGNOFF FAIL on record alone (synth_cells 36,547 against the 37,435 recorded for the old reference), 30 checks passed, equiv among them
+     - +1.558 (1.0), +0.764 (1.1)
+     - 0
+     - +0.097
+     -
+     - 0 (sign-off)
+     - 455,374 (1.0), 459,846 (1.1)
+     - eco.rst
+   * - closing run of both releases, make signoff on a clean checkout of c17aa91
+     - 1.0 SIGNOFF PASS; 1.1 SIGNOFF PASS (31 checks, nothing pending); every project check passed on both
+     - +1.558 (1.0), +0.764 (1.1)
+     - 0
+     - +0.097
+     -
+     - 0 (sign-off)
+     - 455,374 (1.0), 459,846 (1.1)
+     - signoff.txt, eco.rst
+   * - release 1.1, signoff --release on the ECO layout of the c17aa91 closing run
+     - SIGNOFF PASS, nothing open (31 checks)
+     - +0.764 (sign-off)
+     - 0
+     - +0.097
+     -
+     - 0 (sign-off)
+     - 459,846 (sign-off)
+     - release-1.1.txt
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)
@@ -215,7 +251,7 @@ core with its 49,376 decap cells.
 layout.png shows the routed block of the closing run (make image-routed)
 with the supply grid and the signal wires hidden, the cell density coloured
 as in placed.png and the SRAMs solid; the rows of decap cells in the
-whitespace show as full. signoff.txt holds the lines of the closing run of both releases. The
+whitespace show as full. signoff.txt holds the lines of the closing run of both releases (c17aa91). The
 router marks every channelizer pin on the notch's inner edges as a short
 (31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

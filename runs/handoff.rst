@@ -12,8 +12,8 @@ Liberty, SPEF, LEF and netlists. The figures below are release 1.0's,
 from ``make handoff`` after the 1.0 closing run's ``make signoff`` (commit
 26abde4, when the target built the 1.0 views), on the same clean checkout
 and its database (5 min 33 s); after the closing run of both releases (commit
-672d10a), ``make handoff`` built and read back the 1.1 views on its clean
-checkout (4 min 51 s). Both end in::
+c17aa91), ``make handoff`` built and read back the 1.1 views on its clean
+checkout (5 min 57 s, beside the release run). Both end in::
 
    54 passed, 0 failed
 

@@ -14,9 +14,9 @@ Release 1.0 of the block is signed off: one `make signoff` on a clean
 checkout of commit 26abde4 rebuilt it from the RTL and ran the whole
 sign-off, which gave SIGNOFF PASS, and the project's own checks passed on
 the same layout. The closing run of both releases, one `make signoff` on a
-clean checkout of commit 672d10a (runs/signoff.txt), gave release 1.0
-SIGNOFF PASS again with the same figures, and release 1.1 SIGNOFF OPEN
-(below). The table gives each target against the 1.0 closing run.
+clean checkout of commit c17aa91 (runs/signoff.txt), gave SIGNOFF PASS for
+release 1.0 with the same figures and for release 1.1 (below). The table
+gives each target against the 1.0 closing run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,28 +51,30 @@ repository.
 Release 1.1 adds the TELEMETRY register (16'h300C) as an ECO on the 1.0
 database (runs/eco.rst): `make telemetry` applies eco/rtl.patch and
 eco/bench.patch to a copy, synthesizes it and runs flow/eco_telemetry.tcl.
-In the closing run of both releases (clean checkout of commit 672d10a,
-102 min, runs/signoff.txt) `signoff run signoff/cma_eq_1_1.toml` passed 30
-checks and left equiv open, which stands in signoff/pending as a fault of
-the command's proof: 301 lane-filter multiplier registers stay undecided
-against the resynthesized reference, and eqcheck (`make equivalence-1.1`)
-proves the routed netlist equal to the patched RTL instead. Release 1.1 is the
-ECO layout of that run, built from commit 672d10a, and it is SIGNOFF OPEN,
-not signed off; `signoff run
-signoff/cma_eq_1_1.toml --release` on the same ECO layout refuses the open
-item (runs/release-1.1.txt). Figures of that run: setup +0.764 ns at ss
-(the short-block counter's own loop), shift +17.889 ns, hold +0.097 ns at
-ff, clock-pin slew 129 ps, workload power 104.59 mW, DRC, LVS and antennas
-clean, 623 cells added and 1,346 nets rerouted against the 1.0 database,
-no 1.0 cell moved. Scan shift simulation (9 chains, 6,650 flops), the
-four-state start-up check, the floorplan and withdrawn-macro checks and the
-loaded-net table (worst loaded 1.0 net +0.761 ns) passed on the ECO layout
-in the same run. `make handoff` builds the 1.1 views (54 passed, 0 failed);
+Its synthesis reference is the logical ECO netlist (`make eco-reference`),
+the 1.0 synthesized netlist with the same cones and read-path edit, which
+the equivalence tool proves equal to the patched RTL
+(`make equivalence-reference`). In the closing run of both releases (clean
+checkout of commit c17aa91, runs/signoff.txt) `signoff run
+signoff/cma_eq_1_1.toml` gave SIGNOFF PASS, with nothing pending, and
+`signoff run signoff/cma_eq_1_1.toml --release` on the same ECO layout
+passed too (runs/release-1.1.txt). Release 1.1 is the ECO layout of that
+run. Figures: setup +0.764 ns at ss (the short-block counter's own loop),
+shift +17.889 ns, hold +0.097 ns at ff, clock-pin slew 129 ps, workload
+power 104.59 mW, DRC, LVS and antennas clean, 623 cells added and 1,346
+nets rerouted against the 1.0 database, no 1.0 cell moved. Scan shift
+simulation (9 chains, 6,650 flops), the four-state start-up check, the
+floorplan and withdrawn-macro checks, the loaded-net table (worst loaded
+1.0 net +0.761 ns) and the property proof of the counters (`make formal`)
+passed in the same run. `make handoff` builds the 1.1 views (54 passed,
+0 failed, after that run);
 `make handoff HANDOFF_RELEASE=1.0` the 1.0 views.
 
 ## Status
 
-Closed: the routed layout signs off from a clean checkout; a transfer
+Closed: both releases sign off from a clean checkout; the order of a
+TELEMETRY write-back and an event in the same cycle, and the hold value of
+both counts, are proved (review cases E6 and E7); a transfer
 addressed in the first two `hclk` cycles after `hresetn` is now held and
 performed (review case D6); the equivalence proof runs without treating
 the RTL's unknown values as don't-care; the flow estimates wires with values
@@ -85,12 +87,13 @@ and the kit's density rules were not run; current density and dynamic IR
 drop were not checked; the router marks 31 shapes at the notch pins, which
 sign-off's routing check and DRC find clean (runs/routing.rst); five
 surviving mutants are argued equivalent, not killed (doc/testbench.rst).
-For release 1.1: sign-off's equiv item (a fault of the command's proof,
-with eqcheck's proof standing in); `short_blocks` is never driven to
-16'hFFFF in the bench; the order of a write-back and an event in the same
-cycle rests on the equivalence proof against the RTL, not on a test; the
-counters' clock arrives up to 0.76 ns after the 1.0 registers' at ss; the
-workload power has no overload or short blocks in it.
+For release 1.1: `short_blocks` reaches 16'hFFFF only in the property
+proof, not in the testbench, and the proof's covers start from a free
+state rather than from reset; the counters' clock arrives up to 0.76 ns
+after the 1.0 registers' at ss; the workload power has no overload or
+short blocks in it; the equivalence check of the logical ECO netlist was
+seen to fail on a changed cone gate only by running out of budget
+(runs/checks.rst).
 
 ## RTL freeze
 
@@ -125,15 +128,19 @@ is:
 
     make ci
 
-It runs `signoff run signoff/cma_eq.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement with its own failure checks, the
-equivalence proof of that netlist against the RTL, `signoff run --early`
-on the placed design and the floorplan and scan target check.
+It runs `signoff run --only lock,design,bench,coverage,mutants` for both
+releases, the flow through global placement with its own failure checks,
+the equivalence proof of that netlist against the RTL, `signoff run
+--early` on the placed design, the floorplan and scan target check, the
+four-state start-up check, the property proof of the TELEMETRY counters
+and the equivalence proof of the logical ECO netlist against the patched
+RTL (12 min on a clean clone of commit f5a86a4, "9 passed").
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
-the ECO stage and runs the whole sign-off, the scan shift simulation, the
-start-up check, the floorplan check, the withdrawn-macro check and the clock
-report (insertion delay and skew for each clock, corner and mode). After it,
+the ECO stage and runs the whole sign-off of both releases, the scan shift
+simulation, the start-up check, the floorplan check, the withdrawn-macro
+check, the clock report (insertion delay and skew for each clock, corner
+and mode), the counters' proof and the loaded-net table. After it,
 `make handoff` writes the hand-off views into build/handoff and reads each
-back. Only SIGNOFF PASS counts as signed off; open items stand in
-signoff/pending. The block is one flat level, so no flat timing
+back. Only SIGNOFF PASS counts as signed off; open items would stand in
+signoff/pending, which neither release now has. The block is one flat level, so no flat timing
 across levels is needed.
