@@ -123,98 +123,6 @@ $(FLOW)/6_final.v: $(ECO)/6_final.odb
 
 eco: $(ECO)/6_final.odb
 
-# release 1.1: the telemetry registers as an eco on the signed-off 1.0 database; the patches in eco/
-# are applied to a copy of the RTL and bench, which is synthesized with the same script
-ECO_SOURCE := $(BUILD)/eco/source
-ECO_DESIGN := $(BUILD)/eco/design.json
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
-ECO_SYNTH := $(BUILD)/eco/synth
-TELEMETRY := $(FLOW)/results/sky130hd/$(TOP)/telemetry
-TELEMETRY_VIEWS := $(FLOW)/telemetry
-
-$(STAMPS)/eco_source: FORCE
-	@scripts/stamp.sh $@ $(ECO_PATCHES) design.json scripts/eco_design.py $(RTL_FILES) \
-	  $(wildcard tb/*.sv tb/models/*.v tests/*.sv tests/cases/*)
-
-$(ECO_DESIGN): $(STAMPS)/eco_source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb tests design.json $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@
-
-$(STAMPS)/eco_synth: $(ECO_DESIGN) $(KIT)/design_lib.list FORCE
-	@scripts/stamp.sh $@ $(ECO_DESIGN) $(ECO_PATCHES) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT)/design_lib.list
-
-$(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth
-	@mkdir -p $(ECO_SYNTH)
-	$(SYNTHESIZE) $(KIT) $(ECO_SYNTH) $(TOP) $$(tclsh scripts/design.tcl $(ECO_DESIGN) files) > $(ECO_SYNTH)/synth.log 2>&1 \
-	  || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
-	@$(SYNTH_SUMMARY) $(ECO_SYNTH)/synth.log
-	$(WITHDRAWN_CHECK) $@
-
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-
-# the eco stage on the routed 1.0 database; the flow's final report and GDS merge run on it as a variant
-$(STAMPS)/telemetry: $(ECO)/6_final.odb $(ECO_SYNTH)/$(TOP).v FORCE
-	@scripts/stamp.sh $@ $(ECO)/6_final.odb $(ECO_SYNTH)/$(TOP).v $(SDC_FILES) flow/eco_telemetry.tcl \
-	  scripts/eco_cones.tcl flow/layer_rc.tcl
-
-$(TELEMETRY)/6_1_fill.odb: $(STAMPS)/telemetry
-	@mkdir -p $(TELEMETRY) $(FLOW)/make
-	KIT=$(KIT) DATABASE=$(ECO)/6_final.odb NETLIST=$(ECO_SYNTH)/$(TOP).v CONSTRAINTS=constraints/$(TOP).sdc \
-	  SDC_MODE=func SDC_SCAN_EN_FREE=1 FILL_CELLS="$(ECO_FILL)" SPEF_DIR=$(FLOW)/telemetry_spef REPORTS=$(FLOW)/make OUTPUT=$@ \
-	  $(PNR) flow/eco_telemetry.tcl > $(FLOW)/make/telemetry.log 2>&1 || (tail -30 $(FLOW)/make/telemetry.log; exit 1)
-	cp $(RESULTS)/6_final.sdc $(TELEMETRY)/6_1_fill.sdc
-	@grep -E "FLW-097" $(FLOW)/make/telemetry.log
-
-$(TELEMETRY)/6_final.odb: $(TELEMETRY)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=telemetry do-6_report > $(FLOW)/make/telemetry_final.log 2>&1 \
-	  || (tail -30 $(FLOW)/make/telemetry_final.log; exit 1)
-
-$(TELEMETRY)/6_final.gds: $(TELEMETRY)/6_final.odb
-	$(ORFS) FLOW_VARIANT=telemetry do-gds > $(FLOW)/make/telemetry_gds.log 2>&1 \
-	  || (tail -30 $(FLOW)/make/telemetry_gds.log; exit 1)
-
-$(TELEMETRY_VIEWS)/final.gds: $(TELEMETRY)/6_final.gds scripts/gds_pins.py
-	@mkdir -p $(TELEMETRY_VIEWS)
-	$(PYTHON_EXE) scripts/gds_pins.py $< $@
-
-$(TELEMETRY_VIEWS)/final.def: $(TELEMETRY)/6_final.odb
-	@mkdir -p $(TELEMETRY_VIEWS)
-	DATABASE=$< DEF=$@ $(PNR) scripts/write_def.tcl > $(FLOW)/make/telemetry.def.log 2>&1
-
-$(TELEMETRY_VIEWS)/6_final.v: $(TELEMETRY)/6_final.odb
-	@mkdir -p $(TELEMETRY_VIEWS)
-	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(FLOW)/make/telemetry.netlist.log 2>&1
-
-# release 1.1's routed netlist against the patched RTL
-equivalence-1.1: $(TELEMETRY)/6_final.odb $(ECO_SYNTH)/$(TOP).v
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE=$(FLOW)/eqcheck-1.1 EQUIVALENCE_DATABASE=$(TELEMETRY)/6_final.odb \
-	  EQUIVALENCE_SYNTH=$(ECO_SYNTH) EQUIVALENCE_RTL="$$(tclsh scripts/design.tcl $(ECO_DESIGN) files)"
-
-# the logical eco netlist, release 1.1's synthesis reference, and its proof against the patched RTL
-ECO_REFERENCE := $(BUILD)/eco/reference
-
-$(STAMPS)/eco_reference: $(FLOW)/synth/$(TOP).v $(ECO_SYNTH)/$(TOP).v FORCE
-	@scripts/stamp.sh $@ $(FLOW)/synth/$(TOP).v $(ECO_SYNTH)/$(TOP).v scripts/eco_reference.tcl scripts/eco_cones.tcl
-
-$(ECO_REFERENCE)/$(TOP).v: $(STAMPS)/eco_reference
-	@mkdir -p $(ECO_REFERENCE)
-	KIT=$(KIT) TOP=$(TOP) SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v NETLIST=$(ECO_SYNTH)/$(TOP).v \
-	  OUTPUT=$@ OUTPUT_DB=$(ECO_REFERENCE)/$(TOP).odb \
-	  $(PNR) scripts/eco_reference.tcl > $(ECO_REFERENCE)/reference.log 2>&1 || (tail -20 $(ECO_REFERENCE)/reference.log; exit 1)
-	@grep -E "FLW-097" $(ECO_REFERENCE)/reference.log
-
-eco-reference: $(ECO_REFERENCE)/$(TOP).v
-
-equivalence-reference: $(ECO_REFERENCE)/$(TOP).v
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE=$(BUILD)/eco/eqcheck-reference EQUIVALENCE_DATABASE=$(ECO_REFERENCE)/$(TOP).odb \
-	  EQUIVALENCE_SYNTH=$(ECO_SYNTH) EQUIVALENCE_RTL="$$(tclsh scripts/design.tcl $(ECO_DESIGN) files)"
-
-.PHONY: eco-synth telemetry equivalence-1.1 eco-reference equivalence-reference
-telemetry: $(TELEMETRY_VIEWS)/final.def $(TELEMETRY_VIEWS)/final.gds $(TELEMETRY_VIEWS)/6_final.v
-
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 
 cts: $(RESULTS)/4_1_cts.odb
@@ -273,11 +181,9 @@ check-final: $(FINAL_DATABASE)
 	DATABASE=$< CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOW)/make/check_floorplan_final.log 2>&1 || (grep -E "FAIL|Error" $(FLOW)/make/check_floorplan_final.log; exit 1)
 	grep -hE "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_final.log
 
-# sign-off of both releases' layouts and the project's own checks on each; every one runs, and any failure
-# fails the target
+# sign-off of the layout and the project's own checks on it; every one runs, and any failure fails the target
 .PHONY: signoff check-final
-signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v \
-  $(TELEMETRY_VIEWS)/final.def $(TELEMETRY_VIEWS)/final.gds $(TELEMETRY_VIEWS)/6_final.v $(ECO_REFERENCE)/$(TOP).v
+signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/6_final.v || status=1; \
@@ -286,36 +192,9 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v \
 	$(WITHDRAWN_CHECK) $(FLOW)/6_final.v $(FLOW)/final.def || status=1; \
 	rm -rf $(FLOW)/clock_report $(FLOW)/clock_report.txt; \
 	$(MAKE) --no-print-directory clock-report SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
-	$(MAKE) --no-print-directory equivalence-reference || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
-	signoff run signoff/$(TOP)_1_1.toml --out $(BUILD)/signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(TELEMETRY_VIEWS)/6_final.v SCAN_DIR=$(BUILD)/scan-1.1 || status=1; \
-	$(MAKE) --no-print-directory xprop DESIGN_JSON=$(ECO_DESIGN) SIM_DIR=$(BUILD)/sim-1.1 || status=1; \
-	$(MAKE) --no-print-directory check-final FINAL_DATABASE=$(TELEMETRY)/6_final.odb || status=1; \
-	$(WITHDRAWN_CHECK) $(TELEMETRY_VIEWS)/6_final.v $(TELEMETRY_VIEWS)/final.def || status=1; \
-	rm -rf $(FLOW)/clock_report_1_1 $(FLOW)/clock_report_1_1.txt; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(TELEMETRY)/6_final.odb CLOCK_REPORT=$(FLOW)/clock_report_1_1 \
-	  CLOCK_SUMMARY=$(FLOW)/clock_report_1_1.txt SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff-1.1/parasitics) || status=1; \
-	$(MAKE) --no-print-directory eco-nets || status=1; \
 	exit $$status
-
-# slack and slew of each 1.0 net that the eco loads, before and after, from each release's sign-off parasitics
-ECO_NETS := $(FLOW)/eco_nets
-
-.PHONY: eco-nets
-eco-nets: $(TELEMETRY)/6_final.odb
-	@mkdir -p $(ECO_NETS)
-	grep "^  rerouted " $(FLOW)/make/eco_telemetry_changes.txt | cut -d' ' -f4 > $(ECO_NETS)/nets.txt
-	for release in 1.0 1.1; do \
-	  database=$(ECO)/6_final.odb; parasitics=$(BUILD)/signoff/parasitics; \
-	  if [ $$release = 1.1 ]; then database=$(TELEMETRY)/6_final.odb; parasitics=$(BUILD)/signoff-1.1/parasitics; fi; \
-	  for corner in ss ff; do \
-	    KIT=$(KIT) DATABASE=$$database SIGNOFF_PARASITICS=$$parasitics CORNER=$$corner SDC_MODE=func NETS=$(ECO_NETS)/nets.txt \
-	      REPORT=$(ECO_NETS)/$${release}_$$corner.txt $(PNR) scripts/eco_nets.tcl > $(ECO_NETS)/$${release}_$$corner.log 2>&1 \
-	      || { tail -5 $(ECO_NETS)/$${release}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	$(PYTHON) scripts/eco_nets_table.py $(ECO_NETS) > $(ECO_NETS)/table.txt; status=$$?; tail -3 $(ECO_NETS)/table.txt; exit $$status
 
 # scan links of the final database: buffers on them, length and the longest jump
 .PHONY: scan-report
@@ -326,11 +205,6 @@ scan-report: $(ECO)/6_final.odb
 image: $(FLOW)/3_5_place_dp.def
 	DEF=$< IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl
 
-# release 1.1's layout with the eco's cells marked, whole and around the counters
-image-eco: $(TELEMETRY_VIEWS)/final.def scripts/eco_image.py
-	grep "^  added" $(FLOW)/make/eco_telemetry_changes.txt | cut -d' ' -f4 > $(FLOW)/eco_cells.txt
-	$(PYTHON_EXE) scripts/eco_image.py $< $(FLOW)/eco_cells.txt runs/eco.png runs/eco_detail.png
-
 # the routed layout as a picture, small enough for the README
 image-routed: $(FLOW)/final.def
 	DEF=$< IMAGE=runs/layout.png ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl
@@ -339,14 +213,10 @@ image-routed: $(FLOW)/final.def
 bench: kit
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
-# release 1.1's patched bench, coverage and mutants
-bench-1.1: kit $(ECO_DESIGN)
-	signoff run signoff/$(TOP)_1_1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench-1.1
-
 # everything that continuous integration runs
-.PHONY: ci bench bench-1.1
-ci: bench bench-1.1 ci-flow equivalence early check-floorplan xprop formal equivalence-reference
-	@echo "9 passed, 0 failed"
+.PHONY: ci bench
+ci: bench ci-flow equivalence early check-floorplan xprop formal
+	@echo "7 passed, 0 failed"
 
 include clock_report.mk
 

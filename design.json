@@ -61,8 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sui",
-      "+test=gaps",
-      "+test=stall",
+      "+test=gaps_stall",
       "+test=back_to_back",
       "+test=malformed",
       "+test=ahb_live",
@@ -70,7 +69,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=telemetry"
     ]
   },
   "spec": "doc/specification.rst",

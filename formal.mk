@@ -1,4 +1,4 @@
-# property proof of the telemetry counters on the patched context control, and on copies with a known fault
+# property proof of the telemetry counters on the context control, and on copies with a known fault
 FORMAL := $(BUILD)/formal
 FORMAL_FILES := formal/telemetry.sby formal/telemetry_check.sv formal/clock_toggle.v formal/sky130_fd_sc_hd__sdlclkp_2.sv
 FORMAL_FAULTS := reversed_full_scale reversed_short unsaturated_short
@@ -24,33 +24,33 @@ FORMAL_FAILS_unsaturated_short := short_next
 
 define formal_fault
 	@mkdir -p $(FORMAL)/$(1)
-	@cp $(FORMAL_FILES) $(ECO_SOURCE)/rtl/clock_gate.sv $(FORMAL)/$(1)/
-	sed $(FORMAL_EDIT_$(1)) $(ECO_SOURCE)/rtl/context_control.sv > $(FORMAL)/$(1)/context_control.sv
-	@test "$$(diff $(ECO_SOURCE)/rtl/context_control.sv $(FORMAL)/$(1)/context_control.sv | grep -c '^>')" = $(FORMAL_LINES_$(1)) \
+	@cp $(FORMAL_FILES) rtl/clock_gate.sv $(FORMAL)/$(1)/
+	sed $(FORMAL_EDIT_$(1)) rtl/context_control.sv > $(FORMAL)/$(1)/context_control.sv
+	@test "$$(diff rtl/context_control.sv $(FORMAL)/$(1)/context_control.sv | grep -c '^>')" = $(FORMAL_LINES_$(1)) \
 	  || { echo "formal: $(1) changes other than $(FORMAL_LINES_$(1)) lines"; exit 1; }
 
 endef
 
 .PHONY: formal
 
-# the patched copy must prove and reach every cover, and each faulty copy must fail its own assertion
-formal: $(ECO_DESIGN)
+# the RTL must prove and reach every cover, and each faulty copy must fail its own assertion
+formal:
 	@rm -rf $(FORMAL)
-	@mkdir -p $(FORMAL)/patched
-	@cp $(FORMAL_FILES) $(ECO_SOURCE)/rtl/clock_gate.sv $(ECO_SOURCE)/rtl/context_control.sv $(FORMAL)/patched/
+	@mkdir -p $(FORMAL)/rtl
+	@cp $(FORMAL_FILES) rtl/clock_gate.sv rtl/context_control.sv $(FORMAL)/rtl/
 	$(foreach fault,$(FORMAL_FAULTS),$(call formal_fault,$(fault)))
 	@status=0; \
-	(cd $(FORMAL)/patched && $(FORMAL_PROOF) prove > prove.log 2>&1); \
-	result=$$(cut -d' ' -f1 $(FORMAL)/patched/telemetry_prove/status 2>/dev/null); \
-	if [ "$$result" = PASS ] && grep -q "successful proof by k-induction" $(FORMAL)/patched/telemetry_prove/logfile.txt; then \
-	  echo "formal: patched prove $$result, successful proof by k-induction"; \
-	else echo "formal: patched prove $${result:-ERROR}, see $(FORMAL)/patched/prove.log"; status=1; fi; \
-	(cd $(FORMAL)/patched && $(FORMAL_PROOF) cover > cover.log 2>&1); \
-	result=$$(cut -d' ' -f1 $(FORMAL)/patched/telemetry_cover/status 2>/dev/null); \
-	reached=$$(cat $(FORMAL)/patched/telemetry_cover/logfile.txt 2>/dev/null | grep -c "Reached cover statement"); \
+	(cd $(FORMAL)/rtl && $(FORMAL_PROOF) prove > prove.log 2>&1); \
+	result=$$(cut -d' ' -f1 $(FORMAL)/rtl/telemetry_prove/status 2>/dev/null); \
+	if [ "$$result" = PASS ] && grep -q "successful proof by k-induction" $(FORMAL)/rtl/telemetry_prove/logfile.txt; then \
+	  echo "formal: rtl prove $$result, successful proof by k-induction"; \
+	else echo "formal: rtl prove $${result:-ERROR}, see $(FORMAL)/rtl/prove.log"; status=1; fi; \
+	(cd $(FORMAL)/rtl && $(FORMAL_PROOF) cover > cover.log 2>&1); \
+	result=$$(cut -d' ' -f1 $(FORMAL)/rtl/telemetry_cover/status 2>/dev/null); \
+	reached=$$(cat $(FORMAL)/rtl/telemetry_cover/logfile.txt 2>/dev/null | grep -c "Reached cover statement"); \
 	if [ "$$result" = PASS ] && [ "$$reached" = $(FORMAL_COVERS) ]; then \
-	  echo "formal: patched cover $$result, $$reached of $(FORMAL_COVERS) covers reached"; \
-	else echo "formal: patched cover $${result:-ERROR}, $$reached of $(FORMAL_COVERS) covers reached, see $(FORMAL)/patched/cover.log"; status=1; fi; \
+	  echo "formal: rtl cover $$result, $$reached of $(FORMAL_COVERS) covers reached"; \
+	else echo "formal: rtl cover $${result:-ERROR}, $$reached of $(FORMAL_COVERS) covers reached, see $(FORMAL)/rtl/cover.log"; status=1; fi; \
 	for run in $(foreach fault,$(FORMAL_FAULTS),$(fault):$(FORMAL_FAILS_$(fault))); do \
 	  fault=$${run%%:*}; expected=$${run##*:}; \
 	  (cd $(FORMAL)/$$fault && $(FORMAL_PROOF) prove > prove.log 2>&1); \

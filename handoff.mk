@@ -1,15 +1,7 @@
 # hand-off views of the final layout, each read back by the tool that uses it
-# release 1.1 by default; HANDOFF_RELEASE=1.0 builds the 1.0 views into a folder of their own
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF := $(BUILD)/handoff-1.0
+HANDOFF := $(BUILD)/handoff
 HANDOFF_DATABASE ?= $(ECO)/6_final.odb
 HANDOFF_GDS ?= $(FLOW)/final.gds
-else
-HANDOFF := $(BUILD)/handoff
-HANDOFF_DATABASE ?= $(TELEMETRY)/6_final.odb
-HANDOFF_GDS ?= $(TELEMETRY_VIEWS)/final.gds
-endif
 HANDOFF_THREADS ?= 4
 HANDOFF_PNR = $(subst -threads 8,-threads $(HANDOFF_THREADS),$(PNR))
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit

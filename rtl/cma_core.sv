@@ -49,6 +49,7 @@ module cma_core #(
   logic [1:0]               short_block;
   logic [1:0]               closed_block;
   logic [1:0][5:0]          last_position;
+  logic                     short_flag;
   logic                     block_start;
   logic [6:0]               block_tag;
   logic                     block_parity;
@@ -105,6 +106,7 @@ module cma_core #(
   logic                     y_suppressed;
   logic signed [11:0]       y_i;
   logic signed [11:0]       y_q;
+  logic                     full_scale_flag;
 
   logic [1:0][15:0]         radius;
   logic [1:0][3:0]          shift;
@@ -166,6 +168,7 @@ module cma_core #(
     .short_block         (short_block),
     .closed_block        (closed_block),
     .last_position       (last_position),
+    .short_flag          (short_flag),
     .block_start         (block_start),
     .block_tag           (block_tag),
     .block_parity        (block_parity),
@@ -318,7 +321,8 @@ module cma_core #(
     .y_symbol       (y_symbol),
     .y_suppressed   (y_suppressed),
     .y_i            (y_i),
-    .y_q            (y_q)
+    .y_q            (y_q),
+    .full_scale_flag (full_scale_flag)
   );
 
   error_unit u_error (
@@ -346,6 +350,7 @@ module cma_core #(
   context_control u_context (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .init_busy            (init_busy),
     .init_address         (init_address),
     .block_start          (block_start),
@@ -353,6 +358,8 @@ module cma_core #(
     .block_parity         (block_parity),
     .short_block          (short_block),
     .closed_block         (closed_block),
+    .full_scale_flag      (full_scale_flag),
+    .short_flag           (short_flag),
     .dispersion_valid     (dispersion_valid),
     .dispersion_parity    (dispersion_parity),
     .dispersion_symbol    (dispersion_symbol),

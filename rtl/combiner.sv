@@ -14,7 +14,8 @@ module combiner #(
   output logic [3:0]         y_symbol,
   output logic               y_suppressed,
   output logic signed [11:0] y_i,
-  output logic signed [11:0] y_q
+  output logic signed [11:0] y_q,
+  output logic               full_scale_flag
 );
 
   logic signed [29:0] total_i;
@@ -63,6 +64,16 @@ module combiner #(
   always_ff @(posedge clk) begin
     y_i <= saturate(rounded_i);
     y_q <= saturate(rounded_q);
+  end
+
+  // full-scale symbols
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_scale_flag <= 1'b0;
+    end else begin
+      full_scale_flag <= y_valid && !y_suppressed
+                      && ((y_i == 12'h7FF) || (y_i == 12'h800) || (y_q == 12'h7FF) || (y_q == 12'h800));
+    end
   end
 
 endmodule

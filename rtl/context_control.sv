@@ -1,6 +1,7 @@
 module context_control (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              init_busy,
   input  logic [7:0]        init_address,
 
@@ -9,6 +10,8 @@ module context_control (
   input  logic              block_parity,
   input  logic [1:0]        short_block,
   input  logic [1:0]        closed_block,
+  input  logic              full_scale_flag,
+  input  logic              short_flag,
 
   input  logic              dispersion_valid,
   input  logic              dispersion_parity,
@@ -92,6 +95,18 @@ module context_control (
   logic              bank_busy;
   logic              access_go;
   logic [31:0]       global_data;
+
+  logic [15:0]       full_scale_count;
+  logic [15:0]       short_count;
+  logic              telemetry_write;
+  logic [16:0]       full_scale_difference;
+  logic [16:0]       short_difference;
+  logic [15:0]       full_scale_left;
+  logic [15:0]       short_left;
+  logic [16:0]       full_scale_sum;
+  logic [16:0]       short_sum;
+  logic              full_scale_clk;
+  logic              short_clk;
 
   // block start: CONFIG is read in the start cycle, STATE in the next
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,7 +274,7 @@ module context_control (
       2'd0: global_data = {16'd0, enter_level};
       2'd1: global_data = {16'd0, exit_level};
       2'd2: global_data = {28'd0, blocks_level};
-      default: global_data = '0;
+      2'd3: global_data = {short_count, full_scale_count};
     endcase
   end
 
@@ -362,6 +377,57 @@ module context_control (
           end
         end
       end
+    end
+  end
+
+  // telemetry write, in the cycle in which the access block completes it as a global word
+  assign telemetry_write = pending && !access_valid && !init_busy && is_global && access_write
+                        && (access_address[1:0] == 2'd3);
+
+  // subtract, stopping at zero, then add the event of the cycle
+  assign full_scale_difference = 17'(full_scale_count) - 17'(access_write_data[15:0]);
+  assign short_difference = 17'(short_count) - 17'(access_write_data[31:16]);
+
+  always_comb begin
+    full_scale_left = full_scale_count;
+    short_left = short_count;
+    if (telemetry_write) begin
+      full_scale_left = full_scale_difference[16] ? 16'd0 : full_scale_difference[15:0];
+      short_left = short_difference[16] ? 16'd0 : short_difference[15:0];
+    end
+  end
+
+  assign full_scale_sum = 17'(full_scale_left) + 17'(full_scale_flag);
+  assign short_sum = 17'(short_left) + 17'(short_flag);
+
+  // telemetry counters, clocked only for an event or a write
+  clock_gate u_full_scale_gate (
+    .clk         (clk),
+    .enable      (full_scale_flag || telemetry_write),
+    .test_enable (scan_en),
+    .gated_clk   (full_scale_clk)
+  );
+
+  clock_gate u_short_gate (
+    .clk         (clk),
+    .enable      (short_flag || telemetry_write),
+    .test_enable (scan_en),
+    .gated_clk   (short_clk)
+  );
+
+  always_ff @(posedge full_scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_scale_count <= '0;
+    end else begin
+      full_scale_count <= full_scale_sum[16] ? 16'hFFFF : full_scale_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge short_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_count <= '0;
+    end else begin
+      short_count <= short_sum[16] ? 16'hFFFF : short_sum[15:0];
     end
   end
 

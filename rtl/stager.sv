@@ -34,6 +34,7 @@ module stager #(
   output logic [1:0]        short_block,
   output logic [1:0]        closed_block,
   output logic [1:0][5:0]   last_position,
+  output logic              short_flag,
 
   output logic              block_start,
   output logic [6:0]        block_tag,
@@ -214,6 +215,17 @@ module stager #(
         short_block[write_block[0]] <= 1'b1;
         last_position[write_block[0]] <= end_position;
       end
+    end
+  end
+
+  // early closes, at most one a cycle
+  // a block cut short by ch_sob pads at least one position before that sample opens its own block, so a
+  // sample with ch_sob and ch_eob closes its two blocks in different cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_flag <= 1'b0;
+    end else begin
+      short_flag <= end_early;
     end
   end
 

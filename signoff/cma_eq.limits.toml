@@ -8,9 +8,10 @@ ir_drop_pct = 3.0
 [routing]
 top_layer = "met4"
 
-# 5 mW per SRAM at full access
+# 5 mW per SRAM at full access; power from the whole sustained workload run
 [power]
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+workload = "test=workload"
 
 # functional clocks
 [[timing.clock]]
@@ -86,3 +87,8 @@ max = 3.0
 [[goal]]
 figure = "die_area_um2"
 max = 6560600.0
+
+# release 1.2: power on the workload run, with the SRAM allowance
+[[goal]]
+figure = "power_mw"
+max = 90.0

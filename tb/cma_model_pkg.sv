@@ -14,6 +14,11 @@ package cma_model_pkg;
   localparam int ENTER_ADDRESS = 'h3000;
   localparam int EXIT_ADDRESS = 'h3004;
   localparam int BLOCKS_ADDRESS = 'h3008;
+  localparam int TELEMETRY_ADDRESS = 'h300C;
+
+  localparam int FULL_SCALE_HIGH = 2047;
+  localparam int FULL_SCALE_LOW = -2048;
+  localparam int COUNT_LIMIT = 'hFFFF;
 
   localparam bit [15:0] LFSR_SEED [4] = '{16'hACE1, 16'h1D2B, 16'h6F09, 16'hB3C5};
 
@@ -99,6 +104,7 @@ package cma_model_pkg;
   class cma_stager;
     bit open;
     int position;
+    int early_closes;
     cma_block current;
     cma_block blocks [$];
 
@@ -110,9 +116,13 @@ package cma_model_pkg;
     function void close(int last);
       current.last = last;
       open = 0;
+      if (last < LAST_POSITION)
+        early_closes++;
     endfunction
 
+    // early_closes gives the short blocks that this sample closes: none, one, or two for a ch_sob with ch_eob
     function void push(bit sob, bit eob, int tag, int value_i, int value_q, output int block, output int place);
+      early_closes = 0;
       if (sob) begin
         if (open)
           close(position - 1);
@@ -180,6 +190,9 @@ package cma_model_pkg;
     longint dispersion_sum;
     int block_shift;
 
+    int full_scale_count;
+    int short_count;
+
     function new(int lanes = 4);
       this.lanes = lanes;
       groups = TAPS / lanes;
@@ -210,6 +223,20 @@ package cma_model_pkg;
       blocks_level = 4;
       for (int j = 0; j < 4; j++)
         lfsr[j] = LFSR_SEED[j];
+      full_scale_count = 0;
+      short_count = 0;
+    endfunction
+
+    function int add_events(int count, int events);
+      return (count + events > COUNT_LIMIT) ? COUNT_LIMIT : count + events;
+    endfunction
+
+    function int take_events(int count, int amount);
+      return (count > amount) ? count - amount : 0;
+    endfunction
+
+    function void count_short_blocks(int closes);
+      short_count = add_events(short_count, closes);
     endfunction
 
     function void update(cma_block block, int n);
@@ -321,6 +348,9 @@ package cma_model_pkg;
         symbol.value_i = int'(value_i);
         symbol.value_q = int'(value_q);
         symbols.push_back(symbol);
+        if (value_i == FULL_SCALE_HIGH || value_i == FULL_SCALE_LOW || value_q == FULL_SCALE_HIGH ||
+            value_q == FULL_SCALE_LOW)
+          full_scale_count = add_events(full_scale_count, 1);
       end
 
       modulus = value_i * value_i + value_q * value_q;
@@ -383,6 +413,9 @@ package cma_model_pkg;
         exit_level = int'(data[15:0]);
       end else if (address == BLOCKS_ADDRESS) begin
         blocks_level = int'(data[3:0]);
+      end else if (address == TELEMETRY_ADDRESS) begin
+        full_scale_count = take_events(full_scale_count, int'(data[15:0]));
+        short_count = take_events(short_count, int'(data[31:16]));
       end
     endfunction
 
@@ -410,6 +443,8 @@ package cma_model_pkg;
         word[15:0] = 16'(exit_level);
       end else if (address == BLOCKS_ADDRESS) begin
         word[3:0] = 4'(blocks_level);
+      end else if (address == TELEMETRY_ADDRESS) begin
+        word = {16'(short_count), 16'(full_scale_count)};
       end
       return word;
     endfunction
@@ -528,6 +563,45 @@ package cma_model_pkg;
         result.sample_i[p] = value_i;
         result.sample_q[p] = value_q;
       end
+      return result;
+    endfunction
+  endclass
+
+  // blocks for a carrier whose taps are 1.0 at offsets 5, 7, 9, 11 and 13 and zero elsewhere, so that each output
+  // component is the exact sum of five odd positions. Symbol k sums positions 2j + 1 for j = k + 2 to k + 6.
+  class cma_overload;
+
+    // the five values of j = 2 to 6 give the first sum, and each later value repeats the one five places back plus
+    // the step, so the sum moves by the step each symbol
+    function void set_sums(cma_block block, bit quadrature, int first, int step);
+      int odd [23];
+      int base;
+      int rest;
+      base = first / 5;
+      rest = first - 5 * base;
+      for (int j = 0; j < 7; j++)
+        odd[j] = base;
+      for (int j = 0; j < (rest < 0 ? -rest : rest); j++)
+        odd[2 + j] += (rest < 0) ? -1 : 1;
+      for (int j = 7; j < 23; j++)
+        odd[j] = odd[j - 5] + step;
+      for (int j = 0; j < 23; j++)
+        if (quadrature)
+          block.sample_q[2 * j + 1] = odd[j];
+        else
+          block.sample_i[2 * j + 1] = odd[j];
+    endfunction
+
+    // even positions meet zero taps and carry noise
+    function cma_block block(int carrier, int first_i, int step_i, int first_q, int step_q);
+      cma_block result;
+      result = new(carrier);
+      for (int p = 0; p < POSITIONS; p++) begin
+        result.sample_i[p] = $urandom_range(1023) - 512;
+        result.sample_q[p] = $urandom_range(1023) - 512;
+      end
+      set_sums(result, 0, first_i, step_i);
+      set_sums(result, 1, first_q, step_q);
       return result;
     endfunction
   endclass
