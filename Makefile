@@ -194,7 +194,17 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	$(MAKE) --no-print-directory clock-report SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory power-groups || status=1; \
 	exit $$status
+
+# power by group, from a sign-off run's per-instance power, its workload activity and its netlist
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_GROUPS ?= $(BUILD)/power_groups
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_GROUPS)
+	$(PYTHON) scripts/power_groups.py $(POWER_SIGNOFF) signoff/$(TOP).limits.toml $(POWER_GROUPS)/table.md $(POWER_GROUPS)/groups.tsv
 
 # scan links of the final database: buffers on them, length and the longest jump
 .PHONY: scan-report
