@@ -1,9 +1,15 @@
-# property proof of the telemetry counters on the context control, and on copies with a known fault
+# property proofs of the telemetry counters on the context control and of the clock of an SRAM bank's macro,
+# and of copies with a known fault
 FORMAL := $(BUILD)/formal
 FORMAL_FILES := formal/telemetry.sby formal/telemetry_check.sv formal/clock_toggle.v formal/sky130_fd_sc_hd__sdlclkp_2.sv
 FORMAL_FAULTS := reversed_full_scale reversed_short unsaturated_short
 FORMAL_COVERS = $(shell grep -c ': cover' formal/telemetry_check.sv)
 FORMAL_PROOF = sby -f -j 2 telemetry.sby
+MACRO_CLOCK_FILES := formal/macro_clock.sby formal/macro_clock_check.sv formal/clock_toggle.v \
+  formal/sky130_fd_sc_hd__sdlclkp_2.sv formal/sky130_sram_1kbyte_1rw1r_32x256_8.v
+MACRO_CLOCK_FAULTS := gated_select
+MACRO_CLOCK_COVERS = $(shell grep -c ': cover' formal/macro_clock_check.sv)
+MACRO_CLOCK_PROOF = sby -f -j 2 macro_clock.sby
 
 # event added before the subtraction, saturated as before
 formal_reversed = -e "s/17'($(1)_left) + /17'($(1)_count) + /" \
@@ -22,11 +28,16 @@ FORMAL_EDIT_unsaturated_short := -e "s/short_count <= short_sum.*/short_count <=
 FORMAL_LINES_unsaturated_short := 1
 FORMAL_FAILS_unsaturated_short := short_next
 
+# select register loaded only on a request
+FORMAL_EDIT_gated_select := -e "s/select_n <= !request;/if (request) select_n <= !request;/"
+FORMAL_LINES_gated_select := 1
+FORMAL_FAILS_gated_select := macro_pulse
+
 define formal_fault
 	@mkdir -p $(FORMAL)/$(1)
-	@cp $(FORMAL_FILES) rtl/clock_gate.sv $(FORMAL)/$(1)/
-	sed $(FORMAL_EDIT_$(1)) rtl/context_control.sv > $(FORMAL)/$(1)/context_control.sv
-	@test "$$(diff rtl/context_control.sv $(FORMAL)/$(1)/context_control.sv | grep -c '^>')" = $(FORMAL_LINES_$(1)) \
+	@cp $(2) rtl/clock_gate.sv $(FORMAL)/$(1)/
+	sed $(FORMAL_EDIT_$(1)) rtl/$(3).sv > $(FORMAL)/$(1)/$(3).sv
+	@test "$$(diff rtl/$(3).sv $(FORMAL)/$(1)/$(3).sv | grep -c '^>')" = $(FORMAL_LINES_$(1)) \
 	  || { echo "formal: $(1) changes other than $(FORMAL_LINES_$(1)) lines"; exit 1; }
 
 endef
@@ -38,7 +49,9 @@ formal:
 	@rm -rf $(FORMAL)
 	@mkdir -p $(FORMAL)/rtl
 	@cp $(FORMAL_FILES) rtl/clock_gate.sv rtl/context_control.sv $(FORMAL)/rtl/
-	$(foreach fault,$(FORMAL_FAULTS),$(call formal_fault,$(fault)))
+	@cp $(MACRO_CLOCK_FILES) rtl/sram_bank.sv $(FORMAL)/rtl/
+	$(foreach fault,$(FORMAL_FAULTS),$(call formal_fault,$(fault),$(FORMAL_FILES),context_control))
+	$(foreach fault,$(MACRO_CLOCK_FAULTS),$(call formal_fault,$(fault),$(MACRO_CLOCK_FILES),sram_bank))
 	@status=0; \
 	(cd $(FORMAL)/rtl && $(FORMAL_PROOF) prove > prove.log 2>&1); \
 	result=$$(cut -d' ' -f1 $(FORMAL)/rtl/telemetry_prove/status 2>/dev/null); \
@@ -56,6 +69,27 @@ formal:
 	  (cd $(FORMAL)/$$fault && $(FORMAL_PROOF) prove > prove.log 2>&1); \
 	  result=$$(cut -d' ' -f1 $(FORMAL)/$$fault/telemetry_prove/status 2>/dev/null); \
 	  failed=$$(grep -o "Assert failed in context_control: u_telemetry_check\.[a-z_]*" $(FORMAL)/$$fault/telemetry_prove/logfile.txt \
+	    | sed 's/.*\.//' | sort -u | xargs); \
+	  if [ "$$result" = FAIL ] && echo " $$failed " | grep -q " $$expected "; then \
+	    echo "formal: $$fault prove $$result on $$failed (required)"; \
+	  else echo "formal: $$fault prove $${result:-ERROR} on $${failed:-no assertion}, where $$expected must fail, see $(FORMAL)/$$fault/prove.log"; status=1; fi; \
+	done; \
+	(cd $(FORMAL)/rtl && $(MACRO_CLOCK_PROOF) prove > macro_clock_prove.log 2>&1); \
+	result=$$(cut -d' ' -f1 $(FORMAL)/rtl/macro_clock_prove/status 2>/dev/null); \
+	if [ "$$result" = PASS ] && grep -q "successful proof by k-induction" $(FORMAL)/rtl/macro_clock_prove/logfile.txt; then \
+	  echo "formal: rtl macro clock prove $$result, successful proof by k-induction"; \
+	else echo "formal: rtl macro clock prove $${result:-ERROR}, see $(FORMAL)/rtl/macro_clock_prove.log"; status=1; fi; \
+	(cd $(FORMAL)/rtl && $(MACRO_CLOCK_PROOF) cover > macro_clock_cover.log 2>&1); \
+	result=$$(cut -d' ' -f1 $(FORMAL)/rtl/macro_clock_cover/status 2>/dev/null); \
+	reached=$$(cat $(FORMAL)/rtl/macro_clock_cover/logfile.txt 2>/dev/null | grep -c "Reached cover statement"); \
+	if [ "$$result" = PASS ] && [ "$$reached" = $(MACRO_CLOCK_COVERS) ]; then \
+	  echo "formal: rtl macro clock cover $$result, $$reached of $(MACRO_CLOCK_COVERS) covers reached"; \
+	else echo "formal: rtl macro clock cover $${result:-ERROR}, $$reached of $(MACRO_CLOCK_COVERS) covers reached, see $(FORMAL)/rtl/macro_clock_cover.log"; status=1; fi; \
+	for run in $(foreach fault,$(MACRO_CLOCK_FAULTS),$(fault):$(FORMAL_FAILS_$(fault))); do \
+	  fault=$${run%%:*}; expected=$${run##*:}; \
+	  (cd $(FORMAL)/$$fault && $(MACRO_CLOCK_PROOF) prove > prove.log 2>&1); \
+	  result=$$(cut -d' ' -f1 $(FORMAL)/$$fault/macro_clock_prove/status 2>/dev/null); \
+	  failed=$$(grep -o "basecase: .*Assert failed in sram_bank: u_macro_clock_check\.[a-z_]*" $(FORMAL)/$$fault/macro_clock_prove/logfile.txt \
 	    | sed 's/.*\.//' | sort -u | xargs); \
 	  if [ "$$result" = FAIL ] && echo " $$failed " | grep -q " $$expected "; then \
 	    echo "formal: $$fault prove $$result on $$failed (required)"; \

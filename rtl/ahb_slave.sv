@@ -2,6 +2,7 @@ module ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
   input  logic        core_reset_n,
+  input  logic        scan_en,
 
   input  logic        ahb_sel,
   input  logic [13:0] ahb_addr,
@@ -33,6 +34,7 @@ module ahb_slave (
     ERROR
   } state;
 
+  logic        bridge_clk;
   logic        acknowledge_sync;
   logic        core_ready;
   logic        take;
@@ -171,6 +173,19 @@ module ahb_slave (
     end
   end
 
+  // loaded only while the handshake is idle, and stable until it is idle again
+  clock_gate u_bridge_gate (
+    .clk         (hclk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (bridge_clk)
+  );
+
+  always_ff @(posedge bridge_clk) begin
+    bridge_address <= transfer_address;
+    bridge_write <= transfer_write;
+  end
+
   // address and write data held for the bridge
   always_ff @(posedge hclk) begin
     if ((state == READY) & take) begin
@@ -181,12 +196,6 @@ module ahb_slave (
 
     if ((state == DATA) & transfer_write) begin
       write_data <= ahb_wdata;
-    end
-
-    // loaded only while the handshake is idle, and stable until it is idle again
-    if (start) begin
-      bridge_address <= transfer_address;
-      bridge_write <= transfer_write;
     end
 
     if (start & transfer_write) begin

@@ -1,6 +1,7 @@
 module bridge_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bridge_request,
   input  logic [11:0] bridge_address,
@@ -27,6 +28,8 @@ module bridge_core (
   logic request_sync;
   logic start;
   logic answer;
+  logic access_clk;
+  logic read_clk;
 
   // request from hclk
   synchronizer #(
@@ -85,16 +88,28 @@ module bridge_core (
   end
 
   // held hclk registers taken on the synchronized request, so a later load cannot reach a running access
-  always_ff @(posedge clk) begin
-    if (start) begin
-      access_address <= bridge_address;
-      access_write <= bridge_write;
-      access_write_data <= bridge_write_data;
-    end
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
 
-    if (answer & !access_write) begin
-      bridge_read_data <= access_read_data;
-    end
+  always_ff @(posedge access_clk) begin
+    access_address <= bridge_address;
+    access_write <= bridge_write;
+    access_write_data <= bridge_write_data;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (answer & !access_write),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    bridge_read_data <= access_read_data;
   end
 
 endmodule

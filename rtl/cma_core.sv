@@ -133,6 +133,7 @@ module cma_core #(
   init_sequencer u_init (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .busy    (init_busy),
     .address (init_address)
   );
@@ -228,6 +229,7 @@ module cma_core #(
   ) u_tap_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .init_busy       (init_busy),
     .init_address    (init_address),
     .block_start     (block_start),
@@ -328,6 +330,7 @@ module cma_core #(
   error_unit u_error (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .y_valid              (y_valid),
     .y_parity             (y_parity),
     .y_symbol             (y_symbol),
@@ -392,6 +395,7 @@ module cma_core #(
   output_queue u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (y_valid && !y_suppressed),
     .push_i    (y_i),
     .push_q    (y_q),

@@ -83,6 +83,7 @@ module cma_eq #(
     .hclk               (hclk),
     .rst_n              (ahb_reset_n),
     .core_reset_n       (core_reset_n),
+    .scan_en            (scan_en),
     .ahb_sel            (ahb_sel),
     .ahb_addr           (ahb_addr),
     .ahb_trans          (ahb_trans),
@@ -104,6 +105,7 @@ module cma_eq #(
   bridge_core u_bridge_core (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .bridge_request     (bridge_request),
     .bridge_address     (bridge_address),
     .bridge_write       (bridge_write),
@@ -156,6 +158,7 @@ module cma_eq #(
     sram_bank u_bank (
       .clk        (clk_core),
       .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
       .request    (bank_request[bank]),
       .write      (bank_write[bank]),
       .mask       (bank_mask[bank]),
@@ -169,6 +172,7 @@ module cma_eq #(
   sram_bank u_context_bank (
     .clk        (clk_core),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .request    (bank_request[8]),
     .write      (bank_write[8]),
     .mask       (bank_mask[8]),

@@ -107,28 +107,54 @@ module context_control (
   logic [16:0]       short_sum;
   logic              full_scale_clk;
   logic              short_clk;
+  logic              start_clk;
+  logic              config_clk;
+  logic              status_clk;
+  logic              sum_last;
+  logic              sum_clk;
+  logic              end_sum_clk;
+  logic              end_clk;
+  logic              answer;
+  logic [31:0]       answer_data;
+  logic              answer_clk;
+  logic              global_write;
+  logic              enter_clk;
+  logic              exit_clk;
 
   // block start: CONFIG is read in the start cycle, STATE in the next
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      carrier <= '0;
       bypass <= '0;
       state_read <= 1'b0;
-      state_tag <= '0;
-      state_parity <= 1'b0;
     end else begin
       state_read <= block_start;
       if (block_start) begin
         slot_valid[block_parity] <= 1'b1;
-        carrier[block_parity] <= block_tag;
-        state_tag <= block_tag;
-        state_parity <= block_parity;
         // a back-to-back block takes the state of the full, adapted block before it
         bypass[block_parity] <= slot_valid[!block_parity] && (carrier[!block_parity] == block_tag)
                              && !short_block[!block_parity] && !freeze[!block_parity];
         bypass[!block_parity] <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (block_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier <= '0;
+      state_tag <= '0;
+      state_parity <= 1'b0;
+    end else begin
+      carrier[block_parity] <= block_tag;
+      state_tag <= block_tag;
+      state_parity <= block_parity;
     end
   end
 
@@ -146,24 +172,41 @@ module context_control (
     end
   end
 
-  // context registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // context registers: CONFIG three cycles after a block start, STATE after it or at a block's end
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_delay[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       radius <= '0;
       acquire <= '0;
       track <= '0;
       freeze <= '0;
+    end else begin
+      radius[config_parity[2]] <= bank_read_data[15:0];
+      acquire[config_parity[2]] <= bank_read_data[19:16];
+      track[config_parity[2]] <= bank_read_data[23:20];
+      freeze[config_parity[2]] <= bank_read_data[31];
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (state_delay[2] || end_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
       power <= '0;
       count <= '0;
       tracking <= '0;
-      end_done <= '0;
     end else begin
-      if (config_delay[2]) begin
-        radius[config_parity[2]] <= bank_read_data[15:0];
-        acquire[config_parity[2]] <= bank_read_data[19:16];
-        track[config_parity[2]] <= bank_read_data[23:20];
-        freeze[config_parity[2]] <= bank_read_data[31];
-      end
       if (state_delay[2] && !bypass[status_parity[2]]) begin
         power[status_parity[2]] <= bank_read_data[15:0];
         count[status_parity[2]] <= bank_read_data[19:16];
@@ -174,7 +217,14 @@ module context_control (
       if (end_valid && bypass[!end_parity]) begin
         {tracking[!end_parity], count[!end_parity], power[!end_parity]} <= end_state;
       end
-      // an end and the next start can fall in one cycle
+    end
+  end
+
+  // an end and the next start can fall in one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_done <= '0;
+    end else begin
       if (end_valid) begin
         end_done[end_parity] <= 1'b1;
       end
@@ -194,20 +244,46 @@ module context_control (
   // late ch_sob in place of position 46 still makes it short
   assign sum_final = error_sum + 20'(dispersion_magnitude);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sum_last = dispersion_valid && (dispersion_symbol == 4'd15);
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (dispersion_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_sum <= '0;
-      end_wait <= 1'b0;
+    end else begin
+      error_sum <= (dispersion_symbol == 4'd0) ? 20'(dispersion_magnitude) : sum_final;
+    end
+  end
+
+  clock_gate u_end_sum_gate (
+    .clk         (clk),
+    .enable      (sum_last || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (end_sum_clk)
+  );
+
+  always_ff @(posedge end_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       end_parity <= 1'b0;
       end_sum <= '0;
     end else begin
-      if (dispersion_valid) begin
-        error_sum <= (dispersion_symbol == 4'd0) ? 20'(dispersion_magnitude) : sum_final;
-      end
-      if (dispersion_valid && (dispersion_symbol == 4'd15)) begin
+      end_parity <= dispersion_parity;
+      end_sum <= sum_final;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_wait <= 1'b0;
+    end else begin
+      if (sum_last) begin
         end_wait <= 1'b1;
-        end_parity <= dispersion_parity;
-        end_sum <= sum_final;
       end else if (end_close) begin
         end_wait <= 1'b0;
       end
@@ -249,14 +325,25 @@ module context_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_valid <= 1'b0;
+    end else begin
+      end_valid <= end_advance;
+    end
+  end
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
       end_tag <= '0;
       end_state <= '0;
     end else begin
-      end_valid <= end_advance;
-      if (end_advance) begin
-        end_tag <= carrier[end_parity];
-        end_state <= {tracking_new, count_new, end_power};
-      end
+      end_tag <= carrier[end_parity];
+      end_state <= {tracking_new, count_new, end_power};
     end
   end
 
@@ -324,59 +411,100 @@ module context_control (
   end
 
   // one access at a time, answered once its target holds or returns the value
+  always_comb begin
+    answer = 1'b0;
+    answer_data = '0;
+    if (pending && !access_valid && !init_busy) begin
+      if (is_tap) begin
+        answer = tap_done;
+        answer_data = access_write ? 32'd0 : tap_read_data;
+      end else if (is_context) begin
+        answer = !access_go && (bank_count == 3'd1);
+        if (bank_read) begin
+          answer_data = access_address[0] ? (bank_read_data & STATE_BITS) : bank_read_data;
+        end
+      end else begin
+        answer = 1'b1;
+        if (is_global && !access_write) begin
+          answer_data = global_data;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       bank_count <= '0;
       bank_read <= 1'b0;
       access_done <= 1'b0;
-      access_read_data <= '0;
-      enter_level <= 16'h0040;
-      exit_level <= 16'h0080;
       blocks_level <= 4'd4;
     end else begin
-      access_done <= 1'b0;
+      access_done <= answer;
       if (access_valid) begin
         pending <= 1'b1;
-      end else if (pending && !init_busy) begin
-        if (is_tap) begin
-          if (tap_done) begin
-            pending <= 1'b0;
-            access_done <= 1'b1;
-            access_read_data <= access_write ? 32'd0 : tap_read_data;
-          end
-        end else if (is_context) begin
-          if (access_go) begin
-            bank_count <= access_write ? 3'd2 : 3'd3;
-            bank_read <= !access_write;
-          end else if (bank_count != 3'd0) begin
-            bank_count <= bank_count - 3'd1;
-            if (bank_count == 3'd1) begin
-              pending <= 1'b0;
-              access_done <= 1'b1;
-              access_read_data <= '0;
-              if (bank_read) begin
-                access_read_data <= access_address[0] ? (bank_read_data & STATE_BITS) : bank_read_data;
-              end
-            end
-          end
-        end else begin
-          pending <= 1'b0;
-          access_done <= 1'b1;
-          access_read_data <= '0;
-          if (is_global) begin
-            access_read_data <= access_write ? 32'd0 : global_data;
-            if (access_write) begin
-              case (access_address[1:0])
-                2'd0: enter_level <= access_write_data[15:0];
-                2'd1: exit_level <= access_write_data[15:0];
-                2'd2: blocks_level <= access_write_data[3:0];
-                default: ;
-              endcase
-            end
-          end
+      end else if (answer) begin
+        pending <= 1'b0;
+      end
+      if (pending && !access_valid && !init_busy && is_context) begin
+        if (access_go) begin
+          bank_count <= access_write ? 3'd2 : 3'd3;
+          bank_read <= !access_write;
+        end else if (bank_count != 3'd0) begin
+          bank_count <= bank_count - 3'd1;
         end
       end
+      if (global_write && (access_address[1:0] == 2'd2)) begin
+        blocks_level <= access_write_data[3:0];
+      end
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_read_data <= '0;
+    end else begin
+      access_read_data <= answer_data;
+    end
+  end
+
+  // global levels
+  assign global_write = answer && is_global && access_write;
+
+  clock_gate u_enter_gate (
+    .clk         (clk),
+    .enable      (global_write && (access_address[1:0] == 2'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (enter_clk)
+  );
+
+  always_ff @(posedge enter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enter_level <= 16'h0040;
+    end else begin
+      enter_level <= access_write_data[15:0];
+    end
+  end
+
+  clock_gate u_exit_gate (
+    .clk         (clk),
+    .enable      (global_write && (access_address[1:0] == 2'd1) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (exit_clk)
+  );
+
+  always_ff @(posedge exit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exit_level <= 16'h0080;
+    end else begin
+      exit_level <= access_write_data[15:0];
     end
   end
 

@@ -1,6 +1,7 @@
 module error_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               y_valid,
   input  logic               y_parity,
@@ -140,17 +141,36 @@ module error_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      entry_i[0] <= entry_i[1];
-      entry_q[0] <= entry_q[1];
-      entry_i[1] <= entry_i[2];
-      entry_q[1] <= entry_q[2];
+  // error words, each entry behind a gate of its own
+  for (genvar index = 0; index < 3; index++) begin : g_entry
+    logic        fill;
+    logic        entry_clk;
+    logic [15:0] value_i;
+    logic [15:0] value_q;
+
+    assign fill = valid_2 && (count_after_pop == 2'(index));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fill || (pop && (index < 2))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (index < 2) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        value_i <= fill ? new_i : entry_i[index + 1];
+        value_q <= fill ? new_q : entry_q[index + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        value_i <= new_i;
+        value_q <= new_q;
+      end
     end
-    if (valid_2) begin
-      entry_i[count_after_pop] <= new_i;
-      entry_q[count_after_pop] <= new_q;
-    end
+
+    assign entry_i[index] = value_i;
+    assign entry_q[index] = value_q;
   end
 
   assign error_apply = entry_apply[0];

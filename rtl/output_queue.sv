@@ -1,6 +1,7 @@
 module output_queue (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               push,
   input  logic signed [11:0] push_i,
   input  logic signed [11:0] push_q,
@@ -52,14 +53,32 @@ module output_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      entry[0] <= entry[1];
-      entry[1] <= entry[2];
+  // queue entries, each behind a gate of its own since the queue fills only while sym_ready is low
+  for (genvar index = 0; index < 3; index++) begin : g_entry
+    logic        fill;
+    logic        entry_clk;
+    logic [30:0] value;
+
+    assign fill = enqueue && (count_after_pop == 2'(index));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fill || (pop && (index < 2))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (index < 2) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        value <= fill ? {push_tag, push_i, push_q} : entry[index + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        value <= {push_tag, push_i, push_q};
+      end
     end
-    if (enqueue) begin
-      entry[count_after_pop] <= {push_tag, push_i, push_q};
-    end
+
+    assign entry[index] = value;
   end
 
 endmodule

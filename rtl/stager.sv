@@ -56,6 +56,7 @@ module stager #(
   logic          head_sob;
   logic          head_eob;
   logic          from_hold;
+  logic          position_clk;
   logic          consume;
   logic          pop;
   logic          push;
@@ -201,7 +202,6 @@ module stager #(
       write_block <= '0;
       base <= '0;
       short_block <= '0;
-      last_position <= '0;
     end else begin
       block_open <= open_next;
       padding <= padding_next;
@@ -210,9 +210,27 @@ module stager #(
       base <= base_next;
       if (block_start) begin
         short_block[write_block_next[0]] <= head_eob;
-        last_position[write_block_next[0]] <= 6'd0;
       end else if (end_early) begin
         short_block[write_block[0]] <= 1'b1;
+      end
+    end
+  end
+
+  // end positions change only at a block's start or early close
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (block_start || end_early || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_position <= '0;
+    end else begin
+      if (block_start) begin
+        last_position[write_block_next[0]] <= 6'd0;
+      end else begin
         last_position[write_block[0]] <= end_position;
       end
     end
@@ -238,17 +256,34 @@ module stager #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
-      hold[0] <= '0;
-      hold[1] <= '0;
     end else begin
       hold_count <= hold_count_next;
-      if (pop) begin
-        hold[0] <= hold[1];
-      end
-      if (push) begin
-        hold[count_after_pop[0]] <= in_entry;
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_hold
+    logic          fill;
+    logic          hold_clk;
+    logic [SW-1:0] value;
+
+    assign fill = push && (count_after_pop[0] == 1'(index));
+
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (fill || (pop && (index == 0)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= (fill || (index == 1)) ? in_entry : hold[1];
       end
     end
+
+    assign hold[index] = value;
   end
 
   // ready for the next cycle, allowing for a sample accepted in this one

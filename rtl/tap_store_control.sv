@@ -6,6 +6,7 @@ module tap_store_control #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        init_busy,
   input  logic [7:0]                  init_address,
 
@@ -77,6 +78,9 @@ module tap_store_control #(
   logic                     kept_start;
 
   logic [LANES-1:0][G-1:0]  replace_pending;
+  logic                     set_clk;
+  logic                     replace_clk;
+  logic                     read_clk;
   logic [G-1:0]             slot_passed;
   logic [G-1:0]             landed_parity;
   logic                     replace_parity;
@@ -188,15 +192,19 @@ module tap_store_control #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // set tags and written flags change only at a block start or an AHB tap write
+  clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (block_start || (access_go && tap_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_valid <= '0;
       set_tag <= '0;
       written <= '0;
-      replace_pending <= '0;
-      slot_passed <= '0;
-      landed_parity <= '0;
-      replace_parity <= 1'b0;
     end else begin
       if (access_go && tap_write) begin
         for (int set = 0; set < 3; set++) begin
@@ -216,16 +224,24 @@ module tap_store_control #(
             written[set] <= '0;
           end
         end
-        replace_parity <= !block_parity;
-        if (kept_start) begin
-          replace_pending <= active_written;
-          for (int group = 0; group < G; group++) begin
-            slot_passed[group] <= (landed_parity[group] == !block_parity)
-                               || (last_write && (write_group == CW'(group)) && (write_parity == !block_parity));
-          end
-        end else begin
-          replace_pending <= '0;
-        end
+      end
+    end
+  end
+
+  // pending replacements are set at a block start and only cleared after it
+  clock_gate u_replace_gate (
+    .clk         (clk),
+    .enable      (block_start || (replace_pending != '0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (replace_clk)
+  );
+
+  always_ff @(posedge replace_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replace_pending <= '0;
+    end else begin
+      if (block_start) begin
+        replace_pending <= kept_start ? active_written : '0;
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
           for (int group = 0; group < G; group++) begin
@@ -234,6 +250,25 @@ module tap_store_control #(
             end
           end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_passed <= '0;
+      landed_parity <= '0;
+      replace_parity <= 1'b0;
+    end else begin
+      if (block_start) begin
+        replace_parity <= !block_parity;
+        if (kept_start) begin
+          for (int group = 0; group < G; group++) begin
+            slot_passed[group] <= (landed_parity[group] == !block_parity)
+                               || (last_write && (write_group == CW'(group)) && (write_parity == !block_parity));
+          end
+        end
+      end else begin
         slot_passed <= slot_passed | slot_now;
       end
       if (last_write) begin
@@ -298,10 +333,16 @@ module tap_store_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_busy && access_read && (access_count == 3'd1)) begin
-      tap_read_data <= bank_read_data[access_bank];
-    end
+  // read data of an AHB tap read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_busy && access_read && (access_count == 3'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    tap_read_data <= bank_read_data[access_bank];
   end
 
   // bank ports

@@ -1,0 +1,23 @@
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [7:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [7:0]  addr1,
+  output [31:0] dout1
+);
+
+  // read data is free in every step. it comes from anyseq wires, because an undriven output
+  // would give each of its readers a value of its own
+  (* anyseq *) wire [31:0] data0;
+  (* anyseq *) wire [31:0] data1;
+
+  assign dout0 = data0;
+  assign dout1 = data1;
+
+endmodule
