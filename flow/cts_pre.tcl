@@ -1,4 +1,5 @@
-# clock gates to the centre of their registers, so that each gated branch starts beside its sinks
+# clock gates to the centre of their sinks' clock pins, so that each gated branch starts beside its sinks;
+# pins rather than cells, because a macro gate's one sink is the SRAM's clock pin
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
@@ -11,7 +12,10 @@ foreach inst [$block getInsts] {
   set count 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
       incr sum_x $x
       incr sum_y $y
       incr count

@@ -191,7 +191,7 @@ proc port_net {block port} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[string match *__buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
       return [[$inst findITerm X] getNet]
     }
   }
