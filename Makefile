@@ -181,11 +181,12 @@ check-final: $(FINAL_DATABASE)
 	DATABASE=$< CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOW)/make/check_floorplan_final.log 2>&1 || (grep -E "FAIL|Error" $(FLOW)/make/check_floorplan_final.log; exit 1)
 	grep -hE "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_final.log
 
-# sign-off of the layout and the project's own checks on it; every one runs, and any failure fails the target
+# sign-off of the layout and the project's own checks on it; every one runs, and any failure fails the target;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 .PHONY: signoff check-final
 signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \

@@ -28,5 +28,5 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-utl::info FLW 940 "$moved clock gates moved to the centre of their registers"
+utl::info FLW 940 "$moved clock gates moved to the centre of their sinks"
 detailed_placement
