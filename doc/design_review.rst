@@ -6,7 +6,8 @@ and who worked concrete cases through it. A second reading of the plan
 added cases D1 to D4, the first placements added D5, and the first routed
 sign-off added D6 and D7. The plan of release 1.1, the TELEMETRY register
 made as an ECO on the 1.0 layout, was reviewed in the same way and added
-E1 to E4, and its first sign-off added E5 to E7. Each finding below gives the failing case, its severity, the fix
+E1 to E4, and its first sign-off added E5 to E7. The plan of release 1.2,
+clock gating for power, added P1 to P3. Each finding below gives the failing case, its severity, the fix
 taken into the specification, and the testbench run or flow run that
 covers it. Run names are the testbench's plusargs (``+test=NAME``).
 
@@ -143,7 +144,7 @@ covers it. Run names are the testbench's plusargs (``+test=NAME``).
      - The ECO's synthesis reference is an independent resynthesis of the patched RTL. Synthesis rebuilds every lane-filter multiplier, while the routed ECO netlist keeps those of 1.0, so sign-off's register-by-register equivalence leaves 301 product registers undecided and the release is refused.
      - serious
      - The reference is the logical ECO netlist: the 1.0 synthesized netlist with the ECO's cones and read-path edit, put in by the same procedure that edits the layout, and proved equal to the patched RTL.
-     - sign-off's equiv and rtl on the ECO layout; ``make equivalence-reference``
+     - sign-off's equiv and rtl on the ECO layout; the proof of the logical ECO netlist (release 1.1, built from commit c93cdd5)
    * - E6
      - Nothing checks the order of a write-back and an event in the same cycle. At the zero floor and at the hold value, an RTL that added the event before the subtraction passes every test, and an equivalence proof only ties the netlist to that RTL.
      - serious
@@ -154,3 +155,18 @@ covers it. Run names are the testbench's plusargs (``+test=NAME``).
      - minor
      - The hold value is reached and written back for both counts.
      - ``make formal`` (hold and write-back at 16'hFFFF for both counts; fails on a copy where ``short_blocks`` wraps)
+   * - P1
+     - With every wrapper launch register behind a request gate, the select register loads low on the first request and holds there. The macro's gate stays open, the macro repeats its last access in every cycle, and its clock power stays (about 101 mW against 90).
+     - serious
+     - The select register and the capture-enable flip-flop load in every cycle; only the address, data, mask and write registers and the read-data register are gated. The tree builder balances the gated macro clock pin with the registers beside it.
+     - ``make formal`` (each macro clock pulses exactly at the edges that sample a request; fails on a copy with the select register gated); macro clock edges per cycle in the workload run (runs/power.rst); sign-off power and hold at ff
+   * - P2
+     - The estimate counted all 1,723 enable registers as rarely loaded. The update side advances in nearly every issue step, so gating it saves nothing and each gate costs about 2.9 uW.
+     - minor
+     - Groups are chosen from the workload run's activity, group by group; the estimate rests on the registers that change in fewer than one cycle in ten.
+     - power by group for the 1.0 layout and release 1.2 (runs/power.rst, ``make power-groups``)
+   * - P3
+     - Output registers of ``sym_`` and ``ahb_rdata`` behind a gate arrive 0.5 to 0.9 ns after their ungated neighbours at ss, and sign-off holds port registers near their interface's mean arrival.
+     - minor
+     - Registers that drive an output port or take an input port keep their multiplexers.
+     - sign-off's clocks check (port skew) in both domains

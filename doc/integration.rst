@@ -9,15 +9,16 @@ interface specification.
 Releases
 --------
 
-Two releases of the block exist, built from one repository, and both are
-signed off. Release 1.1 adds the TELEMETRY register (AHB address
-16'h300C, two 16-bit counts of full-scale output symbols and of short
-blocks, cleared by software writing back what it read; the interface
-specification gives the fields and rules) as an ECO on the routed 1.0
-layout. Ports, pins, pin order, outline, supplies and the placement of
-every 1.0 cell are the same in both, so a chip floorplan made for 1.0 takes
-1.1 unchanged. In 1.0 the address reads zero and ignores writes, so
-software written for 1.1 sees zero counts on a 1.0 block.
+Three releases of the block exist. Release 1.1 added the TELEMETRY
+register (AHB address 16'h300C, two 16-bit counts of full-scale output
+symbols and of short blocks, cleared by software writing back what it
+read; the interface specification gives the fields and rules) as an ECO on
+the routed 1.0 layout. Release 1.2 has the function of release 1.1, bit for
+bit, and draws less power: its SRAM macros and rarely loaded registers are
+clock-gated, and it is laid out again. Ports, pins, pin order, outline,
+supplies, macro places and the grid are the same in all three, so a chip
+floorplan made for 1.0 takes 1.1 and 1.2 unchanged. In 1.0 the TELEMETRY
+address reads zero and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +27,16 @@ software written for 1.1 sees zero counts on a 1.0 block.
      - built by
      - hand-off views
    * - 1.0
-     - ``make final``
-     - ``make handoff HANDOFF_RELEASE=1.0``, into build/handoff-1.0
+     - ``make final`` at commit c93cdd5
+     - ``make handoff HANDOFF_RELEASE=1.0`` at commit c93cdd5
    * - 1.1
-     - ``make telemetry`` (the ECO stage on the 1.0 database)
+     - ``make telemetry`` at commit c93cdd5 (the ECO stage on the 1.0 database)
+     - ``make handoff`` at commit c93cdd5
+   * - 1.2
+     - ``make final``
      - ``make handoff``, into build/handoff
 
-The figures below are those of release 1.1 where they differ from 1.0, and
-say so.
+The figures below are those of release 1.2.
 
 Outline and placement
 ---------------------
@@ -87,6 +90,12 @@ therefore fall on those tracks, and no other chip met5 may cross the block
 over an SRAM. The static IR limit of 3% per rail is the block's share,
 measured with feed points at those crossings and 5 mW for each SRAM.
 
+On the workload run at tt and 75 MHz the block draws 86.6 mW, 45.0 mW of
+it the specification's allowance of 5 mW for each SRAM (runs/power.rst), so
+the four instances on the payload ASIC draw about 346 mW. The figure has no
+glitch power, and its SRAM part rests on that allowance and the macros'
+typical-only Liberty. Static IR drop on that layout is 0.16% of the supply.
+
 Clocks and resets
 -----------------
 
@@ -122,153 +131,65 @@ enable only selects data. Skew is the latest arrival less the earliest.
      - worst clock-pin slew (ns)
    * - ``clk_core``
      - ss_100C_1v60
-     - 6484
-     - 2.374
-     - 2.640
-     - 0.266
-     - 0.181
+     - 6527
+     - 3.555
+     - 4.011
+     - 0.456
+     - 0.212
    * - ``clk_core``
      - tt_025C_1v80
-     - 6484
-     - 1.327
-     - 1.476
-     - 0.150
-     - 0.114
+     - 6527
+     - 1.977
+     - 2.210
+     - 0.233
+     - 0.130
    * - ``clk_core``
      - ff_n40C_1v95
-     - 6484
-     - 0.898
-     - 0.995
+     - 6527
+     - 1.316
+     - 1.448
+     - 0.133
      - 0.096
-     - 0.083
    * - ``hclk``
      - ss_100C_1v60
      - 141
-     - 0.563
-     - 0.572
-     - 0.008
-     - 0.111
+     - 1.036
+     - 1.041
+     - 0.006
+     - 0.122
    * - ``hclk``
      - tt_025C_1v80
      - 141
-     - 0.326
-     - 0.331
-     - 0.005
-     - 0.070
+     - 0.555
+     - 0.589
+     - 0.035
+     - 0.081
    * - ``hclk``
      - ff_n40C_1v95
      - 141
-     - 0.226
-     - 0.230
-     - 0.004
-     - 0.053
+     - 0.368
+     - 0.402
+     - 0.034
+     - 0.063
 
-The SRAMs' unused second clock pins are tied off and not counted. The slew
-column includes the SRAMs' clock pins, which are the worst at every corner;
-over the registers alone, sign-off reads 99 ps at tt. With 5% derates the
-arrivals spread by a further 5% either way.
+The SRAMs' unused second clock pins are tied off and not counted. The
+earliest and latest ``clk_core`` sinks at ss are SRAM clock pins, each
+behind its clock gate, and the slew column's worst pin is an SRAM clock pin
+at every corner. Sign-off's port skew, the spread of clock arrival over
+the registers on port paths, is 93 ps. With 5% derates the arrivals spread by a further 5% either way.
 
-In release 1.1 the 1.0 sinks keep these arrivals. The ECO adds 34
-``clk_core`` sinks (the 32 TELEMETRY counter flops and their two clock
-gates), and the counter flops arrive later, behind their clock gate and a
-``clkbuf_16``. The table gives ``clk_core`` for release 1.1 from the same
-report on release 1.1's sign-off extraction (``make signoff``, second
-configuration); ``hclk`` is unchanged. None of the later sinks is a port
-register, so the port budgets below hold for both releases.
-
-.. list-table:: ``clk_core``, release 1.1
-   :header-rows: 1
-
-   * - corner
-     - sinks
-     - earliest (ns)
-     - latest (ns)
-     - skew (ns)
-     - worst clock-pin slew (ns)
-   * - ss_100C_1v60
-     - 6518
-     - 2.375
-     - 3.395
-     - 1.021
-     - 0.212
-   * - tt_025C_1v80
-     - 6518
-     - 1.327
-     - 1.878
-     - 0.551
-     - 0.130
-   * - ff_n40C_1v95
-     - 6518
-     - 0.898
-     - 1.259
-     - 0.361
-     - 0.092
-
-The skew of 1.0 ns at ss lies between the counters and the rest of the
-block; a chip that balances its tree to the block's insertion delay should
-use the 1.0 figures, which hold for every sink that meets a port.
-
-Port timing
------------
-
-The budgets below are the specification's, counted from the mean clock
-arrival at the block's registers; every port is driven by a
-sky130_fd_sc_hd__buf_4 equivalent and each output loads 10 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - input and output delay (func)
-     - shift
-   * - ``ch_*``
-     - ``clk_core``
-     - 4.7 ns
-     - 20 ns
-   * - ``sym_*``
-     - ``clk_core``
-     - 6.7 ns
-     - 20 ns
-   * - ``ahb_*``
-     - ``hclk``
-     - 11 ns
-     - 20 ns
-   * - ``scan_*``
-     - both
-     - no data in func
-     - 20 ns
-
-Test
-----
-
-Scan chains 0 to 7 run on ``clk_core`` and chain 8 on ``hclk``, with 809
-or 810 flops on each ``clk_core`` chain and 141 on chain 8 in the final
-layout (the scan shift simulation prints the figures for each layout). The
-chains are ordered by position within each clock, so the chip's test
-program must take the order from the final netlist.
-Shift runs at 20 MHz with ``scan_en`` and ``test_mode`` high.
-
-Fill and decoupling
--------------------
-
-The block's whitespace holds 1.9 nF of decap cells (49,376 cells of
-sky130_fd_sc_hd__decap_3 to decap_12), placed before detailed routing, and
-the rest of each row holds the kit's fill cells, so every row is full from
-end to end. The block has no metal fill, and the kit's density rules were
-not run on it. The chip's fill must therefore keep out of the block's
-outline on li1 and met1 to met4, and keep met5 fill off the tracks of the
-chip grid's straps; the block's LEF obstructs those layers over the L, and
-met5 only over the SRAMs' straps.
+Release 1.2's tree is deeper than 1.0's (2.374 to 2.640 ns at ss), because
+every macro clock and 52 more register groups now hang behind clock gates,
+which the tree builder balances with the free branches. A chip that
+balances its tree to the block should use these figures.
 
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the release 1.1 views
-from the ECO database into build/handoff and reads each one back with the
-tool that uses it (runs/handoff.rst). ``make handoff HANDOFF_RELEASE=1.0``
-does the same for release 1.0 into build/handoff-1.0. The file names are
-the same in both releases:
+``make handoff``, after ``make signoff``, writes the release 1.2 views
+from the final database into build/handoff and reads each one back with the
+tool that uses it (runs/handoff.rst). The views of releases 1.0 and 1.1 are
+built at commit c93cdd5 (Releases above), with the same file names:
 
 .. list-table::
    :header-rows: 1

@@ -11,14 +11,12 @@ readback use a 32-bit AHB-Lite slave on ``hclk``.
 
 The RTL was frozen at commit 9da6ec3, and the outline with it (Floorplan
 below). Later RTL changes need a reason from a sign-off report, a review
-or a failing test; the one since is review case D6, the AHB slave's
-transfers during its reset release.
-
-Release 1.1 adds the TELEMETRY register (Telemetry below). It is made as a
-functional ECO on the routed layout of release 1.0. The frozen RTL and the
-1.0 flow stay as they are, so the 1.0 database still builds and signs off,
-and the RTL and testbench change is a patch in eco/ that the build applies
-to a copy.
+or a failing test. Since then the AHB slave's transfers during its reset
+release changed (review case D6), release 1.1 added the TELEMETRY register
+(Telemetry below), first made as an ECO on the 1.0 layout, and release 1.2
+folded it into the RTL and clock-gates the SRAM macros and the rarely
+loaded registers to save power (Clock gating below). Release 1.2 is laid
+out again in the same outline, with the same pins, macro places and grid.
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
@@ -233,14 +231,14 @@ discarded. The tag of a sample without ``ch_sob`` is ignored, and so is
 where position 46 would be closes the open block at position 45 as a short
 block.
 
-Telemetry (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~
+Telemetry
+~~~~~~~~~
 
-Release 1.1 counts two kinds of event, so that software can see a carrier
+The block counts two kinds of event, so that software can see a carrier
 driven into overload and a channelizer that cuts blocks short. The two
 16-bit counts are read and cleared through the TELEMETRY register
-(interface specification, Register map). Release 1.0 has no counts, and
-the register reads zero there.
+(interface specification, Register map). The counts came with release 1.1;
+release 1.0 has none, and the register reads zero there.
 
 ``full_scale`` counts output symbols whose I or Q is at full scale (2047 or
 -2048). A symbol counts in the cycle in which the combiner produces it,
@@ -273,9 +271,8 @@ flag beside the combiner's output registers and the short-block flag
 beside the stager. Only the registered flags travel to the counters, which
 sit with the global registers in the context and step control. An event
 therefore reaches its count a few ``clk_core`` cycles after it occurs
-(interface specification, Where requests meet). A tapped net of release
-1.0 gains only one nearby pin, and the slack and slew of its paths are held
-(Floorplan, review case E1).
+(interface specification, Where requests meet). Each counter is clocked
+only in a cycle with an event or a write.
 
 Data flow and units
 -------------------
@@ -287,13 +284,13 @@ Data flow and units
      - function
      - place
    * - stager
-     - accepts samples, tracks the block position, paces ``ch_ready``, pads short blocks, fills the lanes' windows, and from release 1.1 flags short blocks
+     - accepts samples, tracks the block position, paces ``ch_ready``, pads short blocks, fills the lanes' windows, and flags short blocks
      - inner corner of the notch
    * - lane (x LANES)
      - tap slice (active, next and retiring registers of its taps, each set with a valid bit), filter lane, update lane, regressor delay line, LFSR
      - beside its own banks
    * - combiner
-     - sum of the lane accumulators, symmetric rounding, saturation to 12 bits, and from release 1.1 the full-scale flag
+     - sum of the lane accumulators, symmetric rounding, saturation to 12 bits, and the full-scale flag
      - elbow of the L
    * - error unit
      - squares, dispersion, error multiply, step shift, symmetric rounding and saturation of e
@@ -302,7 +299,7 @@ Data flow and units
      - set rotation, next-set load, write-back, same-carrier wait, initialization, AHB arbitration
      - elbow
    * - context and step control
-     - radius, step shifts, error power, step state, bin and freeze, global registers, and from release 1.1 the telemetry counters
+     - radius, step shifts, error power, step state, bin and freeze, global registers, and the telemetry counters
      - elbow, beside bank 8
    * - output queue
      - four credits, a queue bypassed when empty, output registers
@@ -445,6 +442,19 @@ is seen by the macro in cycle n + 1 and its read data is in the wrapper's
 output register in cycle n + 3. Only port 0 is used; port 1 is deselected
 with its clock held low.
 
+The macro's clock pin is driven by a ``clock_gate`` beside the macro, whose
+enable is the inverted select register. The select register loads the
+request in every cycle, so the gate opens for exactly the edge at which the
+macro samples an access and closes again after it. A tap bank is selected
+in about 6% of the workload's cycles and the context bank in about 5%, and
+Liberty charges the macro's clock pin on every edge that reaches it. The
+address, data, mask and write registers load behind a second gate, enabled
+by the request, and the read-data register behind a third, enabled by a
+flip-flop that marks the cycle after an access. The read data still appears
+after the gated clock's falling edge and is captured at the next rising
+edge. The initialization sequencer requests every bank in each of its 256
+cycles, so every gate is open for the whole pass.
+
 After ``core_rst_n`` is released, the initialization sequencer writes every
 tap word to the centre-spike value (32'h4000_0000 for tap 7, zero
 otherwise) and every context word to its default, all banks in parallel, in
@@ -526,31 +536,13 @@ before detailed routing where the grid's static drop is largest. The static IR
 analysis feeds each rail at the crossings of the block's met4 straps with
 the chip's met5 tracks and at the macro straps.
 
-Release 1.1 is placed and routed as an ECO on the signed-off 1.0 database,
-so the 1.0 closure stands and only the new logic is placed, routed and timed
-again. The patched RTL is synthesized with the same script, and that
-netlist is the ECO's reference. The ECO adds the event flags, the counters
-and their clock gates, and changes only the cells of the fourth global word
-in the read multiplexer and the write decode. It adds about 34 flip-flops
-and two 16-bit add-subtract paths, a few hundred cells against the 36,086
-logic cells of release 1.0 and the cell limit of 80,000, and well under 1% of
-the power. No 1.0 cell is moved. Fill and decap cells are taken out where
-the new cells go, each one listed, and put back after routing. The new
-registers are clocked through clock gates on nearby ``clk_core`` tree
-buffers. Only the new nets are repaired, the touched nets are routed
-incrementally, and antennas are repaired before the GDS is written.
-
-Before the change is placed, the slack and slew of every 1.0 net that the
-ECO loads are read from the 1.0 sign-off. These are the outputs of the
-tapped registers, the read path, and the clock and reset buffers that the
-new gates and registers join. Each must hold after the ECO. The ECO has its
-own sign-off configuration with the same limits. Its frozen table starts
-from the 1.0 database and keeps the ports, pins, pin order, outline and
-placement, with every removed cell listed with its reason. Its own targets
-are that no 1.0 cell moves, that the cells added stay within the patch's
-new logic plus the repair, hold and antenna cells that the ECO's own steps
-report (fill and decap aside), and that the rerouted nets are bounded in
-the same way. The hand-off views of release 1.1 come from the ECO database.
+Release 1.1 was placed and routed as an ECO on the signed-off 1.0 database
+(runs/eco.rst). Release 1.2 is placed and routed again from its RTL with the
+1.0 outline, pins, macro places, grid and scan plan. The clock tree builder
+balances each gated macro clock pin with the select, launch and capture
+registers beside it, because hold at the macro's pins depends on it; each
+clock gate is placed at the centre of its sinks' clock pins before the tree
+is built, so the macro gate sits beside the macro's clock pin.
 
 Clocks and resets
 -----------------
@@ -558,9 +550,67 @@ Clocks and resets
 ``clk_core`` clocks the datapath, the banks and the core side of the bridge.
 ``hclk`` clocks the AHB slave. Each domain's reset is asserted
 asynchronously and released through a two-stage reset synchronizer, which
-``test_mode`` bypasses. Registers with enables are clock-gated through the
-wrapper ``clock_gate`` on sky130_fd_sc_hd__sdlclkp, whose test enable is
-``scan_en``. Synchronizers are the two-stage wrapper ``synchronizer``.
+``test_mode`` bypasses. Synchronizers are the two-stage wrapper
+``synchronizer``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register groups that load in few cycles are clocked through the wrapper
+``clock_gate`` on sky130_fd_sc_hd__sdlclkp, whose test enable is
+``scan_en``, so scan shift clocks every register and macro. A register
+group of eight bits or more is gated when the workload run shows it loaded
+in a small share of the cycles, since its clock pin costs about 3.5 uW at
+75 MHz whether it loads or not and a gate costs about 2.9 uW. Groups loaded
+in most cycles keep a multiplexer, and so do registers that drive an output
+port or take an input port, because their clock arrival must stay near the
+mean of their interface's registers. A gated group with an asynchronous
+reset also opens its gate while the reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated groups
+     - gate enable
+   * - lanes
+     - each tap set's tap registers; the regressor delay line
+     - load, arrival or update of that tap; update step
+   * - stager
+     - sample entries; the two hold entries; end positions
+     - entry write; hold push or pop; block start or early close
+   * - bank wrappers
+     - macro clock; address, data, mask and write registers; read data
+     - registered select; request; the cycle after an access
+   * - tap store control
+     - set tags, valid and written flags; pending replacements; tap read data
+     - block start or tap write; block start or a pending replacement; tap read answer
+   * - error unit
+     - each of the three error entries
+     - entry fill or queue pop
+   * - context control
+     - carriers and state tag; CONFIG and STATE registers; error sums; end
+       state; access read data; ENTER and EXIT levels; each telemetry count
+     - block start; the read's return; dispersion; block end; answer; write;
+       event or write
+   * - output queue
+     - each of the three queue entries
+     - entry fill or queue pop
+   * - init sequencer
+     - word address
+     - initialization
+   * - bridge, core side
+     - access address, write flag and data; read data
+     - request taken; read answered
+   * - AHB slave
+     - bridge address and write flag
+     - request raised
+
+Left with multiplexers: the lanes' accumulators and dither generators and
+the issue tags (loaded in about 80% of cycles), the output symbol registers
+and ``ahb_rdata`` (output ports), the slave's transfer address and write
+data registers (input ports), and groups below eight bits. runs/power.rst
+lists each group with its activity in the workload run.
 
 The bridge is a four-phase handshake. The AHB side loads the address, write
 flag and write data into registers without reset, only while the handshake
@@ -595,6 +645,3 @@ chains are stitched by location after the first global placement, and
 taken apart and ordered again on the legal placement before the clock tree,
 in the shortest of serpentine orders over bands of 10 to 100 um. In
 ``func`` mode ``scan_out`` carries no functional data.
-
-In release 1.1 the telemetry registers are stitched into the nearest
-``clk_core`` chain.

@@ -265,7 +265,11 @@ fails or hangs. Before the held block end was added, the bench caught 28
 of 30 mutants in the draw over all modules and 16 of 20 in control logic,
 and left six survivors. With it, the same draw gives 28 of 30 and 17 of
 20. The five survivors that remain cannot be told from the design at the
-ports, for the reasons below.
+ports, for the reasons below. On the release 1.2 RTL, with the clock gates,
+the draw gives 28 of 30 and 18 of 20 (sign-off's mutants check, from the
+closing run's bench), and its four survivors are the saturation comparison,
+``end_done``, and the lost resets of ``valid_2`` and ``access_valid``,
+argued below.
 
 .. list-table::
    :header-rows: 1
@@ -350,12 +354,12 @@ which is restarted by the first group of every symbol before it is used.
 With ``test_mode`` high the synchronizer is bypassed, but that mode loads
 every register through the scan chains.
 
-Release 1.1
------------
+Telemetry
+---------
 
-The release 1.1 testbench is the patch eco/bench.patch, which the build
-applies with the RTL patch to a copy under build/eco/source. Its
-design description lists twelve runs, the limit of the sign-off command.
+The TELEMETRY register came with release 1.1, whose testbench change was
+first a patch on the 1.0 bench and is now part of tb/. The design
+description lists twelve runs, the limit of the sign-off command.
 To make room for ``telemetry``, ``gaps`` and ``stall`` run as one run,
 ``gaps_stall``: both send plain traffic on the first ten carriers with the
 same CONFIG, and differ only in handshake timing. The stream drains and the
@@ -382,7 +386,7 @@ or two for a sample with ``ch_sob`` and ``ch_eob`` in an open block.
 
 On the 1.0 RTL the run fails at its first exact check (``TELEMETRY
 short_blocks 0 full_scale 0, expected short_blocks 0 full_scale 16``), and
-the other eleven runs pass. On the patched RTL every run passes. The
+the other eleven runs pass. On the RTL with the counters every run passes. The
 telemetry run takes 2.4 to 5.3 s in Verilator, most of it in the
 16'hFFFF phase, and all runs together 8.9 s. Its watchdog is 2 ms for
 each group of lanes.
@@ -390,7 +394,7 @@ each group of lanes.
 The order of a TELEMETRY write and an event in the same cycle, and the
 hold at 16'hFFFF, are checked for both counts by a property proof
 (``make formal``, in formal/) rather than by the testbench. The proof runs
-on the patched ``context_control`` with a behavioural model of the
+on ``context_control`` with a behavioural model of the
 clock-gate cell, and shows by k-induction that each count follows
 min(16'hFFFF, max(0, count - field) + event) after every ``clk_core`` edge
 and is zero during a core reset. A write is taken from the access
@@ -420,7 +424,33 @@ overload and no short blocks, so its TELEMETRY check only rules out false
 counts. The check of symbols held by ``sym_ready`` assumes exactly four
 output credits.
 
-The mutants of the patched copy (``make bench-1.1``) are drawn from each
-expression's text, and none of the 50 fell in the new logic; 28 of 30 and
-17 of 20 were caught, and the survivors are those of release 1.0 argued
-above.
+In release 1.1 the mutants of the patched copy fell nowhere in the new
+logic (28 of 30 and 17 of 20 caught), and the survivors were those of
+release 1.0 argued above.
+
+Clock gates
+-----------
+
+The clock gates of release 1.2 leave the function unchanged, so the bench
+cannot see a gate that opens too often. A gate that never closes again is
+the fault of review case P1: a bank wrapper whose select register loads
+only on a request keeps its macro's gate open, and the macro is clocked in
+every cycle. A second property proof (``make formal``) runs on
+``sram_bank`` with the same clock-gate model and a port-only stand-in for
+the macro whose read data is free. It shows by k-induction, from any
+register state, that with ``scan_en`` low the macro clock rises exactly at
+the ``clk_core`` edges whose preceding cycle held a request with the reset
+released, at no other edge, and never outside a high phase of
+``clk_core``; that with ``scan_en`` high it follows ``clk_core``; and that
+the read-data register loads only at the edge after an access. Five covers
+reach a pulse after a request, no pulse in the cycle after one without a
+request, back-to-back requests, a pulse in scan shift and a capture after
+an access. The target fails unless the proof fails on a copy whose select
+register loads only on a request; it fails there on ``macro_pulse``. The
+macro clock's activity in the workload run is in runs/power.rst: 0.059
+edges per cycle at each tap bank and 0.051 at the context bank.
+
+The proof rests on the zero-delay model of the gate cell and on half-cycle
+solver steps, so glitches, the enable's setup and hold at the gate, and
+reset recovery are left to static timing. The macro's own read timing is
+not modelled.

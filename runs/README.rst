@@ -237,6 +237,42 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 459,846 (sign-off)
      - release-1.1.txt
+   * - release 1.2 folded RTL before gating, routed trial of 6238c50, signoff --only power
+     - GDS, power 104.16 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - power.rst
+   * - release 1.2 clock gates, first routed trial of 9d0c2cd, signoff --only power,slack,clocks,electrical
+     - GDS, power 85.67 mW; electrical FAIL: scan_in[1] drove a flop beside its input buffer (restitch fixed in 1239a8c)
+     - +1.149 (sign-off)
+     - 0
+     - +0.062
+     -
+     -
+     -
+     - power.rst
+   * - release 1.2, make signoff SIGNOFF_FLAGS=--record in the working build of c0de60b
+     - SIGNOFF PASS (29 checks, record written), every project check passed, power 86.57 mW
+     - +1.768 (sign-off)
+     - 0
+     - +0.110
+     - 17 edges over by 17 tracks (global route)
+     - 31 (router), 0 (sign-off)
+     - 456,951 (sign-off)
+     - power.rst
+   * - closing run of release 1.2, make signoff on a clean checkout of 0f101f9
+     - SIGNOFF PASS (30 checks, record within 2%), every project check passed, power 86.57 mW; layout byte-identical to the c0de60b run
+     - +1.768 (sign-off)
+     - 0
+     - +0.110
+     - 17 edges over by 17 tracks (global route)
+     - 31 (router), 0 (sign-off)
+     - 456,951 (sign-off)
+     - signoff.txt, power.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)
@@ -245,13 +281,14 @@ corner, and the channels and strips beside the banks hold the bank wrappers'
 registers and the logic next to them.
 
 Sign-off counts 36,086 logic cells and 42,028 placed cells, taps, fill and
-decap left out, in the closing run; the layout fills 57.5% of the L-shaped
-core with its 49,376 decap cells.
+decap left out, in the 1.0 closing run; the layout fills 57.5% of the
+L-shaped core with its 49,376 decap cells. In the release 1.2 closing run
+it counts 36,632 logic cells and 43,187 placed cells.
 
-layout.png shows the routed block of the closing run (make image-routed)
+layout.png shows the routed block of the release 1.2 closing run (make image-routed, on the byte-identical layout of the c0de60b run)
 with the supply grid and the signal wires hidden, the cell density coloured
 as in placed.png and the SRAMs solid; the rows of decap cells in the
-whitespace show as full. signoff.txt holds the lines of the closing run of both releases (c17aa91). The
+whitespace show as full. signoff.txt holds the lines of the release 1.2 closing run (0f101f9); those of the closing run of releases 1.0 and 1.1 are in it at commit c93cdd5. The
 router marks every channelizer pin on the notch's inner edges as a short
 (31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

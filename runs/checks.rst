@@ -94,3 +94,35 @@ In a scratch copy of the logical ECO netlist's database, the cone gate
 port that showed the difference within its budget, so it ended without a
 verdict rather than as not equivalent, and the target fails on that
 (the tool's lines are in tools/log_excerpts.rst).
+
+Macro clock proof
+-----------------
+
+``make formal`` also proves the bank wrapper's macro clock and holds a
+damaged copy of ``sram_bank`` whose select register loads only on a
+request. The target fails unless that copy fails ``macro_pulse`` in the
+base case, and it does (commit 9d0c2cd, and every later run)::
+
+   formal: rtl macro clock prove PASS, successful proof by k-induction
+   formal: rtl macro clock cover PASS, 5 of 5 covers reached
+   formal: gated_select prove FAIL on macro_pulse (required)
+
+On scratch copies the target also failed on an RTL with the gated select,
+with the proof depth cut to 2 (an undecided proof), with a checker that
+does not elaborate, with the proof tool missing, with the wrong expected
+assertion, with one cover too many demanded and with a sed edit that
+matches nothing. By hand, the scan enable taken off the macro gate failed
+``macro_scan``, a capture enable held high failed ``read_capture``, and a
+gate enabled by the request itself (one edge early) and a select register
+reset low each failed ``macro_pulse``.
+
+Power by group
+--------------
+
+``make power-groups`` on a sign-off folder that does not exist, and on a
+copy of the trial's folder with one line of the activity file replaced::
+
+   power_groups: FAIL cannot read build/nothing/power/instances.tsv: [Errno 2] No such file or directory: 'build/nothing/power/instances.tsv'
+   power_groups: FAIL activity/activity.tcl line 100 unread: set "::so::activity(x)" {garbage}
+
+Both ended with make's error, exit 2.

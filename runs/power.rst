@@ -1,0 +1,371 @@
+Power recovery (release 1.2)
+============================
+
+Release 1.2 must draw at most 90.0 mW on the workload run (``+test=workload``)
+at tt and 75 MHz, with the specification's 5 mW for each SRAM, while every
+1.0 target holds. Sign-off's power check on the release 1.2 closing run
+(``make signoff`` on a clean checkout of commit 0f101f9) reads 86.57 mW,
+against 104.53 mW for the 1.0 layout and 104.16 mW for the folded RTL
+before any gating. The saving came from the plan's measures alone, in one
+attempt, so no further measure was tried.
+
+Method
+------
+
+``make power-groups`` (scripts/power_groups.py) reads a sign-off run's
+per-instance power (power/instances.tsv), the workload run's pin activity
+that sign-off computed it with (activity/activity.tcl) and the routed
+netlist that sign-off exported (layout/final.v). It fails on a missing
+file, an unread line or an instance that the netlist lacks. Instances are
+sorted by cell into the groups below. A flip-flop is counted as gated when
+its clock pin traces back through buffers and inverters to a clock gate,
+and as an enable register when synthesis named it with an enable
+(``$_DFFE``); its loads per cycle come from the gate's output or from the
+hold term of the cell that drives its D pin. Clock buffers and inverters
+include the tree builder's plain inverters, by instance name, so the 1.0
+figures here differ from the first split of the plan (6.4 mW of clock cells
+and 21.7 mW of logic) in that column alone.
+
+Power by group
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.0 layout (mW)
+     - folded RTL, no gating (mW)
+     - release 1.2 (mW)
+   * - SRAM allowance, 9 macros (specification)
+     - 45.00
+     - 45.00
+     - 45.00
+   * - SRAM clock pins
+     - 13.03
+     - 13.03
+     - 0.84
+   * - combinational cells
+     - 17.82
+     - 17.41
+     - 17.22
+   * - enable registers held by a multiplexer
+     - 6.04 (1,723)
+     - 6.06 (1,723)
+     - 2.41 (600)
+   * - registers behind clock gates
+     - 3.87 (2,976)
+     - 3.92 (3,008)
+     - 4.14 (4,419)
+   * - other flip-flops
+     - 8.25 (1,917)
+     - 8.36 (1,919)
+     - 7.65 (1,640)
+   * - clock buffers and inverters
+     - 10.27 (1,057)
+     - 10.12 (1,064)
+     - 8.99 (1,594)
+   * - clock gates
+     - 0.24 (84)
+     - 0.25 (86)
+     - 0.33 (138)
+   * - total
+     - 104.53
+     - 104.16
+     - 86.57
+
+The 1.0 column is the 1.0 layout of the c17aa91 closing run; the folded
+column is a routed trial of commit 6238c50 (``signoff run --only power``);
+the release 1.2 column is the closing run. Counts of instances are in
+parentheses.
+
+What saved what
+---------------
+
+The macro clocks saved 12.2 mW. Each macro's clock pin is now pulsed 0.059
+times a cycle at the tap banks and 0.051 at the context bank in the
+workload run, against once a cycle before, and Liberty charges the pin for
+every edge.
+
+The registers saved 4.1 mW. 1,123 enable registers lost their hold
+multiplexers and went behind gates (enable registers 6.06 to 2.41 mW), and
+the 288 capture registers moved from the plain flip-flops to gated ones.
+The gated groups added 0.22 mW of register power, mostly the 1,411 newly
+gated registers' leakage and the cycles in which they load.
+
+The clock tree saved 1.1 mW although it has 530 more buffers and
+inverters: the leaves behind the new gates toggle only when their gate
+opens. The 52 new gates cost 0.08 mW. The combinational cells lost 0.2 mW
+net, the removed hold multiplexers less the enables that now feed the
+gates. The estimate of the plan was 88.5 mW.
+
+Clock at the banks
+------------------
+
+The tree builder balances each gated macro clock pin with the wrapper's
+select, capture-enable, launch and capture registers. The arrivals below
+(ns, the mean of early and late) were read from the closing run's final
+database with its sign-off parasitics, one corner a session, by a
+throw-away query of the clock report's kind that is not part of the
+project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - corner
+     - macro ``clk0``
+     - ``select_n``
+     - capture enable
+     - ``address_q[0]``
+     - ``read_data[0]``
+   * - tap bank 0
+     - ss
+     - 3.698
+     - 3.599
+     - 3.599
+     - 3.753
+     - 3.695
+   * - tap bank 3
+     - ss
+     - 3.555
+     - 3.556
+     - 3.605
+     - 3.675
+     - 3.717
+   * - tap bank 4
+     - ss
+     - 3.699
+     - 3.695
+     - 3.789
+     - 3.850
+     - 3.822
+   * - tap bank 6
+     - ss
+     - 4.011
+     - 3.607
+     - 3.886
+     - 3.943
+     - 3.889
+   * - context bank
+     - ss
+     - 3.677
+     - 3.582
+     - 3.583
+     - 3.719
+     - 3.720
+   * - tap bank 6
+     - ff
+     - 1.448
+     - 1.329
+     - 1.415
+     - 1.438
+     - 1.429
+
+Most macro pins arrive within 0.1 ns of their launch registers. Tap bank 6
+is the exception: its macro clock arrives 0.40 ns after its select register
+at ss and 0.12 ns after it at ff, which takes that much from hold at the
+macro's ``csb0`` pin. Sign-off's hold check passes there (worst hold in the
+block +0.110 ns at ff), but the macro's hold figures come from its
+typical-only Liberty and are estimates.
+
+Register groups
+---------------
+
+Groups of eight bits or more with an enable, from the folded trial
+(``make power-groups`` on it). Loads and changes are per ``clk_core``
+cycle (``hclk`` for the slave's registers) over the workload run; a dash
+means the driving cell gave no hold term to read the enable from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - bits
+     - loads
+     - changes
+     - mW before
+     - release 1.2
+   * - bank wrappers' ``data_q`` (8 tap banks)
+     - 256
+     - 0.060
+     - 0.019
+     - 0.784
+     - gated (request)
+   * - bank wrappers' ``address_q``, ``mask_q``, ``write_n`` (8 tap banks)
+     - 104
+     - 0.060
+     - 0.015
+     - 0.317
+     - gated (request)
+   * - context bank's ``data_q``, ``address_q``, ``mask_q``, ``write_n``
+     - 45
+     - 0.052
+     - 0.011
+     - 0.136
+     - gated (request)
+   * - bank wrappers' ``read_data`` (9 banks, without enable before)
+     - 288
+     - 1.000
+     - 0.009
+     - 0.875
+     - gated (cycle after an access)
+   * - lane accumulators ``sum_i``, ``sum_q``
+     - 240
+     - 0.809
+     - 0.296
+     - 1.159
+     - multiplexer (loaded in most cycles)
+   * - lane dither ``state``
+     - 64
+     - 0.809
+     - 0.405
+     - 0.359
+     - multiplexer (loaded in most cycles)
+   * - output queue entries
+     - 93
+     - 0.000
+     - 0.000
+     - 0.277
+     - gated (fill or pop)
+   * - stager hold entries
+     - 58
+     - 0.000
+     - 0.000
+     - 0.206
+     - gated (push or pop)
+   * - tap store ``written``, ``set_tag``
+     - 69
+     - 0.004
+     - 0.001
+     - 0.245
+     - gated (block start or tap write)
+   * - tap store ``replace_pending``
+     - 16
+     - \-
+     - 0.000
+     - 0.057
+     - gated (block start or pending)
+   * - tap store ``tap_read_data``
+     - 32
+     - 0.000
+     - 0.000
+     - 0.096
+     - gated (tap read answer)
+   * - error queue entries ``entry_i``, ``entry_q``
+     - 96
+     - 0.114
+     - 0.042
+     - 0.307
+     - gated (fill or pop)
+   * - context ``radius``, ``acquire``, ``track``
+     - 48
+     - 0.006
+     - 0.000
+     - 0.169
+     - gated (CONFIG read)
+   * - context ``power``, ``count``
+     - 40
+     - \-
+     - 0.001
+     - 0.142
+     - gated (STATE read or block end)
+   * - context ``carrier``
+     - 14
+     - 0.006
+     - 0.002
+     - 0.050
+     - gated (block start)
+   * - context ``error_sum``
+     - 20
+     - 0.202
+     - 0.048
+     - 0.075
+     - gated (dispersion)
+   * - context ``end_sum``, ``end_state``
+     - 35
+     - 0.013
+     - 0.002
+     - 0.125
+     - gated (last symbol; block end)
+   * - context ``access_read_data``
+     - 32
+     - 0.004
+     - 0.000
+     - 0.113
+     - gated (answer)
+   * - context ``enter_level``, ``exit_level``
+     - 32
+     - 0.000
+     - 0.000
+     - 0.112
+     - gated (write of each)
+   * - stager ``last_position``
+     - 12
+     - 0.006
+     - 0.000
+     - 0.043
+     - gated (block start or early close)
+   * - init ``address``
+     - 8
+     - \-
+     - 0.002
+     - 0.028
+     - gated (initialization)
+   * - bridge ``access_address``, ``access_write_data``
+     - 44
+     - 0.004
+     - 0.001
+     - 0.132
+     - gated (request taken)
+   * - bridge ``bridge_read_data``
+     - 32
+     - 0.000
+     - 0.000
+     - 0.096
+     - gated (read answered)
+   * - slave ``bridge_address``
+     - 12
+     - 0.006
+     - 0.001
+     - 0.024
+     - gated (request raised)
+   * - slave ``ahb_rdata``
+     - 32
+     - 0.000
+     - 0.000
+     - 0.076
+     - multiplexer (drives ``ahb_rdata``)
+   * - slave ``write_data``, ``bridge_write_data``
+     - 64
+     - 0.006
+     - 0.000
+     - 0.128
+     - multiplexer (take ``ahb_wdata``)
+   * - slave ``transfer_address``
+     - 12
+     - 0.003
+     - 0.001
+     - 0.024
+     - multiplexer (takes ``ahb_addr``)
+   * - output ``sym_i``, ``sym_q``
+     - 24
+     - \-
+     - 0.102
+     - 0.081
+     - multiplexer (drive ``sym_``)
+
+The issue tags (ten groups of 7 bits, loaded in 81% of cycles) and the
+other enable groups below eight bits keep their multiplexers. The lanes'
+tap sets, delay lines and the stager's sample entries were gated in 1.0.
+In the release 1.2 table a gate shared by several groups (the wrappers'
+request gate) is listed with each of them.
+
+Not done
+--------
+
+The plan's next measure, holding the lane multipliers' operands still in
+cycles without an issue, was not needed and not tried; the products still
+change in about 0.39 of the cycles. The power figures rest on the SRAMs'
+typical-only Liberty and the specification's allowance, leave glitch power
+out (the activity comes from a simulation without cell delays), and cover
+only the workload run, which has no overload or short blocks.
