@@ -273,6 +273,24 @@ so every figure through them is an estimate.
      - 31 (router), 0 (sign-off)
      - 456,951 (sign-off)
      - signoff.txt, power.rst
+   * - release 1.2, signoff --release on the layout of the 0f101f9 closing run
+     - SIGNOFF PASS, nothing open (30 checks)
+     - +1.768 (sign-off)
+     - 0
+     - +0.110
+     -
+     - 0 (sign-off)
+     - 456,951 (sign-off)
+     - release-1.2.txt
+   * - release 1.2 hand-off views, make handoff after the 0f101f9 closing run
+     - views written; read-back 53 passed, 1 failed (shift SDC setup, 15 ps against 10 allowed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)

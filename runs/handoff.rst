@@ -2,20 +2,17 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that chip integration needs from the final
-database of a release (``HANDOFF_RELEASE``: 1.1 by default, from the
-TELEMETRY ECO's database, into build/handoff/; 1.0 from the 1.0 ECO
-stage's database, ``$(ECO)/6_final.odb``, into build/handoff-1.0/; or any
-``HANDOFF_DATABASE``) and the merged GDS, and reads each one back with the
-tool that uses it. Each session runs on 4 threads (``HANDOFF_THREADS``). A
-second run of the slow corner and of the abstract gave byte-identical
-Liberty, SPEF, LEF and netlists. The figures below are release 1.0's,
-from ``make handoff`` after the 1.0 closing run's ``make signoff`` (commit
-26abde4, when the target built the 1.0 views), on the same clean checkout
-and its database (5 min 33 s); after the closing run of both releases (commit
-c17aa91), ``make handoff`` built and read back the 1.1 views on its clean
-checkout (5 min 57 s, beside the release run). Both end in::
-
-   54 passed, 0 failed
+database (``$(ECO)/6_final.odb``, or any ``HANDOFF_DATABASE``) and the
+merged GDS into build/handoff/, and reads each one back with the tool that
+uses it. Each session runs on 4 threads (``HANDOFF_THREADS``). A second run
+of the slow corner and of the abstract gave byte-identical Liberty, SPEF,
+LEF and netlists (release 1.0). The figures below are release 1.2's, from
+``make handoff`` after the release 1.2 closing run's ``make signoff``
+(commit 0f101f9) on the same clean checkout and its database (6 min 23 s,
+beside the release run). It ends in a failure, which stands as a listed
+miss (below); ``make -k handoff`` ran every other read-back, and they
+pass: 53 passed, 1 failed. Releases 1.0 and 1.1 ended in ``54 passed, 0
+failed`` (their views are built at commit c93cdd5).
 
 Views
 -----
@@ -27,7 +24,7 @@ Views
      - file
      - written by
    * - GDS, cells and SRAMs merged, pin shapes drawn as metal
-     - ``cma_eq.gds`` (102 MB)
+     - ``cma_eq.gds`` (99 MB)
      - a copy of build/flow/final.gds
    * - abstract
      - ``cma_eq.lef``
@@ -104,22 +101,22 @@ Read-back
      - the router, after the kit's technology LEF
      - BLOCK 2571.4 x 2551.36 um, 178 pins (178), 176 signal pins on met2 and met3 at their database
        boxes, obstructions on li1 and met1 to met5, none outside the L, met5 obstructions clear of the
-       straps, gate area on 99 pins and diffusion area on 116, none missing
+       straps, gate area on 99 pins and diffusion area on 153, none missing
    * - netlist
      - the router (LEF, ``read_verilog``, ``link_design``)
-     - 395,657 instances (395,657) in 214 cells, all counts equal, 176 ports, 45,103 nets,
-       169,370 connected pins (169,370)
+     - 396,380 instances (396,380) in 211 cells, all counts equal, 176 ports, 46,170 nets,
+       170,235 connected pins (170,235)
    * - netlist with supplies
      - the router
-     - the same, with 178 ports, 45,105 nets and 1,500,440 supply pins (1,500,440)
+     - the same, with 178 ports, 46,172 nets and 1,503,332 supply pins (1,503,332)
    * - GDS
      - KLayout
-     - one top cell ``cma_eq``, 2571.400 x 2551.360 um at the origin, no empty cell among 388,
-       395,657 placements in 214 cells (each count equal), 176 port labels inside their pins,
+     - one top cell ``cma_eq``, 2571.400 x 2551.360 um at the origin, no empty cell among 384,
+       396,380 placements in 211 cells (each count equal), 176 port labels inside their pins,
        each pin covered by drawn metal
    * - SPEF, each corner
      - OpenSTA, onto the netlist
-     - 45,106 nets, no driver with a load unannotated or partly annotated, 460 drivers without a
+     - 46,173 nets, no driver with a load unannotated or partly annotated, 483 drivers without a
        load (unused SRAM read port 1, carry outputs, tie and antenna load cells)
    * - Liberty, each corner
      - OpenSTA, in a wrapper with the netlist's ports
@@ -140,18 +137,32 @@ source constraints in brackets:
      - setup (ns)
      - hold (ns)
    * - func
-     - +1.3610 (+1.3601)
-     - +0.4949 (+0.4939)
+     - +1.6554 (+1.6556)
+     - +0.5406 (+0.5412)
    * - shift
-     - +17.7402 (+17.7398)
-     - +0.4949 (+0.4939)
+     - +17.3989 (+17.4140), FAIL
+     - +0.5406 (+0.5412)
+
+The shift setup read-back misses its 10 ps bound by 5 ps. Both timers
+report the same worst path, the recovery check from ``core_rst_n`` through
+the reset synchronizer's ``test_mode`` multiplexer (``_33087_``,
+sky130_fd_sc_hd__mux2i_1) to the reset pins of the tap store's written
+flags, which release 1.2's larger reset tree made the worst shift path. The
+two readings part at that multiplexer's output: the router takes its slew
+from the data input alone (97 ps), while OpenSTA also merges the slew of the
+arc from ``S``, which ``set_case_analysis 1`` holds on ``test_mode`` in both
+readings (``report_dcalc`` gives that arc's driver slew as 126 ps), and the
+15 ps stay to the endpoint. The written SDC holds the same case analysis
+as the source, so the difference lies in the timers, not in the view; the
+read-back is left as it is and fails. The chip reading the shift SDC sees
+its timer's figure, 15 ps on a slack of 17.4 ns.
 
 The SPEF is the router's extraction with the kit's rules. With it the worst
-``func`` setup slack at ss is +1.361 ns, where sign-off's extraction read
-+1.558 ns, so timing on the handed-off parasitics is pessimistic against
+``func`` setup slack at ss is +1.655 ns, where sign-off's extraction read
++1.768 ns, so timing on the handed-off parasitics is pessimistic against
 sign-off (runs/correlation.rst).
 
-Each corner session prints the block's worst slack under the hand-off
+In release 1.0, each corner session printed the block's worst slack under the hand-off
 constraints, which leave out the input driving cell: setup +1.360, +4.116
 and +4.925 ns and hold +0.047, -0.026 and -0.010 ns at ss, tt and ff. Sign-off,
 with the driver, reads +0.097 ns of hold at ff. The short hold paths in those
@@ -187,16 +198,16 @@ chip for that margin at the block's ports.
      - model below flat, worst
    * - ss_100C_1v60
      - 644
-     - 13.7 ps (``ch_i[3]`` setup)
-     - 9.2 ps (``ch_i[3]`` hold)
+     - 5.0 ps (``ch_i[5]`` setup)
+     - 4.5 ps (``sym_tag[1]`` setup)
    * - tt_025C_1v80
      - 644
-     - 5.1 ps (``ch_i[9]`` setup)
-     - 3.3 ps (``ch_i[9]`` hold)
+     - 1.3 ps (``ch_tag[6]`` setup)
+     - 2.4 ps (``sym_tag[3]`` hold)
    * - ff_n40C_1v95
      - 644
-     - 1.4 ps (``ch_i[9]`` setup)
-     - 1.5 ps (``sym_q[11]`` setup)
+     - 0.6 ps (``ch_tag[6]`` setup)
+     - 1.9 ps (``sym_i[3]`` setup)
 
 Each model keeps the clock-to-output of its corner. In the first layout the
 largest differences were on the hold of ``ahb_ready``, ``ahb_sel`` and
@@ -272,7 +283,9 @@ Not checked
   ``scan_out``. There is no model of the ``shift`` mode.
 - Ports were compared at two slews and loads only, with clocks of zero slew.
 - The SDCs were read at ss only, and the SPEF values were not compared with
-  sign-off's extraction.
+  sign-off's extraction. In release 1.2 the shift SDC's setup read-back
+  fails by 5 ps over its bound, from the timers' treatment of a constant
+  multiplexer select (above).
 - The netlists were not simulated, and the GDS was not run through DRC or
   LVS again (it is the signed-off file).
 - The SRAMs have a typical view only, so every figure through them is an

@@ -65,7 +65,13 @@ places, grid and scan plan. In the closing run (clean checkout of commit
 pending, and the scan shift simulation, the four-state start-up check, the
 floorplan and withdrawn-macro checks, the clock report, the equivalence
 proof, the property proofs (`make formal`) and the power table
-(`make power-groups`) passed on the same layout.
+(`make power-groups`) passed on the same layout. `signoff run
+signoff/cma_eq.toml --release` on that layout passed too, with nothing
+open (runs/release-1.2.txt); release 1.2 is that layout. `make handoff`
+writes its views and reads each back: 53 passed and one failed, the shift
+SDC's setup read-back, 15 ps apart from the router where 10 ps are allowed,
+because the two timers treat the slew of a multiplexer input held by case
+analysis differently (runs/handoff.rst).
 
 ## Status
 
@@ -86,7 +92,9 @@ pins, which sign-off's routing check and DRC find clean (runs/routing.rst);
 four surviving mutants are argued equivalent, not killed
 (doc/testbench.rst); `short_blocks` reaches 16'hFFFF only in the property
 proof; the workload has no overload or short blocks, so counter switching
-is not in the power figure; the clock tree's insertion delay grew from
+is not in the power figure; the hand-off read-back of the shift SDC fails by 5 ps over its bound
+(runs/handoff.rst); tap bank 6's macro clock arrives 0.40 ns after its
+select register at ss (runs/power.rst); the clock tree's insertion delay grew from
 2.37 to 2.64 ns (1.0) to 3.55 to 4.01 ns at ss, which the chip's tree must
 match (doc/integration.rst); the property proofs rest on a zero-delay
 model of the gate cell.
