@@ -1,20 +1,10 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/cma_eq.sdc"]
-vars = { SDC_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cma_eq.sdc"]
-vars = { SDC_MODE = "shift" }
-
 # the flow's LEF copy gives every input pin a gate area, so that antenna repair protects them
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-# scan ports carry no data in func mode; the layout times them with the shift budget's share of the period
+# scan ports carry no data in func mode; both grades time them with the 75 MHz share of the shift budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
