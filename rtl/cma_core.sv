@@ -395,7 +395,6 @@ module cma_core #(
   output_queue u_output (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .push      (y_valid && !y_suppressed),
     .push_i    (y_i),
     .push_q    (y_q),

@@ -1,7 +1,6 @@
 module output_queue (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               push,
   input  logic signed [11:0] push_i,
   input  logic signed [11:0] push_q,
@@ -53,28 +52,27 @@ module output_queue (
     end
   end
 
-  // queue entries, each behind a gate of its own since the queue fills only while sym_ready is low
+  // queue entries; each load depends on sym_ready in the same cycle, so they keep multiplexer enables
+  // rather than a clock gate, whose earlier clock would take that time from the symbol budget
   for (genvar index = 0; index < 3; index++) begin : g_entry
     logic        fill;
-    logic        entry_clk;
     logic [30:0] value;
 
     assign fill = enqueue && (count_after_pop == 2'(index));
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (fill || (pop && (index < 2))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
     if (index < 2) begin : g_shift
-      always_ff @(posedge entry_clk) begin
-        value <= fill ? {push_tag, push_i, push_q} : entry[index + 1];
+      always_ff @(posedge clk) begin
+        if (fill) begin
+          value <= {push_tag, push_i, push_q};
+        end else if (pop) begin
+          value <= entry[index + 1];
+        end
       end
     end else begin : g_last
-      always_ff @(posedge entry_clk) begin
-        value <= {push_tag, push_i, push_q};
+      always_ff @(posedge clk) begin
+        if (fill) begin
+          value <= {push_tag, push_i, push_q};
+        end
       end
     end
 
