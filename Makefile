@@ -5,6 +5,8 @@ KIT := $(BUILD)/kit
 FLOW := $(BUILD)/flow
 STAMPS := $(FLOW)/stamps
 TOP := $(shell tclsh scripts/design.tcl design.json top)
+# speed grades: one layout, signed off at 75 MHz (cma_eq) and 90 MHz (cma_eq_90)
+GRADE_FAST := $(TOP)_90
 RTL_FILES ?= $(shell tclsh scripts/design.tcl design.json files)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -167,6 +169,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb $(FLOW)/3_3_place_gp.def
 
 early: $(FLOW)/3_3_place_gp.def
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff-early
+	signoff run signoff/$(GRADE_FAST).toml --early $< --out $(BUILD)/signoff-early-90
 
 check-floorplan: $(RESULTS)/2_4_floorplan_pdn.odb $(RESULTS)/3_3_place_gp.odb
 	START=1 DATABASE=$< CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOW)/make/check_floorplan_start.log 2>&1 || (grep -E "FAIL|Error" $(FLOW)/make/check_floorplan_start.log; exit 1)
@@ -187,6 +190,7 @@ check-final: $(FINAL_DATABASE)
 signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(GRADE_FAST).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-90 || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
@@ -196,16 +200,18 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
+	$(MAKE) --no-print-directory power-groups POWER_SIGNOFF=$(BUILD)/signoff-90 POWER_GROUPS=$(BUILD)/power_groups-90 POWER_LIMITS=signoff/$(GRADE_FAST).limits.toml || status=1; \
 	exit $$status
 
 # power by group, from a sign-off run's per-instance power, its workload activity and its netlist
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_GROUPS ?= $(BUILD)/power_groups
+POWER_LIMITS ?= signoff/$(TOP).limits.toml
 
 .PHONY: power-groups
 power-groups:
 	@mkdir -p $(POWER_GROUPS)
-	$(PYTHON) scripts/power_groups.py $(POWER_SIGNOFF) signoff/$(TOP).limits.toml $(POWER_GROUPS)/table.md $(POWER_GROUPS)/groups.tsv
+	$(PYTHON) scripts/power_groups.py $(POWER_SIGNOFF) $(POWER_LIMITS) $(POWER_GROUPS)/table.md $(POWER_GROUPS)/groups.tsv
 
 # scan links of the final database: buffers on them, length and the longest jump
 .PHONY: scan-report
@@ -220,9 +226,10 @@ image: $(FLOW)/3_5_place_dp.def
 image-routed: $(FLOW)/final.def
 	DEF=$< IMAGE=runs/layout.png ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl
 
-# the bench, its coverage and mutants, as the sign-off command judges them
+# the bench, its coverage and mutants, as the sign-off command judges them, and the bench at the fast grade's clock
 bench: kit
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/$(GRADE_FAST).toml --only lock,design,bench --out $(BUILD)/signoff-bench-90
 
 # everything that continuous integration runs
 .PHONY: ci bench
@@ -235,3 +242,18 @@ include formal.mk
 
 # hand-off views for chip integration, read back by the tools that use them
 include handoff.mk
+
+# setup slack by unit and stage, and the endpoints near failing, from a sign-off folder judged at another clk_core period
+SPEED_SIGNOFF ?= $(BUILD)/signoff
+SPEED_PERIOD ?=
+SPEED_AT ?=
+SPEED_MARGIN ?= 0.1
+SPEED_RUN ?=
+SPEED_TABLE ?= $(BUILD)/speed/table.txt
+SPEED_WATCH ?= $(BUILD)/speed/watch.txt
+
+.PHONY: speed-table
+speed-table:
+	@mkdir -p $(dir $(SPEED_TABLE)) $(dir $(SPEED_WATCH))
+	$(PYTHON) scripts/stage_slack.py $(SPEED_SIGNOFF) $(if $(SPEED_PERIOD),--period $(SPEED_PERIOD)) $(if $(SPEED_AT),--at $(SPEED_AT)) \
+	  --margin $(SPEED_MARGIN) $(if $(SPEED_RUN),--run "$(SPEED_RUN)") --table $(SPEED_TABLE) --watch $(SPEED_WATCH)

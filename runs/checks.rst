@@ -126,3 +126,20 @@ copy of the trial's folder with one line of the activity file replaced::
    power_groups: FAIL activity/activity.tcl line 100 unread: set "::so::activity(x)" {garbage}
 
 Both ended with make's error, exit 2.
+
+Slack by unit and stage
+-----------------------
+
+``make speed-table`` on a sign-off folder that does not exist, on a copy of
+the release 1.2 closing run's endpoint list with the slack of one setup row
+replaced, and on a copy without its setup rows::
+
+   stage_slack: FAIL cannot read build/nothing/timing/func/ss_100C_1v60/sta.tsv: [Errno 2] No such file or directory: 'build/nothing/timing/func/ss_100C_1v60/sta.tsv'
+   stage_slack: FAIL build/speed/bad/timing/func/ss_100C_1v60/sta.tsv line 3619 unread: slack	max	setup	0	2.2x5	u_core.g_lane[0].u_lane.u_filter.complex_q[25]$_DFF_P_/D	u_core.g_lane[0].u_lane.u_filter.product_qi[1]$_DFF_P_/Q
+   stage_slack: FAIL build/speed/empty/timing/func/ss_100C_1v60/sta.tsv holds no setup rows
+
+Each ended with make's error, exit 2. The script also stopped on the same
+row with its flag field replaced, on an endpoint whose clock it could not
+find, and on the closing run's folder given as timed at 11.111 ns. An
+endpoint renamed into a module that no stage names was counted under other
+with that module.
