@@ -11,7 +11,6 @@ HANDOFF_KIT := $(KIT)/design_lib.list
 HANDOFF_SPEF := $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
 HANDOFF_PORTS := scripts/handoff/port_slacks.tcl scripts/handoff/ports.sdc
 HANDOFF_LABELS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
 
 .PHONY: handoff
 handoff: $(HANDOFF)/readback.txt
@@ -63,24 +62,27 @@ $(eval $(call handoff_corner,slow,ss_100C_1v60,max))
 $(eval $(call handoff_corner,typical,tt_025C_1v80,nom))
 $(eval $(call handoff_corner,fast,ff_n40C_1v95,min))
 
-# one mode as the router holds it with the clock tree built, read back onto the netlist
+# one mode of one grade as the router holds it with the clock tree built, read back onto the netlist
+# mode(mode, view name, clk_core period)
 define handoff_mode
-$(HANDOFF)/$(TOP)_$(1).sdc $(HANDOFF)/work/sdc_$(1).txt $(HANDOFF)/work/sdc_$(1).check &: \
+$(HANDOFF)/$(2).sdc $(HANDOFF)/work/sdc_$(2).txt $(HANDOFF)/work/sdc_$(2).check &: \
   $(HANDOFF_DATABASE) $(HANDOFF_KIT) $(HANDOFF_SPEF) $(SDC_FILES) scripts/handoff/sdc.tcl
 	@mkdir -p $(HANDOFF)/log
-	KIT=$(KIT) HANDOFF=$(HANDOFF) DATABASE=$(HANDOFF_DATABASE) SDC_MODE=$(1) SPEF=$(HANDOFF_SPEF) \
-	  $(HANDOFF_PNR) scripts/handoff/sdc.tcl > $(HANDOFF)/log/sdc_$(1).log 2>&1 \
-	  || (tail -20 $(HANDOFF)/log/sdc_$(1).log; exit 1)
+	KIT=$(KIT) HANDOFF=$(HANDOFF) DATABASE=$(HANDOFF_DATABASE) SDC_MODE=$(1) SDC_NAME=$(2) CORE_PERIOD=$(3) SPEF=$(HANDOFF_SPEF) \
+	  $(HANDOFF_PNR) scripts/handoff/sdc.tcl > $(HANDOFF)/log/sdc_$(2).log 2>&1 \
+	  || (tail -20 $(HANDOFF)/log/sdc_$(2).log; exit 1)
 
-$(HANDOFF)/readback/sdc_$(1).txt: \
-  $(HANDOFF)/$(TOP)_$(1).sdc $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_KIT) scripts/handoff/sdc_readback.tcl
+$(HANDOFF)/readback/sdc_$(2).txt: \
+  $(HANDOFF)/$(2).sdc $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_KIT) scripts/handoff/sdc_readback.tcl
 	@mkdir -p $(HANDOFF)/readback
-	KIT=$(KIT) SDC_MODE=$(1) DESIGN=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SPEF=$(HANDOFF_SPEF) SDC=$$< \
-	  REFERENCE=$(HANDOFF)/work/sdc_$(1).txt FINDINGS=$(HANDOFF)/work/sdc_$(1).check \
+	KIT=$(KIT) SDC_MODE=$(1) CORE_PERIOD=$(3) DESIGN=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SPEF=$(HANDOFF_SPEF) SDC=$$< \
+	  REFERENCE=$(HANDOFF)/work/sdc_$(2).txt FINDINGS=$(HANDOFF)/work/sdc_$(2).check \
 	  $(HANDOFF_READBACK) $$@ $(HANDOFF_STA) scripts/handoff/sdc_readback.tcl
 endef
-$(eval $(call handoff_mode,func))
-$(eval $(call handoff_mode,shift))
+$(eval $(call handoff_mode,func,$(TOP)_func,13.333))
+$(eval $(call handoff_mode,func,$(GRADE_FAST)_func,11.111))
+$(eval $(call handoff_mode,shift,$(TOP)_shift,11.111))
+HANDOFF_SDCS := $(TOP)_func $(GRADE_FAST)_func $(TOP)_shift
 
 # abstract, netlists and GDS against the database
 $(HANDOFF)/readback/lef.txt: $(HANDOFF)/$(TOP).lef $(HANDOFF_FIGURES) $(HANDOFF_KIT) scripts/handoff/lef_readback.tcl
@@ -109,7 +111,7 @@ $(HANDOFF)/readback/gds.txt: $(HANDOFF)/$(TOP).gds $(HANDOFF_FIGURES) scripts/ha
 # read-backs, then the views and their sizes
 HANDOFF_REPORTS := $(addprefix $(HANDOFF)/readback/,lef.txt netlist.txt netlist_supplies.txt gds.txt \
   $(foreach label,$(HANDOFF_LABELS),spef_$(label).txt liberty_$(label).txt timing_$(label).txt) \
-  $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).txt))
+  $(foreach name,$(HANDOFF_SDCS),sdc_$(name).txt))
 
 $(HANDOFF)/readback.txt: $(HANDOFF_REPORTS)
 	cat $^ > $@.part
