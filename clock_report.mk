@@ -22,3 +22,20 @@ $(CLOCK_REPORT)/%.txt: $(CLOCK_DATABASE) scripts/clock_report.tcl flow/extract.t
 $(CLOCK_SUMMARY): $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_REPORT)/$(session).txt)
 	grep -h "^clock " $^ | sort -s -k2,2 | awk 'NR == 1 { for (i = 1; i < NF; i += 2) printf "%s ", $$i; print "" } { for (i = 2; i <= NF; i += 2) printf "%s ", $$i; print "" }' | column -t > $@
 	cat $@
+
+# the clk_core tree level by level at one corner: cells, gates, where gated branches part, the latest sinks
+# and single-fanout chains; on any database, with sign-off's parasitics where SIGNOFF_PARASITICS is given,
+# and with the placement estimate for an unrouted one (TREE_PLACED=1)
+TREE_DATABASE ?= $(ECO)/6_final.odb
+TREE_CORNER ?= ss
+TREE_REPORT ?= $(FLOW)/clock_tree/$(TREE_CORNER).txt
+
+.PHONY: clock-tree
+clock-tree: $(TREE_DATABASE) scripts/clock_tree.tcl flow/extract.tcl $(SDC_FILES)
+	@mkdir -p $(dir $(TREE_REPORT)) $(FLOW)/clock_tree/spef
+	KIT=$(KIT) DATABASE=$< CORNER=$(TREE_CORNER) SDC_MODE=func SPEF_DIR=$(FLOW)/clock_tree/spef REPORT=$(TREE_REPORT).part \
+	  $(if $(SIGNOFF_PARASITICS),SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)) $(if $(TREE_PLACED),PLACED=1) \
+	  $(PNR) scripts/clock_tree.tcl > $(TREE_REPORT).log 2>&1 || (tail -5 $(TREE_REPORT).log; exit 1)
+	@grep -q "^clock_tree " $(TREE_REPORT).part || (echo "clock-tree: no summary in $(TREE_REPORT).part"; exit 1)
+	mv $(TREE_REPORT).part $(TREE_REPORT)
+	head -4 $(TREE_REPORT)
