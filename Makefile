@@ -193,6 +193,8 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	$(WITHDRAWN_CHECK) $(FLOW)/6_final.v $(FLOW)/final.def || status=1; \
 	rm -rf $(FLOW)/clock_report $(FLOW)/clock_report.txt; \
 	$(MAKE) --no-print-directory clock-report SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
+	rm -rf $(FLOW)/bank_clocks $(FLOW)/bank_clocks.txt; \
+	$(MAKE) --no-print-directory bank-clocks SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \

@@ -39,3 +39,26 @@ clock-tree: $(TREE_DATABASE) scripts/clock_tree.tcl flow/extract.tcl $(SDC_FILES
 	@grep -q "^clock_tree " $(TREE_REPORT).part || (echo "clock-tree: no summary in $(TREE_REPORT).part"; exit 1)
 	mv $(TREE_REPORT).part $(TREE_REPORT)
 	head -4 $(TREE_REPORT)
+
+# clock arrival at each SRAM bank's macro clock pin and at its wrapper's select, capture-enable, launch and
+# capture registers, at ss and ff, on the final database; a missing bank or pin fails
+BANK_CLOCKS ?= $(FLOW)/bank_clocks
+BANK_DATABASE ?= $(ECO)/6_final.odb
+BANK_SUMMARY ?= $(FLOW)/bank_clocks.txt
+BANK_CORNERS := ss ff
+
+.PHONY: bank-clocks
+bank-clocks: $(BANK_SUMMARY)
+
+$(BANK_CLOCKS)/%.txt: $(BANK_DATABASE) scripts/bank_clocks.tcl flow/extract.tcl $(SDC_FILES)
+	@mkdir -p $(BANK_CLOCKS)/$*
+	KIT=$(KIT) DATABASE=$< CORNER=$* SDC_MODE=func SPEF_DIR=$(BANK_CLOCKS)/$* REPORT=$@.part \
+	  $(if $(SIGNOFF_PARASITICS),SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)) \
+	  $(PNR) scripts/bank_clocks.tcl > $(BANK_CLOCKS)/$*.log 2>&1 || (tail -5 $(BANK_CLOCKS)/$*.log; exit 1)
+	@test "$$(grep -c '^bank ' $@.part)" = 9 || (echo "bank-clocks: $@.part does not hold 9 banks"; exit 1)
+	mv $@.part $@
+
+# one row for each bank and corner
+$(BANK_SUMMARY): $(foreach corner,$(BANK_CORNERS),$(BANK_CLOCKS)/$(corner).txt)
+	cat $^ | awk 'NR == 1 { for (i = 1; i < NF; i += 2) printf "%s ", $$i; print "" } { for (i = 2; i <= NF; i += 2) printf "%s ", $$i; print "" }' | column -t > $@
+	cat $@

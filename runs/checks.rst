@@ -116,6 +116,22 @@ matches nothing. By hand, the scan enable taken off the macro gate failed
 gate enabled by the request itself (one edge early) and a select register
 reset low each failed ``macro_pulse``.
 
+SRAM bank clocks
+----------------
+
+``make bank-clocks`` was run on two scratch copies of the release 1.2 final
+database: one with tap bank 3's SRAM instance removed, read with the
+closing run's sign-off parasitics, and one with a capture register of the
+context bank renamed, read with the kit's extraction. Each failed at its
+first corner::
+
+   bank_clocks: 8 SRAM banks in the database, 9 expected
+   bank_clocks: u_context_bank has 31 read_data clock pins with an arrival at ss, 32 expected
+
+Both ended with make's error, exit 2. The script also stops on a clock pin
+whose arrival the timer does not give as a number, and make stops when a
+corner's table does not hold nine banks.
+
 Power by group
 --------------
 

@@ -102,11 +102,13 @@ Clock at the banks
 ------------------
 
 The tree builder balances each gated macro clock pin with the wrapper's
-select, capture-enable, launch and capture registers. The arrivals below
-(ns, the mean of early and late) were read from the closing run's final
-database with its sign-off parasitics, one corner a session, by a
-throw-away query of the clock report's kind that is not part of the
-project.
+select, capture-enable, launch and capture registers. ``make bank-clocks``
+(scripts/bank_clocks.tcl) reads the arrivals below (ns, the mean of early
+and late) from the closing run's final database with its sign-off
+parasitics, one corner a session, and ``make signoff`` runs it after the
+clock report. Launch covers the 45 registers that drive the macro's
+address, data, mask and write pins, and capture the 32 ``read_data``
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -115,56 +117,159 @@ project.
      - corner
      - macro ``clk0``
      - ``select_n``
-     - capture enable
-     - ``address_q[0]``
-     - ``read_data[0]``
+     - ``capture``
+     - launch
+     - capture registers
+     - ``clk0`` less ``select_n``
    * - tap bank 0
      - ss
      - 3.698
      - 3.599
      - 3.599
-     - 3.753
-     - 3.695
+     - 3.700 to 3.754
+     - 3.685 to 3.695
+     - 0.098
+   * - tap bank 1
+     - ss
+     - 3.758
+     - 3.604
+     - 3.606
+     - 3.800 to 3.815
+     - 3.677 to 3.681
+     - 0.154
+   * - tap bank 2
+     - ss
+     - 3.694
+     - 3.599
+     - 3.599
+     - 3.651 to 3.718
+     - 3.712 to 3.720
+     - 0.095
    * - tap bank 3
      - ss
      - 3.555
      - 3.556
      - 3.605
-     - 3.675
-     - 3.717
+     - 3.661 to 3.723
+     - 3.716 to 3.722
+     - -0.002
    * - tap bank 4
      - ss
      - 3.699
      - 3.695
      - 3.789
-     - 3.850
-     - 3.822
+     - 3.838 to 3.859
+     - 3.815 to 3.848
+     - 0.005
+   * - tap bank 5
+     - ss
+     - 3.800
+     - 3.786
+     - 3.753
+     - 3.775 to 3.778
+     - 3.763 to 3.771
+     - 0.014
    * - tap bank 6
      - ss
      - 4.011
      - 3.607
      - 3.886
-     - 3.943
-     - 3.889
+     - 3.777 to 3.943
+     - 3.864 to 3.889
+     - 0.404
+   * - tap bank 7
+     - ss
+     - 3.868
+     - 3.741
+     - 3.729
+     - 3.639 to 3.952
+     - 3.787 to 3.882
+     - 0.127
    * - context bank
      - ss
      - 3.677
      - 3.582
      - 3.583
-     - 3.719
-     - 3.720
+     - 3.718 to 3.728
+     - 3.719 to 3.727
+     - 0.095
+   * - tap bank 0
+     - ff
+     - 1.360
+     - 1.345
+     - 1.345
+     - 1.369 to 1.391
+     - 1.361 to 1.364
+     - 0.015
+   * - tap bank 1
+     - ff
+     - 1.395
+     - 1.343
+     - 1.344
+     - 1.410 to 1.420
+     - 1.368 to 1.371
+     - 0.052
+   * - tap bank 2
+     - ff
+     - 1.359
+     - 1.345
+     - 1.345
+     - 1.344 to 1.370
+     - 1.375 to 1.378
+     - 0.014
+   * - tap bank 3
+     - ff
+     - 1.322
+     - 1.322
+     - 1.344
+     - 1.353 to 1.377
+     - 1.389 to 1.391
+     - 0.000
+   * - tap bank 4
+     - ff
+     - 1.365
+     - 1.355
+     - 1.396
+     - 1.398 to 1.404
+     - 1.378 to 1.388
+     - 0.010
+   * - tap bank 5
+     - ff
+     - 1.389
+     - 1.394
+     - 1.388
+     - 1.383 to 1.384
+     - 1.368 to 1.372
+     - -0.005
    * - tap bank 6
      - ff
      - 1.448
      - 1.329
      - 1.415
-     - 1.438
-     - 1.429
+     - 1.394 to 1.442
+     - 1.417 to 1.429
+     - 0.119
+   * - tap bank 7
+     - ff
+     - 1.421
+     - 1.372
+     - 1.370
+     - 1.323 to 1.436
+     - 1.371 to 1.410
+     - 0.049
+   * - context bank
+     - ff
+     - 1.356
+     - 1.316
+     - 1.316
+     - 1.370 to 1.375
+     - 1.373 to 1.377
+     - 0.040
 
-Most macro pins arrive within 0.1 ns of their launch registers. Tap bank 6
-is the exception: its macro clock arrives 0.40 ns after its select register
-at ss and 0.12 ns after it at ff, which takes that much from hold at the
-macro's ``csb0`` pin. Sign-off's hold check passes there (worst hold in the
+Every other macro clock arrives within 0.16 ns of its select register at
+ss and 0.06 ns at ff. Tap bank 6 is the exception: its macro clock arrives
+0.40 ns after its select register at ss and 0.12 ns after it at ff, which
+takes that much from hold at the macro's ``csb0`` pin. Sign-off's hold check passes there (worst hold in the
 block +0.110 ns at ff), but the macro's hold figures come from its
 typical-only Liberty and are estimates.
 
