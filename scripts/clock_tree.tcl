@@ -119,6 +119,7 @@ dict for {name node} $nodes {
   dict set nodes $name sinks 0
   dict set nodes $name ungated 0
   dict set nodes $name latest -1e30
+  dict set nodes $name deepest 0
 }
 foreach sink $sinks {
   lassign $sink pin parent level gate time
@@ -128,6 +129,7 @@ foreach sink $sinks {
       dict set nodes $node ungated [expr {[dict get $nodes $node ungated] + 1}]
     }
     dict set nodes $node latest [expr {max([dict get $nodes $node latest], $time)}]
+    dict set nodes $node deepest [expr {max([dict get $nodes $node deepest], $level)}]
   }
 }
 
@@ -140,7 +142,8 @@ proc path_to {nodes node} {
 }
 
 proc range {values} {
-  return [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set pattern [expr {[string is integer -strict [lindex $values 0]] ? "%d to %d" : "%.3f to %.3f"}]
+  return [format $pattern [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 set channel [open $report w]
@@ -219,7 +222,7 @@ foreach level [lsort -integer [dict keys $by_sink_level]] {
 
 # gates: where each gated branch parts from the ungated tree, and what lies between
 out ""
-out "gate  cell  level  parts_at  parts_level  parts_arrival  feed_cells  feed_delay  clk_arrival  gclk_arrival  gate_delay  sinks  latest_sink"
+out "gate  cell  level  parts_at  parts_level  parts_arrival  feed_cells  feed_delay  clk_arrival  gclk_arrival  gate_delay  sinks  cells_behind  latest_sink"
 set gate_feeds {}
 dict for {name node} $nodes {
   if {![dict get $node is_gate]} {
@@ -242,17 +245,22 @@ dict for {name node} $nodes {
   }
   set feed_delay [expr {[dict get $node input] - $part_time}]
   dict set nodes $name feed $feed
-  lappend gate_feeds [list $name $feed $feed_delay $part_level]
-  out [format "%s  %s  %d  %s  %d  %.3f  %d  %.3f  %.3f  %.3f  %.3f  %d  %.3f" $name [dict get $node cell] \
+  set behind [expr {[dict get $node deepest] - [dict get $node level]}]
+  lappend gate_feeds [list $name $feed $feed_delay $part_level $behind]
+  out [format "%s  %s  %d  %s  %d  %.3f  %d  %.3f  %.3f  %.3f  %.3f  %d  %d  %.3f" $name [dict get $node cell] \
     [dict get $node level] $part_name $part_level $part_time $feed $feed_delay [dict get $node input] \
     [dict get $node output] [expr {[dict get $node output] - [dict get $node input]}] [dict get $node sinks] \
-    [dict get $node latest]]
+    $behind [dict get $node latest]]
 }
 if {[llength $gate_feeds]} {
   set feeds [lmap item $gate_feeds { lindex $item 1 }]
   set delays [lmap item $gate_feeds { lindex $item 2 }]
   set levels [lmap item $gate_feeds { lindex $item 3 }]
-  out "gates [llength $gate_feeds]: parting level [range $levels], feed cells [range $feeds], feed delay [range $delays] ns"
+  set behind [lmap item $gate_feeds { lindex $item 4 }]
+  out "gates [llength $gate_feeds]: parting level [range $levels], feed cells [range $feeds], feed delay [range $delays] ns, cells behind [range $behind]"
+  foreach count [lsort -integer -unique $behind] {
+    out "gates with $count cells behind: [llength [lsearch -all -exact $behind $count]]"
+  }
 }
 
 # the latest sinks and the path to the latest one
