@@ -57,6 +57,9 @@ export MAX_ROUTING_LAYER = met4
 export PRE_CTS_TCL = $(PROJECT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
+# inverters and clock buffers from 2x up: the builder keeps to one family unless given a list, which made
+# every stage a buffer, and single 1x cells served only as delay
+export CTS_BUF_LIST = $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkinv_$(size) sky130_fd_sc_hd__clkbuf_$(size))
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing: the stock antenna repair after global routing, then ours with margin; metal fill is left out
