@@ -1,9 +1,10 @@
 Clock tree of release 1.3
 =========================
 
-``clk_core`` enters on the south edge and reaches 6,527 sinks: 6,518 register clock pins and the nine SRAM ``clk0`` pins. 4,415 of
-them sit behind the 137 clock gates (``sdlclkp``), which flow/cts_pre.tcl
-moves to the centre of their sinks' clock pins before the tree is built.
+``clk_core`` enters on the south edge and reaches 6,527 sinks: 6,518
+register clock pins and the nine SRAM ``clk0`` pins. 4,415 of them sit
+behind the 137 clock gates (``sdlclkp``), which flow/cts_pre.tcl moves to
+the centre of their sinks' clock pins before the tree is built.
 For the 90 MHz grade the tree must reach its latest sink at ss within
 3.0 ns (the 1.0 tree's 2.64 ns and one gate stage of about 0.35 ns), with a
 skew of at most 0.3 ns and a clock-pin slew of at most 150 ps at typical,
@@ -212,8 +213,8 @@ Skew
 ----
 
 The skew target is not met: trial 1 reads 0.450 ns, and 0.425 ns on
-sign-off's parasitics. The builder balances by
-timing, and leaves 0.28 ns between sinks at its estimate. Routing then adds
+sign-off's parasitics. The builder balances by timing, and leaves 0.28 ns
+between sinks at its estimate. Routing then adds
 0.17 to 0.19 ns in every trial, because the extracted stage delays differ
 from the estimate by about 10 ps at each of the seven to ten stages, and
 branches with long wires come out up to 0.19 ns early (lane 1's update
@@ -229,8 +230,10 @@ Tried at the tree stage alone
 -----------------------------
 
 These ran the tree alone on the same placed database (placement estimate at
-ss, before repair), to find which settings move the tree. None went further,
-because none was better than trial 1 in both latency and skew.
+ss, before repair), to find which settings move the tree. None went through
+the flow: each was slower than trial 1, or, for the smallest clusters,
+doubled the tree's cells for 0.04 ns of skew, which routing would not keep
+within 0.3 ns.
 
 .. list-table::
    :header-rows: 1
