@@ -222,9 +222,14 @@ products and the select and capture registers of tap banks 0 and 2 in
 trial 1). With its skew bound, the builder balances every branch with
 chains of 2x buffers again (206 single-fanout 2x cells in trial 2), as in
 1.2, and reaches 0.19 ns at its estimate, but 0.373 ns on the routed layout
-at 3.63 ns of latency. A tree that meets 0.3 ns on the routed layout would
-have to leave the tree stage within about 0.12 ns, or be trimmed after
-routing on the extracted layout, which the closure stage does not do.
+at 3.63 ns of latency. Delay added at the tree stage cannot make up for
+this: if every sink of trial 1 that the estimate puts before 2.70 ns were
+held back to 2.70 ns (419 leaf nets), and routing moved each sink as it did,
+the routed skew would still be 0.33 ns. On the routed layout of trial 1, 206
+sinks on 42 leaf nets lie more than 0.3 ns before the latest sink, so the
+tree would have to be trimmed after routing on the extracted layout, which
+the closure stage does not do. The builder's own evening of the routed tree,
+tried on a copy, reached 0.342 ns but moved the tree to 2.840 to 3.182 ns.
 
 Tried at the tree stage alone
 -----------------------------
