@@ -365,8 +365,9 @@ while {[llength $tree]} {
       incr enables
     } elseif {[is_buffer $inst]} {
       incr buffers
+      # antenna repair can leave a load buffer whose output drives nothing
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend tree [$output getNet]
         }
       }
