@@ -522,5 +522,114 @@ and are estimates.
 Changes and their gain
 ----------------------
 
-The trials of release 1.3 follow, each judged against the table and the
-list above.
+Flow alone
+~~~~~~~~~~
+
+The first trial kept the RTL of release 1.2 and ran the flow for the
+faster grade: synthesis, placement, repair and the closure ECO stage all
+read the 11.111 ns clock (commit 0e2be5a, ``make final``). Synthesis then
+builds the sums that were ripple chains at 13.333 ns (the end-power sum of
+the context control was a chain of ``fa_2`` cells at 0.75 ns each) with
+carry networks, and repair works to the shorter period. Synthesis gave
+38,565 cells against 36,652 and met its own estimate with 8 ps to spare.
+After the tree, repair started from +0.047 ns and ended at +0.222 ns, its
+worst endpoint the output queue's entry gate enable of review case S3.
+
+Both grades were then signed off on that layout (whole runs, own output
+folders). Every check passed but ``record``, which has no figures yet for
+the layout or the new grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 closing run at 75 MHz
+     - flow alone, ``cma_eq``
+     - flow alone, ``cma_eq_90``
+   * - setup slack at ss (ns)
+     - +1.768
+     - +2.907
+     - +0.685
+   * - hold slack at ff (ns)
+     - +0.110
+     - +0.104
+     - +0.104
+   * - workload power (mW)
+     - 86.57
+     - 87.74
+     - 105.16
+   * - synthesized cells
+     - 36,643
+     - 38,556
+     - 38,556
+   * - latest clk_core sink at ss (ns)
+     - 4.011
+     - 3.780
+     - 3.780
+
+The flow alone therefore closes the 90 MHz grade with 0.685 ns to spare
+and keeps the 75 MHz grade's power under its goal, at 1.2 mW more than 1.2.
+The stages that the RTL changes below make faster are judged against it.
+
+Lane filter and lane update in Booth form
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's rewrite of the lane arithmetic was built and placed on the
+RTL of commit 0e2be5a. Radix-4 Booth rows of the two products of each
+complex component were reduced to two rows by one carry-save tree in the
+product stage (s + c), and a Sklansky prefix adder finished the sum in the
+complex-sum stage (s + c + 1); the update's e x conj(x) was reduced to two
+rows in s + 10 + c, and s + 11 + c took the tap and dither operand, one
+3:2 level, a 33-bit prefix add and the saturation. The bench passed at
+both periods and the placed netlist was proved equal to that RTL. A
+gate-level print of each new piece, written by Yosys, was proved equal to
+its 1.2 expression by the equivalence checker, and a copy whose sign
+constant was changed from 342 to 343 failed (exit 1). ABC's ``cec`` ran
+out its ten minutes on the same miters. Since the rewrite was dropped,
+neither it nor these proofs are in the project.
+
+One placement varies by 0.2 to 0.4 ns from seed to seed, so each variant
+was placed five to eight times with other placer seeds. Worst slack at
+detailed placement, ss, 11.111 ns, ideal clocks (the default seed, then
+the mean and the least over the seeds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2 RTL (8 seeds)
+     - Booth filter and update (5 seeds)
+     - Booth update only (8 seeds)
+   * - filter products, or rows
+     - +0.841; +0.80 / +0.65
+     - +0.515; +0.58 / +0.49
+     - +0.62 / +0.41 (1.2 filter)
+   * - filter complex sum
+     - +0.880; +0.89 / +0.76
+     - +0.780; +0.77 / +0.58
+     - +0.78 / +0.55 (1.2 filter)
+   * - filter accumulate
+     - +0.917; +0.87 / +0.51
+     - +0.848; +0.83 / +0.69
+     - +0.81 / +0.67 (1.2 filter)
+   * - update product, or rows
+     - +0.817; +0.74 / -0.09
+     - +0.705; +0.65 / +0.45
+     - +0.838; +0.76 / +0.56
+   * - update tap set
+     - +1.289; +1.37 / +1.03
+     - +1.488; +1.17 / +0.71
+     - +1.664; +1.30 / +1.11
+
+The rewrite does not gain. Its product stage holds five levels of full
+adders at about 1.15 ns each at ss and loses about 0.2 ns, and synthesis
+rebuilds the hand-written prefix adders into chains sized to the clock, so
+the complex sum gains nothing. The update form is level with 1.2 within
+the spread. Synthesis fills every stage up to its own estimate whatever
+structure the RTL gives it, and with the 11.111 ns clock it already meets
+these stages at placement. The 1.2 forms therefore stay. The rewrite would
+have saved about 2,500 placed cells (36,186 synthesized against 38,565),
+which was not pursued, since power meets both goals without it. Moving
+the samples' Booth recoding into the window load was not tried: paths from
+the window registers have 0.15 ns more slack than those from the tap
+selects, so the sample is not the late operand.
