@@ -96,3 +96,7 @@ formal:
 	  else echo "formal: $$fault prove $${result:-ERROR} on $${failed:-no assertion}, where $$expected must fail, see $(FORMAL)/$$fault/prove.log"; status=1; fi; \
 	done; \
 	exit $$status
+
+
+# the context control's property proofs read its sum modules too
+FORMAL_FILES += rtl/prefix_adder.sv rtl/context_sum.sv rtl/context_power.sv

@@ -8,14 +8,18 @@
     "rtl/ahb_slave.sv",
     "rtl/bridge_core.sv",
     "rtl/lfsr_dither.sv",
+    "rtl/prefix_adder.sv",
     "rtl/lane_filter.sv",
     "rtl/lane_update.sv",
     "rtl/lane.sv",
     "rtl/combiner.sv",
+    "rtl/error_magnitude.sv",
     "rtl/error_unit.sv",
     "rtl/stager.sv",
     "rtl/issue_control.sv",
     "rtl/tap_store_control.sv",
+    "rtl/context_sum.sv",
+    "rtl/context_power.sv",
     "rtl/context_control.sv",
     "rtl/init_sequencer.sv",
     "rtl/output_queue.sv",

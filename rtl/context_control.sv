@@ -75,7 +75,7 @@ module context_control (
   logic              end_wait;
   logic [19:0]       end_sum;
   logic              end_close;
-  logic [16:0]       power_sum;
+  logic [15:0]       power_next;
   logic              end_advance;
   logic [15:0]       end_power;
   logic [3:0]        count_new;
@@ -242,7 +242,11 @@ module context_control (
 
   // step state at the end of a full, adapted block; the block must be closed first, because a
   // late ch_sob in place of position 46 still makes it short
-  assign sum_final = error_sum + 20'(dispersion_magnitude);
+  context_sum u_sum (
+    .error_sum (error_sum),
+    .magnitude (dispersion_magnitude),
+    .sum       (sum_final)
+  );
 
   assign sum_last = dispersion_valid && (dispersion_symbol == 4'd15);
 
@@ -291,7 +295,13 @@ module context_control (
   end
 
   assign end_close = end_wait && closed_block[end_parity];
-  assign power_sum = 17'(power[end_parity]) - 17'(power[end_parity] >> 2) + 17'(end_sum >> 6);
+
+  context_power u_power (
+    .power     (power),
+    .parity    (end_parity),
+    .end_sum   (end_sum),
+    .end_power (power_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,7 +309,7 @@ module context_control (
       end_power <= '0;
     end else begin
       end_advance <= end_close && !short_block[end_parity] && !freeze[end_parity];
-      end_power <= power_sum[16] ? 16'hFFFF : power_sum[15:0];
+      end_power <= power_next;
     end
   end
 

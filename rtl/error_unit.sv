@@ -28,6 +28,8 @@ module error_unit (
   logic [23:0]        modulus;
   logic signed [24:0] dispersion;
   logic signed [24:0] dispersion_1;
+  logic signed [24:0] dispersion_copy_1;
+  logic               low_zero_1;
   logic signed [11:0] y_1_i;
   logic signed [11:0] y_1_q;
   logic               valid_1;
@@ -98,8 +100,11 @@ module error_unit (
     end
   end
 
+  // the error power reads its own copy and zero flag, so that the product's fan-out is not on its path
   always_ff @(posedge clk) begin
     dispersion_1 <= dispersion;
+    dispersion_copy_1 <= dispersion;
+    low_zero_1 <= dispersion[7:0] == 8'd0;
     y_1_i <= y_i;
     y_1_q <= y_q;
   end
@@ -108,7 +113,11 @@ module error_unit (
   assign dispersion_valid = valid_1;
   assign dispersion_parity = parity_1;
   assign dispersion_symbol = symbol_1;
-  assign dispersion_magnitude = 16'((dispersion_1[24] ? -dispersion_1 : dispersion_1) >>> 8);
+  error_magnitude u_magnitude (
+    .dispersion (dispersion_copy_1),
+    .low_zero   (low_zero_1),
+    .magnitude  (dispersion_magnitude)
+  );
 
   // error multiply
   always_ff @(posedge clk) begin
