@@ -97,6 +97,69 @@ formal:
 	done; \
 	exit $$status
 
+# module proofs of the rewritten sums against their release 1.2 expressions, by a miter in Yosys and
+# ABC's combinational equivalence check; each is run again on a copy of the new module with one bit
+# changed, which must fail
+ARITHMETIC := $(BUILD)/formal_arithmetic
 
 # the context control's property proofs read its sum modules too
 FORMAL_FILES += rtl/prefix_adder.sv rtl/context_sum.sv rtl/context_power.sv
+ARITHMETIC_PROOFS := context_power context_sum error_magnitude
+
+# reference and new top, parameters, sources, the module that the faulty copy replaces and its change
+ARITHMETIC_TOPS_context_power := reference_context_power context_power
+ARITHMETIC_PARAMETERS_context_power :=
+ARITHMETIC_FILES_context_power := formal/reference_context_power.sv rtl/prefix_adder.sv
+ARITHMETIC_MODULE_context_power := context_power
+ARITHMETIC_EDIT_context_power := -e "s/.carry_in (1'b1)/.carry_in (1'b0)/"
+
+ARITHMETIC_TOPS_context_sum := reference_context_sum context_sum
+ARITHMETIC_PARAMETERS_context_sum :=
+ARITHMETIC_FILES_context_sum := formal/reference_context_sum.sv rtl/prefix_adder.sv
+ARITHMETIC_MODULE_context_sum := context_sum
+ARITHMETIC_EDIT_context_sum := -e "s/.carry_in (1'b0)/.carry_in (1'b1)/"
+
+ARITHMETIC_TOPS_error_magnitude := reference_error_magnitude zero_flag_magnitude
+ARITHMETIC_PARAMETERS_error_magnitude :=
+ARITHMETIC_FILES_error_magnitude := formal/reference_error_magnitude.sv formal/zero_flag_magnitude.sv rtl/prefix_adder.sv
+ARITHMETIC_MODULE_error_magnitude := error_magnitude
+ARITHMETIC_EDIT_error_magnitude := -e "s/dispersion\[24\] \&\& low_zero/dispersion[16] \&\& low_zero/"
+
+# arithmetic_run(proof, folder, module file): miter of the two tops, then the check, in the folder
+define arithmetic_run
+	@mkdir -p $(2)
+	TMPDIR=/tmp yosys -q -l $(2)/miter.log -p "read_slang $(ARITHMETIC_PARAMETERS_$(1)) \
+	  $(addprefix --top ,$(ARITHMETIC_TOPS_$(1))) $(ARITHMETIC_FILES_$(1)) $(3); proc; opt_expr -mux_undef; \
+	  miter -equiv -flatten $(ARITHMETIC_TOPS_$(1)) miter; hierarchy -top miter; flatten; opt -fast; techmap; \
+	  opt -fast; aigmap; write_aiger $(2)/miter.aig" > /dev/null
+	TMPDIR=/tmp timeout 600 yosys-abc -c "&r $(2)/miter.aig; &ps; &cec -m" > $(2)/cec.log 2>&1 || true
+
+endef
+
+# arithmetic_fault(proof): the copy of the new module with one bit changed
+define arithmetic_fault
+	@mkdir -p $(ARITHMETIC)/$(1)/fault
+	sed $(ARITHMETIC_EDIT_$(1)) rtl/$(ARITHMETIC_MODULE_$(1)).sv > $(ARITHMETIC)/$(1)/fault/$(ARITHMETIC_MODULE_$(1)).sv
+	@test "$$(diff rtl/$(ARITHMETIC_MODULE_$(1)).sv $(ARITHMETIC)/$(1)/fault/$(ARITHMETIC_MODULE_$(1)).sv | grep -c '^>')" = 1 \
+	  || { echo "formal-arithmetic: the $(1) fault changes other than one line"; exit 1; }
+
+endef
+
+.PHONY: formal-arithmetic
+formal: formal-arithmetic
+
+formal-arithmetic:
+	@rm -rf $(ARITHMETIC)
+	$(foreach proof,$(ARITHMETIC_PROOFS),$(call arithmetic_fault,$(proof)))
+	$(foreach proof,$(ARITHMETIC_PROOFS),$(call arithmetic_run,$(proof),$(ARITHMETIC)/$(proof)/rtl,rtl/$(ARITHMETIC_MODULE_$(proof)).sv))
+	$(foreach proof,$(ARITHMETIC_PROOFS),$(call arithmetic_run,$(proof),$(ARITHMETIC)/$(proof)/fault,$(ARITHMETIC)/$(proof)/fault/$(ARITHMETIC_MODULE_$(proof)).sv))
+	@status=0; \
+	for proof in $(ARITHMETIC_PROOFS); do \
+	  if grep -q "Networks are equivalent" $(ARITHMETIC)/$$proof/rtl/cec.log; then \
+	    echo "formal-arithmetic: $$proof equivalent to its 1.2 expression"; \
+	  else echo "formal-arithmetic: $$proof not proved, see $(ARITHMETIC)/$$proof/rtl/cec.log"; status=1; fi; \
+	  if grep -q "Networks are NOT EQUIVALENT" $(ARITHMETIC)/$$proof/fault/cec.log; then \
+	    echo "formal-arithmetic: $$proof with one bit changed not equivalent (required)"; \
+	  else echo "formal-arithmetic: $$proof with one bit changed not refuted, see $(ARITHMETIC)/$$proof/fault/cec.log"; status=1; fi; \
+	done; \
+	exit $$status
