@@ -97,13 +97,13 @@ formal:
 	done; \
 	exit $$status
 
+# the context control's property proofs read its sum modules too
+FORMAL_FILES += rtl/prefix_adder.sv rtl/context_sum.sv rtl/context_power.sv
+
 # module proofs of the rewritten sums against their release 1.2 expressions, by a miter in Yosys and
 # ABC's combinational equivalence check; each is run again on a copy of the new module with one bit
 # changed, which must fail
 ARITHMETIC := $(BUILD)/formal_arithmetic
-
-# the context control's property proofs read its sum modules too
-FORMAL_FILES += rtl/prefix_adder.sv rtl/context_sum.sv rtl/context_power.sv
 ARITHMETIC_PROOFS := context_power context_sum error_magnitude
 
 # reference and new top, parameters, sources, the module that the faulty copy replaces and its change
