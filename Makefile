@@ -98,8 +98,8 @@ $(RESULTS)/6_final.odb: $(STAMPS)/6_final
 ECO := $(FLOW)/results/sky130hd/$(TOP)/eco
 ECO_FILL := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 ECO_THREADS := 4
-# the window is 30 ps inside the 0.3 ns target, for the wires still to be routed; port registers stay within
-# 0.2 ns of their interface's mean, inside sign-off's 2% of the period
+# the window is 50 ps inside the 0.3 ns target: a 0.27 ns window read 0.280 ns on the routed layout and 0.301 ns
+# on sign-off's parasitics; port registers stay within 0.2 ns of their interface's mean, inside 2% of the period
 TRIM_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s25_1)
 TRIM_BUFFERS := $(addprefix sky130_fd_sc_hd__,$(foreach size,1 2 4 8 16,clkbuf_$(size)) $(foreach size,1 2 4 6 8 12 16,buf_$(size)))
 TRIM_INVERTERS := $(addprefix sky130_fd_sc_hd__,$(foreach size,1 2 4 8 16,clkinv_$(size)) $(foreach size,1 2 4 6 8 12 16,inv_$(size)) clkinvlp_2 clkinvlp_4)
@@ -109,7 +109,7 @@ TRIM_HOLD := 0.09
 HOLD_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_1 dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1)
 HOLD_SETUP := 1.0
 HOLD_REPAIR := 0.15
-TRIM_SKEW := 0.27
+TRIM_SKEW := 0.25
 TRIM_GUARD := 0.02
 TRIM_PASSES := 3
 TRIM_PORTS := ch_* sym_*

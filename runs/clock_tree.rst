@@ -320,3 +320,151 @@ one of them (``antload100``) sits on the ``scan_en`` tree, whose walk in
 scripts/check_floorplan.tcl then reads a missing net. With such outputs
 skipped, in a scratch copy of the script, the check passes: outline,
 utilization, keep-outs, pins, macros, chains and layers as planned.
+
+Trimming the routed tree
+------------------------
+
+The closure ECO stage (flow/eco.tcl) trims the routed ``clk_core`` tree
+after its slew repair. It reads the routed database with the kit's
+extraction at typical, ss and ff, and compares the sinks by their late
+arrival at ss. Each leaf net whose earliest sink arrives more than
+``TRIM_SKEW`` (0.25 ns, widened by the 5% clock derate) before the latest
+sink of the tree is given the least delay that brings that sink into the
+window. The candidates are every other cell of the driver's function
+(clock and plain buffers, clock and plain inverters, clock gates of other
+sizes) and a delay cell (``clkbuf_1`` to ``clkbuf_16``, ``clkdlybuf4s15_1``
+or ``clkdlybuf4s25_1``) inserted before the driver's input and placed on
+the driver. Each candidate is timed in place, and it is refused where:
+
+* the net's latest sink would come within 20 ps of the latest sink of the tree;
+* a clock pin of the net would exceed 140 ps at typical;
+* a register on a channelizer or symbol port path would lie more than
+  0.2 ns from its interface's mean arrival;
+* hold at ff would fall below 0.09 ns at an input of the net's registers
+  with less than 1 ns of setup slack, or 0.15 ns further at one with more.
+
+Inputs of the last kind then take the smallest hold cell (``clkbuf_1`` up
+to ``dlygate4sd3_1``) that restores 0.09 ns. A delay cell takes load off
+the net above it, which brings its neighbours earlier, so the leaf nets are
+taken in three passes. The new cells are legalized beside their drivers
+and routed incrementally with the rest of the stage.
+
+A delay cell before the driver leaves the leaf net's load and slew as they
+were, so the slew repair and the trim never act on the same pins, and a
+swapped driver is kept only within the slew limit. The smallest delay cell
+adds 0.15 to 0.2 ns at ss, and the driver swaps give the finer steps. The
+window is 50 ps inside the target because a 0.27 ns window read 0.280 ns on
+the flow's extraction but 0.301 ns on sign-off's parasitics.
+
+The figures below come from ``make final`` with this stage, with
+``make clock-report`` on the flow's extraction and on the parasitics of
+``signoff run signoff/cma_eq_90.toml --only
+slack,clocks,electrical,routing,antenna``, and with ``make check-routed``
+(setup at ss and hold at ff, worst of func and shift mode). Before is the
+same build's final database with the stage's slew repair alone, on which
+sign-off was not run. The stage reads::
+
+   [INFO FLW-0962] clk_core late at ss: latest 3.3019, trim below 3.0394 up to 3.2819
+   [INFO FLW-0963] leaf nets trimmed: 151, left early: 0
+   [INFO FLW-0965] registers on ch_* paths: 0.0728 from their mean
+   [INFO FLW-0965] registers on sym_* paths: 0.0831 from their mean
+   [INFO FLW-0966] hold cells added: 33
+   [INFO FLW-0964] clk_core late at ss before routing: 3.0405 to 3.3019
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before, flow's extraction
+     - after, flow's extraction
+     - after, sign-off's parasitics
+   * - ``clk_core`` at ss, earliest to latest (ns)
+     - 2.726 to 3.145
+     - 2.896 to 3.149
+     - 2.946 to 3.222
+   * - skew at ss (ns)
+     - 0.418
+     - 0.253
+     - 0.276
+   * - at tt, earliest to latest and skew (ns)
+     - 1.490 to 1.709, 0.219
+     - 1.566 to 1.723, 0.158
+     - 1.616 to 1.783, 0.167
+   * - at ff, earliest to latest and skew (ns)
+     - 0.996 to 1.139, 0.144
+     - 1.038 to 1.153, 0.115
+     - 1.077 to 1.200, 0.123
+   * - worst clock-pin slew at tt (ps)
+     - 135
+     - 140
+     - 144
+   * - setup at ss, 11.111 ns (ns)
+     - +0.896
+     - +0.863
+     - +1.016
+   * - hold at ff (ns)
+     - +0.097
+     - +0.083
+     - +0.060
+   * - port skew at ss, clk_core (ns)
+     - not run
+     - not run
+     - 0.080
+   * - cells added
+     - 0
+     - 109 delay cells, 33 hold cells, 42 leaf drivers swapped
+     - the same
+   * - router markers
+     - 31
+     - 31
+     - routing check passed
+
+Sign-off's five checks passed (slack, clocks, electrical, routing,
+antenna). The delay cells are 52 ``clkbuf_16``, 33 ``clkbuf_2``, 16
+``clkbuf_8`` and 8 ``clkbuf_1``. The hold cells sit on 20 stager inputs
+from the channelizer ports (``in_entry``) and 13 scan inputs of lane
+registers, 31 of them ``clkbuf_1`` and 2 ``dlygate4sd1_1``. Sign-off's
+worst hold is a scan input in lane 0 (``window_i[0]``, from the stager),
+whose register was trimmed and which the stage read at 0.09 ns. The
+router's markers are the 31 shorts at the notch pins (Routing).
+
+This build's tree is not trial 1's. The output queue change merged after
+trial 1 gave 809 tree buffers at the tree stage, and the latest sink
+(``g_tap_bank[4].u_bank.address_q[0]``) arrives at 3.145 ns at ss on the
+flow's extraction and 3.222 ns on sign-off's parasitics, over the 3.0 ns
+target, before and after the trim. The trim moves it by 4 ps at ss on the
+flow's extraction (3.145 to 3.149 ns), where the stage's own timing before
+routing left it in place.
+
+The steps tried before the stage above all ran on the same routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trim
+     - skew at ss (ns)
+     - hold at ff (ns)
+     - what held it back
+   * - ``clkbuf_2`` before the driver, no hold bound
+     - 0.341, before routing
+     - not timed
+     - 0.16 ns at least per cell, so 19 nets would pass the ceiling
+   * - delay cells and smaller drivers of the family, no hold bound
+     - 0.280
+     - +0.022
+     - stager inputs and the core reset synchronizer's scan input
+   * - any driver of the same function, hold at 0.08 ns, no hold cells
+     - 0.318
+     - +0.076
+     - scan inputs behind lane 0's filter leaf nets
+   * - hold cells, two passes
+     - 0.310
+     - +0.073
+     - a sink made early by its neighbour's delay cell in the last pass
+   * - three passes, 0.27 ns window
+     - 0.280, 0.301 on sign-off's parasitics
+     - +0.083, +0.060 on sign-off's
+     - sign-off's parasitics put the earliest sinks 21 ps earlier
+
+Power of the added cells was not measured, and neither the whole sign-off
+nor ``make signoff`` was run.
