@@ -115,8 +115,9 @@ TRIM_PASSES := 3
 TRIM_PORTS := ch_* sym_*
 TRIM_PORT_OFFSET := 0.2
 
+# the stage's settings are this file's, so the file is one of its inputs
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
-	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl
+	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl Makefile
 
 $(ECO)/6_1_fill.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO) $(FLOW)/make
@@ -210,8 +211,11 @@ check-final: $(FINAL_DATABASE)
 .PHONY: signoff check-final
 signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	signoff run signoff/$(GRADE_FAST).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-90 || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & grade=$$!; \
+	signoff run signoff/$(GRADE_FAST).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-90 > $(BUILD)/signoff-90.log 2>&1 & fast=$$!; \
+	wait $$grade || status=1; \
+	wait $$fast || status=1; \
+	cat $(BUILD)/signoff.log $(BUILD)/signoff-90.log; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
