@@ -7,7 +7,8 @@ added cases D1 to D4, the first placements added D5, and the first routed
 sign-off added D6 and D7. The plan of release 1.1, the TELEMETRY register
 made as an ECO on the 1.0 layout, was reviewed in the same way and added
 E1 to E4, and its first sign-off added E5 to E7. The plan of release 1.2,
-clock gating for power, added P1 to P3. Each finding below gives the failing case, its severity, the fix
+clock gating for power, added P1 to P3, and the plan of release 1.3, the
+90 MHz grade, added S1 to S6. Each finding below gives the failing case, its severity, the fix
 taken into the specification, and the testbench run or flow run that
 covers it. Run names are the testbench's plusargs (``+test=NAME``).
 
@@ -170,3 +171,33 @@ covers it. Run names are the testbench's plusargs (``+test=NAME``).
      - minor
      - Registers that drive an output port or take an input port keep their multiplexers.
      - sign-off's clocks check (port skew) in both domains
+   * - S1
+     - The plan sized rebuilt stages to 9.7 ns of logic. At 11.111 ns the lane filter's complex sum leaves 9.37 ns (clock-to-output 0.70 ns, setup 0.44 ns), the error product 9.16 ns, and the context's end power, between flip-flops with a reset, 8.85 ns (clock-to-output 1.01 ns, setup 0.65 ns), so a stage built to 9.7 ns fails by 0.3 to 0.85 ns.
+     - serious
+     - Budgets read from the reports: about 9.3 ns between plain scan flip-flops and 8.8 ns between scan flip-flops with a reset, worked out in runs/speed.rst; each changed stage is judged by placed timing at ss and 11.111 ns.
+     - placed timing of every changed stage (runs/speed.rst); ``cma_eq_90`` sign-off slack
+   * - S2
+     - The plan moved carry work into neighbouring stages, but the lane accumulate (-0.158 ns), products (-0.243 ns) and the context's error sum, end sum and end power in a row fail at 11.111 ns too, and the update's tap registers keep 18 ps. Only the error unit's s + 9 (+0.655 ns) and the window load (+0.54 ns) have slack.
+     - serious
+     - Stages are made faster in place; the two places with slack are named; the endpoints within 0.1 ns at 11.111 ns are listed (runs/speed-watch-1.2.txt) and watched. The flow built for 11.111 ns closed every stage on the 1.2 RTL; the context sums were rebuilt for margin, and the lane rewrite was dropped because it placed no faster.
+     - table of slack by unit and stage before and after (runs/speed.rst, ``make speed-table``)
+   * - S3
+     - The output queue's failing endpoint is entry 0's clock-gate enable, ``fill || pop``, which depends on ``sym_ready`` in the same cycle. Registering it sends a symbol twice when an entry sends and loads in one cycle, and moving the gate gains nothing at the west pins.
+     - serious
+     - The queue's entries keep multiplexer enables, as 1.2 already did for port registers.
+     - sign-off slack on the ``sym_ready`` paths at both grades; ``gaps_stall`` at 11.111 ns, which checks every symbol once and in order
+   * - S4
+     - The constraints gave the scan ports 0.4 of the period in ``func`` mode, 4.444 ns at 90 MHz, while the configuration that both grades share holds them to 5.333 ns, so the 90 MHz grade's sdc check fails on 18 ports.
+     - serious
+     - A fixed 5.333 ns for the scan ports in ``func`` mode in both grades.
+     - sign-off's sdc check of ``cma_eq_90``
+   * - S5
+     - The plan called the cause of the deeper 1.2 tree unnamed, and its 3.0 ns target is 1.0's tree plus one gate stage, with little margin.
+     - minor
+     - The 1.2 tree is read level by level (runs/clock_tree.rst): one buffer family and balancing chains on the free branches set its depth. The 1.3 tree uses clock inverters and buffers and is trimmed after routing; where a target is missed, the record gives the cause and the best figure.
+     - ``make clock-tree`` and ``make clock-report`` on the 1.2 and 1.3 layouts
+   * - S6
+     - A Booth and carry-save rewrite changes the product registers, so the equivalence proof where registers match does not cover it, and sign-off's rtl check already leaves 803 product bits to random cycles.
+     - minor
+     - Each rewritten arithmetic module is proved equal to its 1.2 expression as a module of its own, and each proof fails on a copy with one bit changed. No product was rewritten in the end; the three context modules are proved.
+     - ``make formal-arithmetic`` (run by ``make formal``)

@@ -4,8 +4,9 @@ cma_eq interface
 This document states what is seen at the ports and registers of
 ``cma_eq``, fully enough to verify the block from. Numerics, pipeline and
 memories are in the specification (doc/specification.rst). It describes
-release 1.1, which differs from release 1.0 only in the TELEMETRY
-register.
+releases 1.1 to 1.3, which differ from release 1.0 only in the TELEMETRY
+register, and whose ports and registers are the same at both speed
+grades.
 
 Ports
 -----
@@ -26,7 +27,7 @@ flip-flop, except ``ahb_readyout``, which is a gate on three flip-flops
      - in
      - 1
      -
-     - datapath clock, 75 MHz
+     - datapath clock, 75 MHz (``cma_eq``) or 90 MHz (``cma_eq_90``)
    * - ``core_rst_n``
      - in
      - 1
@@ -157,6 +158,53 @@ flip-flop, except ``ahb_readyout``, which is a gate on three flip-flops
      - 9
      - both
      - chain outputs; no functional data
+
+Port timing
+-----------
+
+Every budget is the outside's share of the path, in ns, counted from the
+mean clock arrival at the block's registers. The budgets are the same in
+both grades, so the time left inside the block is smaller at 90 MHz.
+Minimum delays are 0. Every input is driven by sky130_fd_sc_hd__buf_4 and
+every output carries 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output budget
+     - left inside, ``cma_eq`` (13.333 ns)
+     - left inside, ``cma_eq_90`` (11.111 ns)
+   * - ``ch_*``
+     - ``clk_core``
+     - 4.7
+     - 8.233
+     - 6.011
+   * - ``sym_*``
+     - ``clk_core``
+     - 6.7
+     - 6.233
+     - 4.011
+   * - ``ahb_*``
+     - ``hclk`` (20 ns)
+     - 11.0
+     - 8.4
+     - 8.4
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - their chain's clock
+     - 5.333
+     -
+     -
+   * - every port in ``shift``
+     - 50 ns on both clocks
+     - 20.0
+     - 29.6 or 29.4
+     - 29.6 or 29.4
+
+The time left is the period less the budget and the setup uncertainty
+(0.4 ns on ``clk_core``, 0.6 ns on ``hclk``). In ``func`` mode ``scan_out``
+carries no data and is not timed.
 
 Sample stream
 -------------

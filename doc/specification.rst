@@ -5,9 +5,11 @@ cma_eq is the blind constant-modulus equalizer of the payload demodulator.
 It filters each carrier's sample blocks with 16 complex taps spaced at half
 a symbol, adapts the taps with the constant-modulus algorithm, and keeps
 every carrier's taps and context between blocks. It is one flat hard block
-in sky130hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros, timed at
-75 MHz on ``clk_core`` at the ss, 1.60 V, 100 C corner. Configuration and
-readback use a 32-bit AHB-Lite slave on ``hclk``.
+in sky130hd with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros, timed on
+``clk_core`` at the ss, 1.60 V, 100 C corner. One layout is signed off as
+two speed grades, ``cma_eq`` at 75 MHz and ``cma_eq_90`` at 90 MHz (Speed
+grades below). Configuration and readback use a 32-bit AHB-Lite slave on
+``hclk``.
 
 The RTL was frozen at commit 9da6ec3, and the outline with it (Floorplan
 below). Later RTL changes need a reason from a sign-off report, a review
@@ -17,6 +19,9 @@ release changed (review case D6), release 1.1 added the TELEMETRY register
 folded it into the RTL and clock-gates the SRAM macros and the rarely
 loaded registers to save power (Clock gating below). Release 1.2 is laid
 out again in the same outline, with the same pins, macro places and grid.
+Release 1.3 builds the same function for 90 MHz, with three sums of the
+context control rebuilt and the output queue's entries ungated (Speed
+grades below).
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
@@ -43,7 +48,7 @@ Parameters and names
    * - groups per symbol, G
      - 16 / LANES (4 at four lanes)
    * - ``clk_core``
-     - 13.333 ns
+     - 13.333 ns (``cma_eq``), 11.111 ns (``cma_eq_90``)
    * - ``hclk``
      - 20 ns, asynchronous to ``clk_core``
    * - resets
@@ -544,6 +549,74 @@ registers beside it, because hold at the macro's pins depends on it; each
 clock gate is placed at the centre of its sinks' clock pins before the tree
 is built, so the macro gate sits beside the macro's clock pin.
 
+Speed grades
+------------
+
+The same RTL and the same layout are signed off as two grades. Only the
+``clk_core`` period differs. The layout is built for the faster grade:
+synthesis, placement, repair and the closure ECO stage all read 11.111 ns,
+and the constraints take the period from the grade (``CORE_PERIOD``), with
+11.111 ns when none is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cma_eq``
+     - ``cma_eq_90``
+   * - ``clk_core`` in ``func``
+     - 13.333 ns (75 MHz)
+     - 11.111 ns (90 MHz)
+   * - sign-off configuration
+     - signoff/cma_eq.toml
+     - signoff/cma_eq_90.toml
+   * - design description
+     - design.json
+     - designs/cma_eq_90.json
+   * - symbol rate for each of 128 carriers (72-cycle block)
+     - 130.2 ksym/s (at least 128)
+     - 156.3 ksym/s (at least 153.6)
+   * - SRAM allowance at full access
+     - 5 mW each
+     - 6 mW each
+   * - workload power goal
+     - 90 mW
+     - 108 mW
+
+``hclk``, the shift mode, the uncertainties, the port budgets in ns, the
+drivers and loads, the outline, the cell count and the IR limit are the
+same in both grades. The latencies and the block period are counted in
+cycles and do not change: the tap loop keeps its twelve cycles, L stays 8
+and the block 72 cycles. The scan ports have a fixed 5.333 ns in ``func``
+mode in both grades (0.4 of the 75 MHz period), since they carry no data
+there.
+
+At 11.111 ns a stage leaves about 9.3 ns of logic between plain scan
+flip-flops and 8.8 ns between scan flip-flops with a reset, after the
+uncertainty, the 5% derate, the clock tree's share, clock-to-output and
+setup (runs/speed.rst). Three sums of the context control were rebuilt to
+meet that with room:
+
+- The end power is summed for both carrier slots, each as one carry-save
+  row and one parallel-prefix adder with its saturation, and
+  ``end_parity`` selects the finished result, so that the parity's fan-out
+  is no longer ahead of the carry chain.
+- The error sum and the end sum take the 20-bit addition through a
+  parallel-prefix adder.
+- The error magnitude (``|d| / 256``) is taken from its own copy of the
+  dispersion register and a registered flag for ``d[7:0] = 0``, both
+  loaded in the same cycle as the dispersion, so that the error multiply's
+  fan-out and the zero test are off the path. A negative dispersion is
+  complemented and raised by one only when the flag is set.
+
+Each of these is a module of its own (``context_power``, ``context_sum``,
+``error_magnitude`` on ``prefix_adder``), proved equal to the release 1.2
+expression it replaces. The adders' inner nets are kept through synthesis,
+which otherwise rebuilds them into carry chains sized to the clock. The
+lane filter, the lane update, the error multiply and the combiner keep
+their 1.2 form: a Booth and carry-save form of the lane arithmetic placed
+no faster (runs/speed.rst).
+
 Clocks and resets
 -----------------
 
@@ -552,6 +625,15 @@ Clocks and resets
 asynchronously and released through a two-stage reset synchronizer, which
 ``test_mode`` bypasses. Synchronizers are the two-stage wrapper
 ``synchronizer``.
+
+The ``clk_core`` tree is built from clock inverters and clock buffers of
+2x to 16x, because the tree builder keeps to one buffer family unless it
+is given a list, and that family's deeper stages made the 1.2 tree about
+1 ns later (runs/clock_tree.rst). After routing, the closure ECO stage
+gives each leaf net whose sinks arrive more than 0.25 ns before the latest
+sink at ss a weaker driver or a delay cell ahead of its driver, within the
+typical clock-pin slew, the port registers' offset from their interface's
+mean and a hold floor at ff, and adds hold cells where a trim costs hold.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -593,9 +675,6 @@ reset also opens its gate while the reset is asserted.
        state; access read data; ENTER and EXIT levels; each telemetry count
      - block start; the read's return; dispersion; block end; answer; write;
        event or write
-   * - output queue
-     - each of the three queue entries
-     - entry fill or queue pop
    * - init sequencer
      - word address
      - initialization
@@ -609,7 +688,12 @@ reset also opens its gate while the reset is asserted.
 Left with multiplexers: the lanes' accumulators and dither generators and
 the issue tags (loaded in about 80% of cycles), the output symbol registers
 and ``ahb_rdata`` (output ports), the slave's transfer address and write
-data registers (input ports), and groups below eight bits. runs/power.rst
+data registers (input ports), the output queue's three entries, and groups
+below eight bits. The queue's entries load on a pop, which depends on
+``sym_ready`` in the same cycle: a gate would clock them earlier than their
+neighbours and take that time from the symbol budget, and registering the
+enable would send a symbol twice when an entry sends and loads in one
+cycle. runs/power.rst
 lists each group with its activity in the workload run.
 
 The bridge is a four-phase handshake. The AHB side loads the address, write
