@@ -92,28 +92,9 @@ $(RESULTS)/6_final.odb: $(STAMPS)/6_final
 	@grep -E "ERROR" $(FLOW)/make/6_final.log || true
 
 # eco on the routed database, read with the kit's extraction rules: the strongest clock buffer where a clock pin
-# is over 140 ps at typical, then another driver or a delay cell before it on each clk_core leaf net whose sinks
-# arrive over TRIM_SKEW before the latest at ss, with hold cells where that costs hold; the flow's final report
-# and GDS merge then run on it as a variant of their own
+# is over 140 ps at typical; the flow's final report and GDS merge then run on it as a variant of their own
 ECO := $(FLOW)/results/sky130hd/$(TOP)/eco
 ECO_FILL := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
-ECO_THREADS := 4
-# the window is 50 ps inside the 0.3 ns target: a 0.27 ns window read 0.280 ns on the routed layout and 0.301 ns
-# on sign-off's parasitics; port registers stay within 0.2 ns of their interface's mean, inside 2% of the period
-TRIM_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s25_1)
-TRIM_BUFFERS := $(addprefix sky130_fd_sc_hd__,$(foreach size,1 2 4 8 16,clkbuf_$(size)) $(foreach size,1 2 4 6 8 12 16,buf_$(size)))
-TRIM_INVERTERS := $(addprefix sky130_fd_sc_hd__,$(foreach size,1 2 4 8 16,clkinv_$(size)) $(foreach size,1 2 4 6 8 12 16,inv_$(size)) clkinvlp_2 clkinvlp_4)
-# hold at ff stays above TRIM_HOLD; a data input with HOLD_SETUP of setup slack takes a hold cell instead,
-# for up to HOLD_REPAIR of hold
-TRIM_HOLD := 0.09
-HOLD_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_1 dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1)
-HOLD_SETUP := 1.0
-HOLD_REPAIR := 0.15
-TRIM_SKEW := 0.25
-TRIM_GUARD := 0.02
-TRIM_PASSES := 3
-TRIM_PORTS := ch_* sym_*
-TRIM_PORT_OFFSET := 0.2
 
 # the stage's settings are this file's, so the file is one of its inputs
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
@@ -122,9 +103,7 @@ $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
 $(ECO)/6_1_fill.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO) $(FLOW)/make
 	KIT=$(KIT) DATABASE=$(RESULTS)/6_final.odb CONSTRAINTS=constraints/$(TOP).sdc SDC_SCAN_EN_FREE=1 SPEF_DIR=$(FLOW)/eco \
-	  CLOCK_SLEW=0.14 CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 FILL_CELLS="$(ECO_FILL)" REPORTS=$(FLOW)/make OUTPUT=$@ THREADS=$(ECO_THREADS) \
-	  TRIM_CLOCK=clk_core TRIM_CELLS="$(TRIM_CELLS)" TRIM_SKEW=$(TRIM_SKEW) TRIM_GUARD=$(TRIM_GUARD) TRIM_PASSES=$(TRIM_PASSES) \
-	  TRIM_BUFFERS="$(TRIM_BUFFERS)" TRIM_INVERTERS="$(TRIM_INVERTERS)" TRIM_HOLD=$(TRIM_HOLD) HOLD_CELLS="$(HOLD_CELLS)" HOLD_SETUP=$(HOLD_SETUP) HOLD_REPAIR=$(HOLD_REPAIR) TRIM_PORTS="$(TRIM_PORTS)" TRIM_PORT_OFFSET=$(TRIM_PORT_OFFSET) \
+	  CLOCK_SLEW=0.14 CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 FILL_CELLS="$(ECO_FILL)" REPORTS=$(FLOW)/make OUTPUT=$@ \
 	  $(PNR) flow/eco.tcl > $(FLOW)/make/eco.log 2>&1 || (tail -30 $(FLOW)/make/eco.log; exit 1)
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 	@grep -E "FLW-096" $(FLOW)/make/eco.log
