@@ -9,15 +9,17 @@ interface specification.
 Releases
 --------
 
-Three releases of the block exist. Release 1.1 added the TELEMETRY
+Four releases of the block exist. Release 1.1 added the TELEMETRY
 register (AHB address 16'h300C, two 16-bit counts of full-scale output
 symbols and of short blocks, cleared by software writing back what it
 read; the interface specification gives the fields and rules) as an ECO on
 the routed 1.0 layout. Release 1.2 has the function of release 1.1, bit for
 bit, and draws less power: its SRAM macros and rarely loaded registers are
-clock-gated, and it is laid out again. Ports, pins, pin order, outline,
+clock-gated, and it is laid out again. Release 1.3 has the same function
+again and is built for a 90 MHz ``clk_core``; its one layout is signed off
+as two speed grades (Speed grades below). Ports, pins, pin order, outline,
 supplies, macro places and the grid are the same in all three, so a chip
-floorplan made for 1.0 takes 1.1 and 1.2 unchanged. In 1.0 the TELEMETRY
+floorplan made for 1.0 takes every later release unchanged. In 1.0 the TELEMETRY
 address reads zero and ignores writes.
 
 .. list-table::
@@ -33,10 +35,29 @@ address reads zero and ignores writes.
      - ``make telemetry`` at commit c93cdd5 (the ECO stage on the 1.0 database)
      - ``make handoff`` at commit c93cdd5
    * - 1.2
+     - ``make final`` at commit 7b89657
+     - ``make handoff`` at commit 7b89657
+   * - 1.3
      - ``make final``
      - ``make handoff``, into build/handoff
 
-The figures below are those of release 1.2.
+The figures below are those of release 1.3.
+
+Speed grades
+------------
+
+The release 1.3 layout is signed off as ``cma_eq`` with ``clk_core`` at
+13.333 ns (75 MHz) and as ``cma_eq_90`` at 11.111 ns (90 MHz), each against
+its own configuration (signoff/cma_eq.toml, signoff/cma_eq_90.toml). A chip
+that runs ``clk_core`` at 75 MHz uses the first grade's figures and
+constraints, one at up to 90 MHz the second's. Everything else is the same:
+``hclk`` at 50 MHz, the shift mode at 20 MHz, the port budgets in ns, the
+pins, the outline and the grid. The port budgets leave less time inside
+the block at 90 MHz (6.0 ns behind a channelizer input and 4.0 ns behind a
+symbol output, against 8.2 and 6.2 ns at 75 MHz); the interface
+specification tabulates them. The hand-off constraints are one file for
+each grade's functional mode and one shift file for both
+(Hand-off views).
 
 Outline and placement
 ---------------------
@@ -90,16 +111,20 @@ therefore fall on those tracks, and no other chip met5 may cross the block
 over an SRAM. The static IR limit of 3% per rail is the block's share,
 measured with feed points at those crossings and 5 mW for each SRAM.
 
-On the workload run at tt and 75 MHz the block draws 86.6 mW, 45.0 mW of
-it the specification's allowance of 5 mW for each SRAM (runs/power.rst), so
-the four instances on the payload ASIC draw about 346 mW. The figure has no
-glitch power, and its SRAM part rests on that allowance and the macros'
-typical-only Liberty. Static IR drop on that layout is 0.16% of the supply.
+On the workload run at tt the block draws 87.4 mW at 75 MHz, 45.0 mW of it
+the specification's allowance of 5 mW for each SRAM, and 104.8 mW at
+90 MHz, 54.0 mW of it the allowance scaled with the clock to 6 mW for each
+SRAM (runs/power.rst). The four instances on the payload ASIC therefore
+draw about 350 mW at 75 MHz and 419 mW at 90 MHz. The figures have no
+glitch power, and their SRAM part rests on that allowance and the macros'
+typical-only Liberty. Static IR drop on that layout is 0.16% of the supply
+at 75 MHz and 0.19% at 90 MHz.
 
 Clocks and resets
 -----------------
 
-``clk_core`` (75 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
+``clk_core`` (75 or 90 MHz, by grade) and ``hclk`` (50 MHz) are asynchronous
+to each other.
 Both enter on the south edge. Each reset is asserted asynchronously and
 leaves the block's logic on the second rising edge of its clock after the
 pin rises. The fabric may address the AHB slave from the first ``hclk``
@@ -131,65 +156,70 @@ enable only selects data. Skew is the latest arrival less the earliest.
      - worst clock-pin slew (ns)
    * - ``clk_core``
      - ss_100C_1v60
-     - 6527
-     - 3.555
-     - 4.011
-     - 0.456
-     - 0.212
+     - 6545
+     - 2.568
+     - 2.978
+     - 0.410
+     - 0.220
    * - ``clk_core``
      - tt_025C_1v80
-     - 6527
-     - 1.977
-     - 2.210
-     - 0.233
-     - 0.130
+     - 6545
+     - 1.447
+     - 1.662
+     - 0.215
+     - 0.136
    * - ``clk_core``
      - ff_n40C_1v95
-     - 6527
-     - 1.316
-     - 1.448
-     - 0.133
-     - 0.096
+     - 6545
+     - 0.981
+     - 1.116
+     - 0.135
+     - 0.100
    * - ``hclk``
      - ss_100C_1v60
      - 141
-     - 1.036
-     - 1.041
-     - 0.006
+     - 0.753
+     - 0.764
+     - 0.011
      - 0.122
    * - ``hclk``
      - tt_025C_1v80
      - 141
-     - 0.555
-     - 0.589
-     - 0.035
-     - 0.081
+     - 0.398
+     - 0.428
+     - 0.029
+     - 0.077
    * - ``hclk``
      - ff_n40C_1v95
      - 141
-     - 0.368
-     - 0.402
-     - 0.034
-     - 0.063
+     - 0.262
+     - 0.291
+     - 0.028
+     - 0.058
 
 The SRAMs' unused second clock pins are tied off and not counted. The
-earliest and latest ``clk_core`` sinks at ss are SRAM clock pins, each
-behind its clock gate, and the slew column's worst pin is an SRAM clock pin
-at every corner. Sign-off's port skew, the spread of clock arrival over
-the registers on port paths, is 93 ps. With 5% derates the arrivals spread by a further 5% either way.
+insertion delay does not depend on the grade. Sign-off's port skew, the
+spread of clock arrival over the registers on port paths, is 224 ps, within
+its bound at both grades. With 5% derates the arrivals spread by a further
+5% either way.
 
-Release 1.2's tree is deeper than 1.0's (2.374 to 2.640 ns at ss), because
-every macro clock and 52 more register groups now hang behind clock gates,
-which the tree builder balances with the free branches. A chip that
-balances its tree to the block should use these figures.
+The release 1.3 tree is built from clock inverters and clock buffers and
+reaches its latest sink 1.03 ns earlier at ss than release 1.2's (3.555 to
+4.011 ns), and 0.34 ns later than release 1.0's (2.374 to 2.640 ns), which
+had fewer clock gates. The gated sinks arrive within the free sinks'
+spread plus the gate's own stage. The skew at ss, 0.410 ns, is over the
+project's 0.3 ns target (runs/clock_tree.rst). A chip that balances its
+tree to the block should use these figures.
 
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the release 1.2 views
+``make handoff``, after ``make signoff``, writes the release 1.3 views
 from the final database into build/handoff and reads each one back with the
 tool that uses it (runs/handoff.rst). The views of releases 1.0 and 1.1 are
-built at commit c93cdd5 (Releases above), with the same file names:
+built at commit c93cdd5, and those of release 1.2 at commit 7b89657
+(Releases above), with the same file names but for the functional
+constraints of the 90 MHz grade:
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +243,11 @@ built at commit c93cdd5 (Releases above), with the same file names:
      - cma_eq_ss_100C_1v60.spef and the tt and ff files
      - the kit's extraction rules (max, nom, min)
    * - constraints
-     - cma_eq_func.sdc, cma_eq_shift.sdc
-     - as the timer holds them with the clock tree built
+     - cma_eq_func.sdc (75 MHz), cma_eq_90_func.sdc (90 MHz), cma_eq_shift.sdc
+     - as the timer holds them with the clock tree built, one functional file for each grade
 
-The timing models carry the block's derates in their setup and hold arcs
+The timing models serve both grades, since their arcs do not depend on the
+period. The timing models carry the block's derates in their setup and hold arcs
 but not in their delay arcs, so the chip applies its own 5% cell derate to
 the instance. Against the flat netlist with the same parasitics, a model
 reads at most 20 ps more slack at a port (the model is written by the

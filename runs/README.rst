@@ -291,6 +291,69 @@ so every figure through them is an estimate.
      -
      -
      - handoff.rst
+   * - release 1.3: the 1.2 RTL with the flow at 11.111 ns (0e2be5a), both grades signed off
+     - GDS; every check passed at both grades but record (no figures yet); power 87.74 and 105.16 mW
+     - +0.685 at 90 MHz, +2.907 at 75 MHz (sign-off)
+     - 0
+     - +0.104
+     -
+     - 0 (sign-off)
+     - 468,410 (sign-off)
+     - speed.rst
+   * - release 1.3: clock tree trials on inverters and clock buffers, the skew bound and leaf settings
+     - GDS for each trial
+     - +0.383 to +0.624
+     - 0
+     - +0.085 to +0.105
+     -
+     -
+     -
+     - clock_tree.rst
+   * - release 1.3: lane filter and update in Booth and carry-save form, five to eight placer seeds each
+     - detailed placement
+     - no gain over the 1.2 form
+     -
+     -
+     -
+     -
+     -
+     - speed.rst
+   * - release 1.3: context sums rebuilt with kept prefix adders
+     - detailed placement
+     - +1.011 against +0.706 (placement)
+     -
+     -
+     -
+     -
+     -
+     - speed.rst
+   * - release 1.3: trim of early clock leaf nets in the closure ECO stage
+     - GDS; sign-off's slack, clocks, electrical, routing and antenna passed
+     - +1.016 (sign-off)
+     - 0
+     - +0.060
+     -
+     - 0 (sign-off)
+     -
+     - clock_tree.rst
+   * - release 1.3 working build with the trim and the final RTL, make signoff SIGNOFF_FLAGS=--record
+     - SIGNOFF PASS at both grades; clk_core skew 0.595 ns at ss, so the trim was taken out
+     - +0.847 at 90 MHz (sign-off)
+     - 0
+     - +0.066
+     -
+     - 0 (sign-off)
+     - 467,650 (sign-off)
+     - clock_tree.rst
+   * - release 1.3 closing run, make signoff SIGNOFF_FLAGS=--record on a clean checkout of e65d19f
+     - SIGNOFF PASS at both grades (29 checks each), every project check passed; power 87.44 and 104.81 mW
+     - +0.780 at 90 MHz, +3.002 at 75 MHz (sign-off)
+     - 0
+     - +0.093
+     -
+     - 0 (sign-off)
+     - 467,517 (sign-off)
+     - signoff.txt, speed.rst, worst_paths.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)
@@ -301,12 +364,13 @@ registers and the logic next to them.
 Sign-off counts 36,086 logic cells and 42,028 placed cells, taps, fill and
 decap left out, in the 1.0 closing run; the layout fills 57.5% of the
 L-shaped core with its 49,376 decap cells. In the release 1.2 closing run
-it counts 36,632 logic cells and 43,187 placed cells.
+it counts 36,632 logic cells and 43,187 placed cells, and in the release
+1.3 closing run 37,470 logic cells and 44,261 placed cells.
 
-layout.png shows the routed block of the release 1.2 closing run (make image-routed, on the byte-identical layout of the c0de60b run)
+layout.png shows the routed block of release 1.3 (make image-routed on the working build of commit e65d19f, whose final DEF is byte-identical to the closing run's)
 with the supply grid and the signal wires hidden, the cell density coloured
 as in placed.png and the SRAMs solid; the rows of decap cells in the
-whitespace show as full. signoff.txt holds the lines of the release 1.2 closing run (0f101f9); those of the closing run of releases 1.0 and 1.1 are in it at commit c93cdd5. The
+whitespace show as full. signoff.txt holds the lines of the release 1.3 closing run (e65d19f); those of release 1.2 are in it at commit 7b89657, and those of releases 1.0 and 1.1 at commit c93cdd5. The
 router marks every channelizer pin on the notch's inner edges as a short
 (31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

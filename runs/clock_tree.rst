@@ -468,3 +468,56 @@ The steps tried before the stage above all ran on the same routed database.
 
 Power of the added cells was not measured, and neither the whole sign-off
 nor ``make signoff`` was run.
+
+The trim on the final RTL
+-------------------------
+
+The final RTL (rebuilt context sums, 18 more registers) gave another tree.
+With the trim at a 0.25 ns window, the stage's own timing before routing
+read 2.820 to 3.083 ns at ss, but the routed layout read 2.694 to 3.289 ns
+on sign-off's parasitics (skew 0.595 ns), worse than the same tree without
+the trim. The latest sink was then a lane filter product register behind a
+trimmed leaf net, and the legalizer had moved eight of the 119 delay cells
+by up to 109 um from their drivers, since no nearer place was free. The
+estimate before routing cannot see either, so the trim is not robust to
+the netlist, and the closure ECO stage keeps only its clock-slew upsizing
+(commit reverting the trim from flow/eco.tcl; the trim's code is in the
+history at commit d2395cf).
+
+The final tree, without the trim, on the flow's extraction of the final
+layout (``make clock-report`` and ``make clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - latest (ns)
+     - skew (ns)
+     - worst clock-pin slew (ns)
+   * - ss_100C_1v60
+     - 2.546
+     - 2.936
+     - 0.390
+     - 0.222
+   * - tt_025C_1v80
+     - 1.419
+     - 1.617
+     - 0.198
+     - 0.136
+   * - ff_n40C_1v95
+     - 0.960
+     - 1.087
+     - 0.127
+     - 0.100
+
+The tree has 532 buffers, 510 inverters and 134 gates on 11 levels. The
+free sinks arrive from 2.546 to 2.921 ns and the gated ones from 2.632 to
+2.936 ns, so the gates add no more than their own stage. The latest sinks
+are a tap set of lane 3, behind its tap gate. The latest-sink target of
+3.0 ns is met; the skew target of 0.3 ns is missed at 0.390 ns. The best
+figure reached was 0.276 ns on sign-off's parasitics, with the trim on the
+netlist before the context sums were rebuilt; the cause of the miss is the
+0.17 to 0.19 ns that routing adds to every tree the tree stage builds,
+which only a trim after routing can take back, and a trim placed before
+the last routing does not hold its figure through it.

@@ -465,6 +465,67 @@ tap sets, delay lines and the stager's sample entries were gated in 1.0.
 In the release 1.2 table a gate shared by several groups (the wrappers'
 request gate) is listed with each of them.
 
+Release 1.3
+-----------
+
+Release 1.3 builds the block for 90 MHz, and repair sized its paths for
+that clock. ``make power-groups`` on the two sign-off runs of the release
+1.3 closing run (a clean ``make signoff`` of commit e65d19f) gives, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.2, 75 MHz
+     - release 1.3, 75 MHz
+     - release 1.3, 90 MHz
+   * - SRAM allowance, 9 macros (specification; 6 mW a macro at 90 MHz)
+     - 45.00
+     - 45.00
+     - 54.00
+   * - SRAM clock pins
+     - 0.84
+     - 0.84
+     - 0.99
+   * - combinational cells
+     - 17.22
+     - 17.95
+     - 21.53
+   * - enable registers held by a multiplexer
+     - 2.41 (600)
+     - 2.73 (693)
+     - 3.23 (693)
+   * - registers behind clock gates
+     - 4.14 (4,419)
+     - 4.12 (4,326)
+     - 4.95 (4,326)
+   * - other flip-flops
+     - 7.65 (1,640)
+     - 7.78 (1,658)
+     - 9.33 (1,658)
+   * - clock buffers and inverters
+     - 8.99 (1,594)
+     - 8.65 (1,438)
+     - 10.35 (1,438)
+   * - clock gates
+     - 0.33 (138)
+     - 0.36 (135)
+     - 0.43 (135)
+   * - total
+     - 86.57
+     - 87.44
+     - 104.81
+
+Both grades meet their goals, 90.0 and 108.0 mW. At 75 MHz the block
+draws 0.87 mW more than release 1.2: the logic sized for 90 MHz costs
+0.73 mW, and the output queue's 93 entry flip-flops, which now keep
+multiplexer enables (review case S3), add to the enable registers; the
+shallower tree of inverters and clock buffers, with 156 fewer cells, saves
+0.34 mW. At 90 MHz every group but the allowance grows with the clock,
+by a factor of 1.2, and the workload's energy is 35.4 uJ at both grades. In the flow-alone
+trial on the 1.2 RTL the figures were 87.74 and 105.16 mW
+(runs/speed.rst).
+
 Not done
 --------
 

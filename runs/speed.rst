@@ -633,3 +633,134 @@ which was not pursued, since power meets both goals without it. Moving
 the samples' Booth recoding into the window load was not tried: paths from
 the window registers have 0.15 ns more slack than those from the tap
 selects, so the sample is not the late operand.
+
+Context control sums
+~~~~~~~~~~~~~~~~~~~~
+
+The end power, the error sum and the end sum were rebuilt (Speed grades
+in the specification): the end power is summed for both carrier slots and
+``end_parity`` picks the finished result, the 20-bit sums go through a
+parallel-prefix adder, and the error magnitude reads its own copy of the
+dispersion register and a registered low-zero flag. Synthesis rebuilt the
+first hand-written adders into chains sized to the clock and they gained
+nothing; the gain held once the adders' inner nets were kept. Placed
+worst slack at ss and 11.111 ns (``make place``, scripts/report_timing.tcl)
+before and after, with the cells of each stage's input cone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before (ns)
+     - after (ns)
+     - cells before, after
+   * - end power
+     - +1.331
+     - +3.740
+     - 99, 306
+   * - error sum
+     - +1.224
+     - +2.584
+     - 186, 243
+   * - end sum
+     - +1.493
+     - +2.850
+     - 149, 212
+   * - error product (1.2 form kept)
+     - +0.921
+     - +1.194
+     - 1,498, 1,468
+   * - combiner (1.2 form kept)
+     - +0.881
+     - +1.344
+     - 638, 649
+
+The placed design's worst slack went from +0.706 to +1.011 ns and
+synthesis from 38,565 to 39,565 cells in that trial. One placement varies
+by 0.3 to 0.46 ns from run to run, so only the three context stages
+gained for certain; the moves of the error product and the combiner are
+within that spread. Four forms of the combiner and a Booth form with a
+4:2 tree for the error product were placed as well and gained nothing
+beyond the spread, and the error product in Booth form could not be
+proved against its 1.2 expression in 15 minutes, so both keep their 1.2
+form. No work was moved into the error unit's s + 9 stage.
+
+Release 1.3 closing run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing run (``make signoff`` on a clean checkout of commit e65d19f)
+timed the final layout at 11.111 ns. Every stage now has at least
+0.78 ns, and no endpoint lies within 0.1 ns of failing
+(runs/speed-watch-1.3.txt, from ``make speed-table``):
+
+.. list-table:: Setup slack by stage at 11.111 ns, ss, func
+   :header-rows: 1
+
+   * - unit
+     - stage
+     - release 1.2 (ns)
+     - release 1.3 (ns)
+   * - lane filter
+     - products
+     - -0.243
+     - +0.780
+   * - lane filter
+     - complex sum
+     - -0.316
+     - +1.044
+   * - lane filter
+     - accumulate
+     - -0.158
+     - +1.103
+   * - lane filter
+     - window load
+     - +0.540
+     - +1.249
+   * - lane update
+     - product
+     - -0.260
+     - +0.909
+   * - lane update
+     - tap write
+     - +0.018
+     - +1.284
+   * - error unit
+     - squares and dispersion
+     - -0.228
+     - +1.072
+   * - error unit
+     - product
+     - -0.292
+     - +0.847
+   * - error unit
+     - step and rounding
+     - +0.655
+     - +1.657
+   * - combiner
+     -
+     - -0.141
+     - +0.867
+   * - context control
+     - error sum
+     - -0.214
+     - +2.174
+   * - context control
+     - end sum
+     - -0.058
+     - +2.508
+   * - context control
+     - end power
+     - -0.454
+     - +3.432
+   * - output queue
+     - entry 0's gate enable, now entries
+     - -0.171
+     - +0.893
+   * - whole block
+     -
+     - -0.454 (151 failing, 89 within 0.1 ns)
+     - +0.780 (0 failing, 0 within 0.1 ns)
+
+Most of the gain is the flow's, which builds every stage for 11.111 ns;
+the RTL changes added margin to the context control and removed the
+output queue's gate. The 75 MHz grade reads +3.002 ns on the same layout.

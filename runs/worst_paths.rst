@@ -1,6 +1,70 @@
 Worst routed paths
 ==================
 
+Release 1.3
+-----------
+
+The worst paths of the release 1.3 closing run (``make signoff`` on a
+clean checkout of commit e65d19f), from sign-off's reports of the one
+layout at both grades (build/signoff-90 and build/signoff, func at
+ss_100C_1v60, hold at ff_n40C_1v95). The grades differ only in the
+``clk_core`` period, so the same paths lead at both, 2.222 ns apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``cma_eq_90`` (ns)
+     - ``cma_eq`` (ns)
+     - from
+     - to
+   * - setup, func
+     - +0.780
+     - +3.002
+     - ``u_core.g_lane[1].u_lane.fire_select[9]``
+     - ``u_core.g_lane[1].u_lane.u_filter.product_qq[24]``
+   * - setup, func
+     - +0.811
+     - +3.033
+     - the same tap select
+     - ``product_qq[20]`` of the same lane
+   * - setup, shift
+     - +19.162
+     - +19.162
+     - (shift mode, 50 ns)
+     -
+   * - hold, both modes
+     - +0.093
+     - +0.093
+     - ``ahb_addr[12]``
+     - ``u_ahb_slave.transfer_address[10]``
+   * - hold, both modes
+     - +0.096
+     - +0.096
+     - ``u_core.g_lane[2].u_lane.window_q[5]``
+     - a stager entry's scan input (``g_slot[4].value[2]``)
+
+The worst setup path is the lane filter's product stage: the tap select
+register drives 18 and then 11 loads through two buffers (about 0.8 ns),
+the tap multiplexer and its select tree take 1.5 ns, and three full adders
+at 1.0 to 1.15 ns each and the carry network of the product take the
+rest, 9.18 ns from the clock pin to the D pin. The capture clock arrives
+0.38 ns before the launch clock (2.55 against 2.92 ns), which the path
+loses, less 0.08 ns of reconvergence credit. The products
+were -0.243 ns at 11.111 ns on the 1.2 layout, built for 13.333 ns; the
+release 1.3 build gives every stage at least 0.78 ns (runs/speed.rst).
+
+The worst setup path of the release 1.2 closing run, which the 1.2 records
+did not name, was the context control's end power, from ``end_parity``
+through the parity select, a 17-bit sum built as a ripple chain of
+``fa_2`` cells at 0.75 ns each and the saturation, at +1.768 ns at
+13.333 ns (-0.454 ns at 11.111 ns). It is now +3.432 ns at 11.111 ns.
+
+The sections below hold the worst paths of release 1.0 and release 1.1.
+
+Release 1.0
+-----------
+
 The paths below are the worst of sign-off's timing reports in the closing
 run (build/signoff/timing/MODE/CORNER/setup.rpt and hold.rpt), on its own
 extraction of the routed layout: setup at ss_100C_1v60 in each mode, and
