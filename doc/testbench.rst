@@ -27,7 +27,8 @@ Structure
      - simulation models of the SRAM macro and the clock-gate cell
 
 ``clk_core`` runs at the period given by ``+period_ns`` (13.333 ns by
-default) and ``hclk`` at 20 ns with a 3.7 ns offset, so the two clocks
+default; the sign-off command gives 13.333 ns for ``cma_eq`` and
+11.111 ns for ``cma_eq_90``) and ``hclk`` at 20 ns with a 3.7 ns offset, so the two clocks
 drift against each other. The scan inputs and ``test_mode`` are held at 0.
 The slave is alone on the bus, so ``ahb_ready`` follows ``ahb_readyout``.
 
@@ -88,7 +89,9 @@ Running
    * - command
      - runs
    * - ``signoff run signoff/cma_eq.toml --only lock,design,bench``
-     - every run in Verilator, as continuous integration does
+     - every run in Verilator at 13.333 ns, as continuous integration does
+   * - ``signoff run signoff/cma_eq_90.toml --only lock,design,bench``
+     - every run in Verilator at 11.111 ns, as continuous integration does
    * - ``make bench``
      - the same with coverage and mutants
    * - ``make sim``
@@ -245,15 +248,16 @@ The ``workload`` run prints two lines that the sign-off command records as
      - measured
    * - ``FIGURE carrier_ksps``
      - the slowest carrier's symbol rate, 16 (n - 1) symbols over the time from the output of symbol 0 of its first block to that of its last, with n = 3 blocks
-     - at least 128
-     - 130.2
+     - at least 128 (``cma_eq``), 153.6 (``cma_eq_90``)
+     - 130.2, 156.3
    * - ``FIGURE latency_symbols``
      - the worst latency of the run in cycles, divided by G
      - at most 3
      - 3.000 (12 cycles)
 
 The measured values come from the sign-off command's bench runs in
-Verilator at four lanes. At two lanes the same run prints 146.5 and 2.500
+Verilator at four lanes, at 13.333 and 11.111 ns (release 1.3 closing
+run). The latency is the same number of cycles at both periods. At two lanes the same run prints 146.5 and 2.500
 on the simulator (``make lanes2-sim``).
 
 Mutants
@@ -269,7 +273,9 @@ ports, for the reasons below. On the release 1.2 RTL, with the clock gates,
 the draw gives 28 of 30 and 18 of 20 (sign-off's mutants check, from the
 closing run's bench), and its four survivors are the saturation comparison,
 ``end_done``, and the lost resets of ``valid_2`` and ``access_valid``,
-argued below.
+argued below. The release 1.3 RTL gives the same 28 of 30 and 18 of 20
+with the same four survivors (release 1.3 closing run, both grades); no
+mutant was drawn in the rebuilt context sums that the bench missed.
 
 .. list-table::
    :header-rows: 1
