@@ -14,6 +14,41 @@ miss (below); ``make -k handoff`` ran every other read-back, and they
 pass: 53 passed, 1 failed. Releases 1.0 and 1.1 ended in ``54 passed, 0
 failed`` (their views are built at commit c93cdd5).
 
+Release 1.3
+-----------
+
+Release 1.3 writes one functional SDC for each grade, ``cma_eq_func.sdc``
+at 13.333 ns and ``cma_eq_90_func.sdc`` at 11.111 ns, beside the shift
+SDC, and reads each back. ``make handoff`` after the release 1.3 closing
+run (clean checkout of commit e65d19f, its database; 6 min 14 s, beside
+the two release runs) ended in ``60 passed, 0 failed``. The SDC read-backs
+(slack on the netlist and the written SDC, with the router's reading of
+the source constraints in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup (ns)
+     - hold (ns)
+   * - ``cma_eq_func.sdc``
+     - +2.8596 (+2.8579)
+     - +0.4394 (+0.4396)
+   * - ``cma_eq_90_func.sdc``
+     - +0.6376 (+0.6359)
+     - +0.4394 (+0.4396)
+   * - ``cma_eq_shift.sdc``
+     - +18.9956 (+18.9962)
+     - +0.4394 (+0.4396)
+
+The shift read-back passes on this layout: its worst shift path no longer
+runs through the reset synchronizer's multiplexer whose held select the
+two timers treat differently (Release 1.2 below). That difference in the
+timers is still there, so a later layout whose worst shift path runs
+through that multiplexer can miss the bound again. The timing models serve
+both grades, since their arcs do not depend on the period. The sections
+below are release 1.2's.
+
 Views
 -----
 
