@@ -43,7 +43,7 @@ the source constraints in parentheses):
 
 The shift read-back passes on this layout: its worst shift path no longer
 runs through the reset synchronizer's multiplexer whose held select the
-two timers treat differently (Release 1.2 below). That difference in the
+two timers treat differently (see the release 1.2 figures below). That difference in the
 timers is still there, so a later layout whose worst shift path runs
 through that multiplexer can miss the bound again. The timing models serve
 both grades, since their arcs do not depend on the period. The sections
