@@ -354,6 +354,24 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 467,517 (sign-off)
      - signoff.txt, speed.rst, worst_paths.rst
+   * - release 1.3, signoff --release of both grades on the layout of the e65d19f closing run
+     - SIGNOFF PASS at both grades, nothing open (30 checks each, record within 2%)
+     - +0.780 at 90 MHz, +3.002 at 75 MHz (sign-off)
+     - 0
+     - +0.093
+     -
+     - 0 (sign-off)
+     - 467,517 (sign-off)
+     - release-1.3.txt
+   * - release 1.3 hand-off views, make handoff after the e65d19f closing run
+     - views written, a functional SDC for each grade; read-back 60 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)

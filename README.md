@@ -1,8 +1,9 @@
 # cma_eq
 
 cma_eq is the blind constant-modulus equalizer of a regenerative payload
-demodulator: one hard block in sky130hd, timed at 75 MHz, with nine
-256x32 SRAMs in an L-shaped outline. It filters up to 128 carriers' sample
+demodulator: one hard block in sky130hd with nine 256x32 SRAMs in an
+L-shaped outline, signed off as two speed grades of one layout, `cma_eq`
+at 75 MHz and `cma_eq_90` at 90 MHz. It filters up to 128 carriers' sample
 blocks with 16 complex taps at half-symbol spacing, adapts every carrier's
 taps with the constant-modulus algorithm, and keeps each carrier's taps and
 context between blocks. A 32-bit AHB-Lite slave on its own clock handles
@@ -10,94 +11,116 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-Release 1.2 of the block is signed off: one `make signoff` on a clean
-checkout of commit 0f101f9 rebuilt it from the RTL and ran the whole
-sign-off, which gave SIGNOFF PASS, and the project's own checks passed on
-the same layout (runs/signoff.txt). Release 1.2 has release 1.1's function
-and draws 86.6 mW on the workload against 104.5 mW, because its SRAM
-macros and rarely loaded registers are clock-gated (runs/power.rst). The
-table gives each target against that closing run.
+Release 1.3 of the block is signed off at both grades: one `make signoff`
+on a clean checkout of commit e65d19f rebuilt it from the RTL and ran the
+sign-off of both configurations, which each gave SIGNOFF PASS, and the
+project's own checks passed on the same layout (runs/signoff.txt). The
+table gives each target against that closing run; the bench figures come
+from its `test=workload` run.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| carriers per lane at 128 ksym/s | `carrier_ksps` >= 128 | 130.2 ksym/s for each of 128 carriers | bench `test=workload`, closing run |
-| latency, last sample to output | <= 3 symbol periods | 3.0 (7 to 12 cycles) | bench `test=workload`, closing run |
-| workload power at tt, 5 mW per SRAM | `power_mw` <= 90.0 | 86.57 mW (1.0: 104.53 mW) | closing run |
-| clk_core at ss 1.60 V 100 C, func | 13.333 ns | +1.768 ns worst setup slack | closing run |
-| scan shift, both clocks | 50 ns | +17.60 ns worst setup slack | closing run |
-| hold at ff -40 C 1.95 V, both modes | >= 0 | +0.110 ns | closing run |
-| clock-pin slew at typical | <= 150 ps | 107 ps | closing run |
-| port registers' clock skew | sign-off's limit | 93 ps | closing run |
-| die area (outline goal) | <= 6,560,600 um2 | 6,560,567 um2 (2571.40 x 2551.36 um) | closing run |
-| cells | <= 80,000 | 36,643 synthesized, 43,187 placed | closing run |
-| utilization over the L | 45% at the start | 45.2% at the floorplan | runs/outline.rst |
-| 512x32 macro instances | none | none in the final netlist and DEF | closing run |
-| static IR drop per rail | <= 3% | 0.16% | closing run |
-| DRC, LVS, antennas | clean | clean | closing run |
-| scan chains | 9, full scan | 9 chains, 6,659 flops | scan shift simulation on the final netlist, closing run |
+| target | `cma_eq` (75 MHz) | `cma_eq_90` (90 MHz) |
+|---|---|---|
+| carrier rate, 128 carriers (`carrier_ksps`) | >= 128: 130.2 ksym/s | >= 153.6: 156.3 ksym/s |
+| latency, last sample to output (`latency_symbols`) | <= 3: 3.0 symbol periods | <= 3: 3.0 symbol periods |
+| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 87.44 mW | <= 108.0 mW (6 mW a macro): 104.81 mW |
+| setup at ss 1.60 V 100 C, func | 13.333 ns: +3.002 ns slack | 11.111 ns: +0.780 ns slack |
+| scan shift, both clocks | 50 ns: +19.16 ns slack | the same layout and figure |
+| hold at ff -40 C 1.95 V, both modes | >= 0: +0.093 ns | the same |
+| clock-pin slew at typical | <= 150 ps: 104 ps | the same |
+| port registers' clock skew | sign-off's limit: 224 ps | the same |
+| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.978 ns | the same |
+| clk_core skew at ss (project target) | <= 0.3 ns: 0.410 ns, missed | the same |
+| die area (outline goal) | <= 6,560,600 um2: 6,560,567 um2 | the same |
+| cells | <= 80,000: 37,742 synthesized | the same |
+| static IR drop per rail | <= 3%: 0.16% | <= 3%: 0.19% |
+| DRC, LVS, antennas | clean: clean | the same |
+| 512x32 macro instances | none: none in the final netlist and DEF | the same |
+| scan chains | 9, full scan: 9 chains, 6,677 flops | the same |
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates, and so does the power, which takes the macros from Liberty and
-the specification's allowance.
+the specification's allowance. The clock figures are the project's clock
+report on sign-off's parasitics.
 
 ## Releases
 
 Releases 1.0 and 1.1 are rebuilt from commit c93cdd5, at which
 `make signoff` builds and signs off both (release 1.0's database with
 `make final`, release 1.1's ECO database with `make telemetry`), and
-`make handoff` and `make handoff HANDOFF_RELEASE=1.0` write their views:
+`make handoff` and `make handoff HANDOFF_RELEASE=1.0` write their views.
+Release 1.2 is rebuilt from commit 7b89657:
 
     git checkout c93cdd5 && make signoff && make handoff
+    git checkout 7b89657 && make signoff && make handoff
 
 Release 1.0 is the layout that one `make signoff` on a clean checkout of
 commit 26abde4 built and signed off; `signoff run --release` on it passed
 (runs/release.txt). Release 1.1 added the TELEMETRY register (16'h300C) as
 an ECO on the 1.0 database (runs/eco.rst) and was signed off in the closing
 run of commit c17aa91 (SIGNOFF PASS, and `--release` passed,
-runs/release-1.1.txt): setup +0.764 ns, hold +0.097 ns, workload power
-104.59 mW. No git tag is part of the repository.
+runs/release-1.1.txt). Release 1.2 folded release 1.1 into the RTL, gated
+the SRAM macros' clocks and the rarely loaded register groups, and was
+signed off in the closing run of commit 0f101f9 at 86.57 mW on the
+workload (runs/release-1.2.txt, runs/power.rst). No git tag is part of the
+repository.
 
-Release 1.2 folds release 1.1 into the RTL and the testbench, gates the
-SRAM macros' clocks on their registered selects and the rarely loaded
-register groups, and is laid out again with the 1.0 outline, pins, macro
-places, grid and scan plan. In the closing run (clean checkout of commit
-0f101f9) `signoff run signoff/cma_eq.toml` gave SIGNOFF PASS with nothing
-pending, and the scan shift simulation, the four-state start-up check, the
-floorplan and withdrawn-macro checks, the clock report, the equivalence
-proof, the property proofs (`make formal`) and the power table
-(`make power-groups`) passed on the same layout. `signoff run
-signoff/cma_eq.toml --release` on that layout passed too, with nothing
-open (runs/release-1.2.txt); release 1.2 is that layout. `make handoff`
-writes its views and reads each back: 53 passed and one failed, the shift
-SDC's setup read-back, 15 ps apart from the router where 10 ps are allowed,
-because the two timers treat the slew of a multiplexer input held by case
-analysis differently (runs/handoff.rst).
+Release 1.3 has release 1.2's function and is built for a 90 MHz
+`clk_core`: synthesis, placement, repair and the closure ECO stage read
+11.111 ns, and one layout is signed off as `cma_eq` (75 MHz, every target
+of the specification) and `cma_eq_90` (90 MHz). The flow alone, on the 1.2
+RTL, closed the faster grade with 0.685 ns to spare (runs/speed.rst). The
+RTL changes inside stages only: three sums of the context control are
+rebuilt with shorter carry chains and proved equal to their 1.2 forms, and
+the output queue's entries keep multiplexer enables (review case S3). The
+clock tree is built from clock inverters and buffers, which took its
+latest sink from 4.01 ns to under 3 ns at ss (runs/clock_tree.rst).
+In the closing run (a clean checkout of commit e65d19f) both sign-off
+configurations gave SIGNOFF PASS with nothing pending, and the scan shift
+simulation, the four-state start-up check, the floorplan and
+withdrawn-macro checks, the clock report, the SRAM banks' clock arrivals,
+the equivalence proof, the property and module proofs and the power table
+of each grade passed on the same layout (runs/signoff.txt). `signoff run
+--release` of both configurations on that layout passed too, with nothing
+open (runs/release-1.3.txt); release 1.3 is that layout. `make handoff`
+writes its views, with a functional SDC for each grade, and reads each
+back: 60 passed, 0 failed (runs/handoff.rst).
 
 ## Status
 
-Closed: release 1.2 signs off from a clean checkout with 86.57 mW on the
-workload, under the 90 mW goal, and every 1.0 target held; each macro's
-clock is proved to pulse only at edges that sample a request, and the proof
-fails on a wrapper whose select register is gated (review case P1); the
-macro clocks toggle 0.059 times a cycle at the tap banks and 0.051 at the
-context bank in the workload run; the order of a TELEMETRY write-back and
-an event in the same cycle, and the hold value of both counts, are proved
-(E6, E7); a transfer addressed in the first two `hclk` cycles after
-`hresetn` is held and performed (D6).
+Closed: both grades sign off from a clean checkout of commit e65d19f;
+power meets both goals (87.44 mW at 75 MHz, 104.81 mW at 90 MHz); the
+latest clk_core sink is 2.978 ns at ss against 4.01 ns in 1.2; each
+rebuilt context sum is proved equal to its 1.2 expression, and each proof
+fails on a copy with one bit changed (review case S6); the output queue's
+port-dependent enables are multiplexers (S3); the scan ports have a fixed
+5.333 ns in func mode at both grades (S4); the hand-off views include a
+functional SDC for each grade, and the read-back of the shift SDC passes
+on this layout.
 
-Open: timing and power through the SRAMs rest on typical-only views; no
-metal fill, and the kit's density rules were not run; current density and
-dynamic IR drop were not checked; the router marks 31 shapes at the notch
-pins, which sign-off's routing check and DRC find clean (runs/routing.rst);
-four surviving mutants are argued equivalent, not killed
-(doc/testbench.rst); `short_blocks` reaches 16'hFFFF only in the property
-proof; the workload has no overload or short blocks, so counter switching
-is not in the power figure; the hand-off read-back of the shift SDC fails by 5 ps over its bound
-(runs/handoff.rst); tap bank 6's macro clock arrives 0.40 ns after its
-select register at ss (runs/power.rst); the clock tree's insertion delay grew from
-2.37 to 2.64 ns (1.0) to 3.55 to 4.01 ns at ss, which the chip's tree must
-match (doc/integration.rst); the property proofs rest on a zero-delay
-model of the gate cell.
+Open:
+- clk_core skew at ss is 0.410 ns against the project's 0.3 ns target.
+  Three attempts missed it: clock inverters and buffers (0.425 ns), the
+  tree builder's skew bound (0.373 ns, with a later latest sink) and a
+  trim of early leaf nets in the closure ECO stage (0.276 ns on an earlier
+  netlist, 0.595 ns on the final one, so it was taken out). Routing adds
+  0.17 to 0.19 ns to every tree the tree stage builds (runs/clock_tree.rst).
+- The Booth and carry-save form of the lane arithmetic was built, proved
+  and placed, and did not place faster, so the lanes, the error multiply
+  and the combiner keep their 1.2 form (runs/speed.rst).
+- The module proofs of the context sums run on Yosys and ABC, since the
+  equivalence tool refused RTL as its candidate (tools/README.rst).
+- Timing and power through the SRAMs rest on typical-only views; no metal
+  fill, and the kit's density rules were not run; current density and
+  dynamic IR drop were not checked; the router marks 31 shapes at the
+  notch pins, which sign-off's routing check and DRC find clean
+  (runs/routing.rst); four surviving mutants are argued equivalent, not
+  killed (doc/testbench.rst); `short_blocks` reaches 16'hFFFF only in the
+  property proof; the workload has no overload or short blocks, so counter
+  switching is not in the power figure; the property proofs rest on a
+  zero-delay model of the gate cell; the timers' different slew through a
+  multiplexer input held by case analysis, which failed the shift SDC
+  read-back in 1.2, is still there, although this layout's figure passes
+  (runs/handoff.rst).
 
 ## RTL freeze
 
@@ -105,21 +128,22 @@ The RTL was frozen at commit 9da6ec3 ("Fix the step state lost when a
 block end meets the carrier's next ch_sob"). Since then it has changed for
 review case D6 (commit 19baa3c, the AHB slave's transfers during its reset
 release), with the bench run that failed on the frozen RTL; for release
-1.1's TELEMETRY register, folded in at commit 6238c50; and for release
-1.2's clock gates (commit 9d0c2cd). The outline that the 45% starting
-utilization gives is fixed with it: the L-shaped die (0, 0) (2571.40, 0)
-(2571.40, 1275.68) (1285.70, 1275.68) (1285.70, 2551.36) (0, 2551.36) um,
-its core inset by 10.12 um in x and 10.88 um in y, a bounding box of
-2571.40 x 2551.36 um (6.56 mm2) and an L-shaped core of 4.813 mm2
-(doc/specification.rst, Floorplan).
+1.1's TELEMETRY register, folded in at commit 6238c50; for release 1.2's
+clock gates (commit 9d0c2cd); and for release 1.3's output queue (commit
+60b97b1) and context sums (commit a2cdd36). The outline that the 45%
+starting utilization gives is fixed with it: the L-shaped die (0, 0)
+(2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68) (1285.70, 2551.36)
+(0, 2551.36) um, its core inset by 10.12 um in x and 10.88 um in y, a
+bounding box of 2571.40 x 2551.36 um (6.56 mm2) and an L-shaped core of
+4.813 mm2 (doc/specification.rst, Floorplan).
 
 ## Documents
 
-- [Specification](doc/specification.rst): function, numerics, pipeline, memories, floorplan, clocking
-- [Interface](doc/interface.rst): ports, registers and the outcome of every access that meets the datapath
+- [Specification](doc/specification.rst): function, numerics, pipeline, memories, floorplan, clocking, speed grades
+- [Interface](doc/interface.rst): ports, port budgets of each grade, registers and the outcome of every access that meets the datapath
 - [Design review](doc/design_review.rst)
 - [Testbench](doc/testbench.rst): runs, checks and the surviving mutants
-- [Integration notes](doc/integration.rst): outline, pins, power, clocks, port budgets and the hand-off views
+- [Integration notes](doc/integration.rst): outline, pins, power, clocks, speed grades and the hand-off views
 - [Tap store on eight banks](doc/rebanking.rst)
 - [Runs](runs/README.rst)
 - [Tools](tools/README.rst): which tool runs each step
@@ -134,19 +158,22 @@ is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its own failure checks, the equivalence
-proof of that netlist against the RTL, `signoff run --early` on the placed
-design, the floorplan and scan target check, the four-state start-up check
-and the property proofs of the TELEMETRY counters and the macro clock
-gates (7 min 32 s on a clean clone of commit c0de60b, "7 passed").
+It runs `signoff run --only lock,design,bench,coverage,mutants` for
+`cma_eq` and `--only lock,design,bench` for `cma_eq_90`, the flow through
+global placement with its own failure checks, the equivalence proof of
+that netlist against the RTL, `signoff run --early` on the placed design
+for both grades, the floorplan and scan target check, the four-state
+start-up check, the property proofs of the TELEMETRY counters and the
+macro clock gates and the module proofs of the context sums (17 min 13 s
+on a clean clone of commit c20a6aa beside two sign-off runs, "7 passed").
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
-the closure ECO stage and runs the whole sign-off, the scan shift
-simulation, the start-up check, the floorplan check, the withdrawn-macro
-check, the clock report (insertion delay and skew for each clock, corner
-and mode), the equivalence proof, the property proofs and the power table
-by group. After it, `make handoff` writes the hand-off views into
-build/handoff and reads each back. Only SIGNOFF PASS counts as signed off;
-open items would stand in signoff/pending, which release 1.2 does not
-have. The block is one flat level, so no flat timing across levels is
-needed.
+the closure ECO stage, runs the whole sign-off of both grades side by
+side, and then the scan shift simulation, the start-up check, the
+floorplan check, the withdrawn-macro check, the clock report (insertion
+delay and skew for each clock, corner and mode), the SRAM banks' clock
+arrivals, the equivalence proof, the property and module proofs and the
+power table by group for each grade. After it, `make handoff` writes the
+hand-off views into build/handoff and reads each back. Only SIGNOFF PASS
+counts as signed off; open items would stand in signoff/pending, which
+release 1.3 does not have. The block is one flat level, so no flat timing
+across levels is needed.
