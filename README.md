@@ -164,8 +164,8 @@ global placement with its own failure checks, the equivalence proof of
 that netlist against the RTL, `signoff run --early` on the placed design
 for both grades, the floorplan and scan target check, the four-state
 start-up check, the property proofs of the TELEMETRY counters and the
-macro clock gates and the module proofs of the context sums (17 min 13 s
-on a clean clone of commit c20a6aa beside two sign-off runs, "7 passed").
+macro clock gates and the module proofs of the context sums (10 min 26 s
+on a clean clone of commit 10341c1 with an empty HOME, "7 passed").
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage, runs the whole sign-off of both grades side by
 side, and then the scan shift simulation, the start-up check, the
