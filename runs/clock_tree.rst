@@ -108,8 +108,8 @@ The tree stage now gives the builder inverters and clock buffers of 2x to
 because the reading found them only as delay. With the list, the gated
 branches part from the free tree at levels 3 to 6, and the latest gated
 sink arrives 0.13 ns after the latest free one, less than a gate's own
-stage. Every trial ran ``make final`` with
-``NUM_CORES=4 PNR="/usr/local/bin/laypnr -no_splash -threads 4 -exit"``;
+stage. Every trial ran ``make final`` with ``NUM_CORES=4`` and the
+router's own scripts on four threads (``PNR``, tools/tools.mk);
 trial 2 reran it from the tree stage with the builder's option given
 through ``CTS_ARGS`` on make's command line (tools/log_excerpts.rst).
 The tree figures are ``make clock-report`` at ss on the flow's
