@@ -48,6 +48,11 @@ $(FLOW)/synth/$(TOP).v: $(STAMPS)/synth
 
 synth: $(FLOW)/synth/$(TOP).v
 
+# spares are created at the end of legalization; every later database must hold the same count by type
+SPARE_STAGES := 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
+SPARE_COUNT = DATABASE=$(1) SPARES=$(RESULTS)/spares.txt $(PNR) scripts/spare_count.tcl 2>&1 | grep "^spare_count" | tee $(FLOW)/make/spare_count.log; \
+  grep -q "as placed" $(FLOW)/make/spare_count.log
+
 # flow stages: each is redone when the content of its inputs changes, and saves its database
 # stage(name, previous database, scripts, further steps)
 define stage
@@ -58,6 +63,7 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(FLOW)/make
 	$(ORFS) do-$(1) $(4) > $(FLOW)/make/$(1).log 2>&1 || (tail -30 $(FLOW)/make/$(1).log; exit 1)
 	@grep -E "FLW-09|ERROR" $(FLOW)/make/$(1).log || true
+	$(if $(filter $(1),$(SPARE_STAGES)),@$(call SPARE_COUNT,$$@) || { rm -f $$@; exit 1; })
 endef
 
 $(STAMPS)/1_synth: $(FLOW)/synth/$(TOP).v FORCE
@@ -75,11 +81,11 @@ $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl)
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,flow/pins.tcl))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/place_repair.tcl))
-$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/place_legalize.tcl flow/scan_stitch.tcl,do-3_place do-3_place.sdc))
+$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/place_legalize.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_cells.tcl,do-3_place do-3_place.sdc))
 
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts_pre.tcl flow/cts_post.tcl,do-4_cts))
-$(eval $(call stage,5_1_grt,4_1_cts,flow/route_antennas.tcl))
-$(eval $(call stage,5_2_route,5_1_grt,flow/route_decap.tcl))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts_pre.tcl flow/cts_post.tcl flow/spare_cells.tcl,do-4_cts))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/route_pre.tcl flow/route_antennas.tcl flow/spare_cells.tcl))
+$(eval $(call stage,5_2_route,5_1_grt,flow/route_decap.tcl flow/spare_cells.tcl))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
 
@@ -90,6 +96,7 @@ $(STAMPS)/6_final: $(RESULTS)/6_1_fill.odb FORCE
 $(RESULTS)/6_final.odb: $(STAMPS)/6_final
 	$(ORFS) do-6_report > $(FLOW)/make/6_final.log 2>&1 || (tail -30 $(FLOW)/make/6_final.log; exit 1)
 	@grep -E "ERROR" $(FLOW)/make/6_final.log || true
+	@$(call SPARE_COUNT,$@) || { rm -f $@; exit 1; }
 
 # eco on the routed database, read with the kit's extraction rules: the strongest clock buffer where a clock pin
 # is over 140 ps at typical; the flow's final report and GDS merge then run on it as a variant of their own
@@ -98,7 +105,7 @@ ECO_FILL := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fil
 
 # the stage's settings are this file's, so the file is one of its inputs
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
-	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl Makefile
+	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl flow/spare_cells.tcl Makefile
 
 $(ECO)/6_1_fill.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO) $(FLOW)/make
@@ -107,9 +114,11 @@ $(ECO)/6_1_fill.odb: $(STAMPS)/eco
 	  $(PNR) flow/eco.tcl > $(FLOW)/make/eco.log 2>&1 || (tail -30 $(FLOW)/make/eco.log; exit 1)
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 	@grep -E "FLW-096" $(FLOW)/make/eco.log
+	@$(call SPARE_COUNT,$@) || { rm -f $@; exit 1; }
 
 $(ECO)/6_final.odb: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report > $(FLOW)/make/eco_final.log 2>&1 || (tail -30 $(FLOW)/make/eco_final.log; exit 1)
+	@$(call SPARE_COUNT,$@) || { rm -f $@; exit 1; }
 
 # the GDS: cells and SRAMs merged by KLayout, pin shapes drawn as metal
 $(ECO)/6_final.gds: $(ECO)/6_final.odb
@@ -207,6 +216,8 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
 	$(MAKE) --no-print-directory power-groups POWER_SIGNOFF=$(BUILD)/signoff-90 POWER_GROUPS=$(BUILD)/power_groups-90 POWER_LIMITS=signoff/$(GRADE_FAST).limits.toml || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory spare-report-faults || status=1; \
 	exit $$status
 
 # power by group, from a sign-off run's per-instance power, its workload activity and its netlist
@@ -244,6 +255,8 @@ ci: bench ci-flow equivalence early check-floorplan xprop formal
 
 include clock_report.mk
 
+include spare_image.mk
+
 include formal.mk
 
 # hand-off views for chip integration, read back by the tools that use them
@@ -263,3 +276,38 @@ speed-table:
 	@mkdir -p $(dir $(SPEED_TABLE)) $(dir $(SPEED_WATCH))
 	$(PYTHON) scripts/stage_slack.py $(SPEED_SIGNOFF) $(if $(SPEED_PERIOD),--period $(SPEED_PERIOD)) $(if $(SPEED_AT),--at $(SPEED_AT)) \
 	  --margin $(SPEED_MARGIN) $(if $(SPEED_RUN),--run "$(SPEED_RUN)") --table $(SPEED_TABLE) --watch $(SPEED_WATCH)
+
+# spare groups of a final database: cells and places, each logic cell's distance to a whole group, each spare
+# pin's net; USED_SPARES names the list of spares that an ECO has taken
+SPARE_DATABASE ?= $(FINAL_DATABASE)
+SPARE_REPORT ?= $(FLOW)/spare_report
+USED_SPARES ?=
+
+.PHONY: spare-report spare-report-faults
+spare-report: $(SPARE_DATABASE)
+	@mkdir -p $(SPARE_REPORT)
+	DATABASE=$< REPORT_DIR=$(SPARE_REPORT) USED_SPARES=$(USED_SPARES) $(PNR) scripts/spare_report.tcl > $(SPARE_REPORT)/report.log 2>&1; \
+	grep "^spare_report" $(SPARE_REPORT)/report.log; grep -qx "spare_report: PASS" $(SPARE_REPORT)/report.log
+
+# the report on two faulty copies: a group taken out, and a spare pin moved onto a logic net; each must fail,
+# and the second must pass its pin check once the spare stands on a used-spare list
+SPARE_FAULTS ?= $(FLOW)/spare_faults
+spare-report-faults: $(SPARE_DATABASE)
+	rm -rf $(SPARE_FAULTS)
+	mkdir -p $(SPARE_FAULTS)
+	for fault in group pin; do \
+	  DATABASE=$< FAULT=$$fault OUTPUT=$(SPARE_FAULTS)/$$fault.odb USED_LIST=$(SPARE_FAULTS)/$$fault.used \
+	    $(PNR) scripts/spare_faults.tcl > $(SPARE_FAULTS)/$$fault.log 2>&1 || { tail -5 $(SPARE_FAULTS)/$$fault.log; exit 1; }; \
+	  grep "^spare_faults" $(SPARE_FAULTS)/$$fault.log; \
+	done
+	$(MAKE) --no-print-directory spare-report SPARE_DATABASE=$(SPARE_FAULTS)/group.odb SPARE_REPORT=$(SPARE_FAULTS)/group \
+	  > /dev/null 2>&1 && { echo "spare-report-faults: FAIL, the copy without a group passes"; exit 1; } || true
+	grep -q "logic cells lie beyond" $(SPARE_FAULTS)/group/report.log || { echo "spare-report-faults: FAIL, the copy without a group does not fail on distance"; exit 1; }
+	$(MAKE) --no-print-directory spare-report SPARE_DATABASE=$(SPARE_FAULTS)/pin.odb SPARE_REPORT=$(SPARE_FAULTS)/pin \
+	  > /dev/null 2>&1 && { echo "spare-report-faults: FAIL, the copy with a moved pin passes"; exit 1; } || true
+	grep -q "neither its tie nor open" $(SPARE_FAULTS)/pin/report.log || { echo "spare-report-faults: FAIL, the copy with a moved pin does not fail on its net"; exit 1; }
+	$(MAKE) --no-print-directory spare-report SPARE_DATABASE=$(SPARE_FAULTS)/pin.odb SPARE_REPORT=$(SPARE_FAULTS)/listed \
+	  USED_SPARES=$(SPARE_FAULTS)/pin.used > /dev/null 2>&1 || { echo "spare-report-faults: FAIL, the listed spare is not taken as used"; exit 1; }
+	grep -h "FAIL" $(SPARE_FAULTS)/group/report.log $(SPARE_FAULTS)/pin/report.log | head -4
+	grep -h "used\|PASS" $(SPARE_FAULTS)/listed/report.log
+	@echo "spare-report-faults: both faulty copies fail, and the listed spare passes"

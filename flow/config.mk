@@ -47,6 +47,8 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_legalize.tcl
+# spare groups: a square of the 170 um grid gets one when it holds this many logic cells
+export SPARE_MIN_CELLS = 10
 
 # routing layers
 export MIN_ROUTING_LAYER = met1
@@ -62,7 +64,9 @@ export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
 export CTS_BUF_LIST = $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkinv_$(size) sky130_fd_sc_hd__clkbuf_$(size))
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing: the stock antenna repair after global routing, then ours with margin; metal fill is left out
+# routing: tie cells padded for the repair after global routing; the stock antenna repair after global
+# routing, then ours with margin; metal fill is left out
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_decap.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

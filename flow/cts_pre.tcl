@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
+spare_tie_padding
+
 # clock gates to the centre of their sinks' clock pins, so that each gated branch starts beside its sinks;
 # pins rather than cells, because a macro gate's one sink is the SRAM's clock pin
 set block [ord::get_db_block]

@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
 source flow/layer_rc.tcl
 
+source flow/spare_cells.tcl
+spare_tie_padding
+
 # only new and resized cells move
 remove_fillers
 set block [ord::get_db_block]

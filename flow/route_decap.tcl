@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
+spare_tie_padding
+
 # decoupling cells in the whitespace before detailed routing, placed where the grid drops most
 # The target is ten times the capacitance that the logic switches in a cycle (1.9 nF). Each cell's value is
 # its two gates' area at 8.3 fF/um2.

@@ -31,7 +31,7 @@ foreach {clock numbers} $chains {
   set members($clock) {}
 }
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_root [[$inst findITerm CLK] getNet]]
@@ -205,7 +205,7 @@ proc sweep {block} {
   while {$swept} {
     set swept 0
     foreach inst [$block getInsts] {
-      if {![regexp {__(buf|inv|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+      if {![regexp {__(buf|inv|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set output "NULL"
