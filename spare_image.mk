@@ -1,0 +1,4 @@
+# the routed layout with every spare group marked, for the README and runs/
+.PHONY: image-spares
+image-spares: $(FLOW)/final.def
+	$(PYTHON_EXE) scripts/spare_image.py $< runs/spares.png $(KIT)/tech_lef.list $(KIT)/cells_lef.list $(KIT)/design_lef.list
