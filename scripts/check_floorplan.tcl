@@ -301,13 +301,22 @@ proc reaches_port {net port {depth 0}} {
   return 0
 }
 
+# spare flops, their clock on a tie cell, stand on no chain
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {__df(xtp|rtp|stp|xbp|rbp|sbp|bb)} $master]} {
     fail "flop [$inst getName] ($master) has no scan twin"
   } elseif {[string match *__sdf* $master]} {
-    incr scan_flops
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+    if {[string match spare_* [$inst getName]] && $driver ne "NULL"
+        && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set on_chain 0
@@ -347,6 +356,7 @@ foreach number {0 1 2 3 4 5 6 7 8} {
 if {$on_chain != $scan_flops} {
   fail "$on_chain of $scan_flops scan flops are on a chain"
 }
+puts "chain spares: $spare_flops spare flops with their clock tied low, on no chain"
 
 # scan_en drives only scan enables, directly or through buffers and inverters of its own
 set tree [list [[$block findBTerm scan_en] getNet]]

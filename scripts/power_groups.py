@@ -40,6 +40,7 @@ cycles_per_s = 1e9 / period_ns
 
 # per-instance power
 power = {}
+leakage = {}
 cells = {}
 lines = read_lines(f"{signoff_dir}/power/instances.tsv")
 if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -50,6 +51,7 @@ for number, line in enumerate(lines[1:], 2):
         fail(f"power/instances.tsv line {number} unread: {line}")
     try:
         power[fields[0]] = float(fields[5])
+        leakage[fields[0]] = float(fields[4])
     except ValueError:
         fail(f"power/instances.tsv line {number} unread: {line}")
     cells[fields[0]] = fields[1]
@@ -102,6 +104,8 @@ def kind_of(name):
     cell = cells[name].replace("sky130_fd_sc_hd__", "")
     if cells[name] in macro_mw:
         return "macro"
+    if name.startswith("spare_"):
+        return "spare"
     if "lclkp" in cell:
         return "gate"
     # the tree builder also uses plain inverters, under its own instance names
@@ -202,7 +206,9 @@ rows = [
     (f"other flip-flops ({counts['plain']})", totals["plain"] * 1e3),
     (f"clock buffers and inverters ({counts['clock']})", totals["clock"] * 1e3),
     (f"clock gates ({counts['gate']})", totals["gate"] * 1e3),
+    (f"spare cells ({counts['spare']})", totals["spare"] * 1e3),
 ]
+spare_leakage = sum(leakage[name] for name in power if kind_of(name) == "spare")
 total = sum(value for _, value in rows)
 
 
@@ -249,4 +255,5 @@ with open(detail_path, "w") as detail:
         detail.write(f"{name}\t{group['kind']}\t{group['bits']}\t{mean(group['load'])}\t{mean(group['change'])}\t"
                      f"{group['flop_w'] * 1e3:.4f}\t{group['hold_w'] * 1e3:.4f}\t{group['gate_w'] * 1e3:.4f}\n")
 
-print(f"power_groups: total {total:.2f} mW, {len(groups)} register groups, table in {table_path}")
+print(f"power_groups: total {total:.2f} mW, {len(groups)} register groups, spare cells {totals['spare'] * 1e3:.3f} mW "
+      f"of which leakage {spare_leakage * 1e3:.3f} mW, table in {table_path}")

@@ -224,11 +224,18 @@ foreach {number clock} $chain_clocks {
 }
 
 # every scan flop on one chain, no plain flop left
+# spare flops, their clock on a tie cell, are listed apart
 set scan_flops 0
 set plain_flops 0
 set missing {}
+set spares {}
 foreach instance [array names master] {
   if {[is_scan_flop $master($instance)]} {
+    if {[string match spare_* $instance] && [info exists pins($instance,CLK)]
+        && [regexp {^conb$} [cell_type [lindex [source_of $pins($instance,CLK)] 0]]]} {
+      lappend spares $instance
+      continue
+    }
     incr scan_flops
     if {![info exists chain_of($instance)]} {
       lappend missing $instance
@@ -245,6 +252,11 @@ if {$plain_flops} {
 }
 if {[llength $missing]} {
   fail "[llength $missing] of $scan_flops scan flops are on no chain, such as [lrange [lsort $missing] 0 4]"
+}
+
+if {[llength $spares]} {
+  set spares [lsort -dictionary $spares]
+  puts "scan_chains: [llength $spares] spare flops with their clock tied, on no chain ([lindex $spares 0] to [lindex $spares end])"
 }
 
 if {$failures} {

@@ -13,7 +13,7 @@ SCAN_MODELS := $(SCAN_CELLS)/primitives.v $(SCAN_CELLS)/sky130_fd_sc_hd.v \
 $(SCAN_RUN)/chains.txt: $(SCAN_NETLIST) scripts/scan_chains.tcl
 	@mkdir -p $(@D)
 	@tclsh scripts/scan_chains.tcl $< $@ > $(@D)/chains.log 2>&1 || { cat $(@D)/chains.log; exit 1; }
-	@tail -n 1 $(@D)/chains.log
+	@grep -E "^scan_chains: .*(spare flops|chains,)" $(@D)/chains.log
 
 # zero-delay cell models, so the clock tree's buffers add no skew
 # the generated C++ is built at -O0: ten minutes less to build, and the run still takes seconds
