@@ -8,9 +8,11 @@ sign-off added D6 and D7. The plan of release 1.1, the TELEMETRY register
 made as an ECO on the 1.0 layout, was reviewed in the same way and added
 E1 to E4, and its first sign-off added E5 to E7. The plan of release 1.2,
 clock gating for power, added P1 to P3, and the plan of release 1.3, the
-90 MHz grade, added S1 to S6. Each finding below gives the failing case, its severity, the fix
-taken into the specification, and the testbench run or flow run that
-covers it. Run names are the testbench's plusargs (``+test=NAME``).
+90 MHz grade, added S1 to S6. The plan of releases 1.4 and 1.5, spare
+cells and a metal-only ECO, added M1 to M8. Fixes and checks marked
+planned belong to release 1.5 and have not been run. Each finding below
+gives the failing case, its severity, the fix taken into the
+specification, and the testbench run or flow run that covers it. Run names are the testbench's plusargs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +196,50 @@ covers it. Run names are the testbench's plusargs (``+test=NAME``).
    * - S5
      - The plan called the cause of the deeper 1.2 tree unnamed, and its 3.0 ns target is 1.0's tree plus one gate stage, with little margin.
      - minor
-     - The 1.2 tree is read level by level (runs/clock_tree.rst): one buffer family and balancing chains on the free branches set its depth. The 1.3 tree uses clock inverters and buffers and is trimmed after routing; where a target is missed, the record gives the cause and the best figure.
+     - The 1.2 tree is read level by level (runs/clock_tree.rst): one buffer family and balancing chains on the free branches set its depth. The 1.3 tree uses clock inverters and buffers. A trim of early leaf nets after routing was taken out before release 1.3, because on the final RTL it gave 0.595 ns of skew, so the closure ECO stage only upsizes the leaf drivers of clock pins over the slew limit. Where a target is missed, the record gives the cause and the best figure.
      - ``make clock-tree`` and ``make clock-report`` on the 1.2 and 1.3 layouts
    * - S6
      - A Booth and carry-save rewrite changes the product registers, so the equivalence proof where registers match does not cover it, and sign-off's rtl check already leaves 803 product bits to random cycles.
      - minor
      - Each rewritten arithmetic module is proved equal to its 1.2 expression as a module of its own, and each proof fails on a copy with one bit changed. No product was rewritten in the end; the three context modules are proved.
      - ``make formal-arithmetic`` (run by ``make formal``)
+   * - M1
+     - Spares created after global placement meet the scan stitch that runs again there. It traces every scan flip-flop's clock to a port, and a spare flip-flop's clock, tied low, reaches none, so the stage stops. With spares skipped by the stitch, its sweep deletes every spare buffer, inverter and delay cell, whose outputs drive nothing, or stops on one that is dont_touch.
+     - serious
+     - Spares are created at the end of the legalization stage, after the stitch, and the stitch and its sweep skip every name with the spare prefix.
+     - spare count by type after every stage from legalization to the final database and in the closure ECO stage
+   * - M2
+     - The grid covered only the elbow, but the bank wrappers' registers sit in the channels beside the SRAMs, up to about 1,000 um from it, so the spare report fails on the 1.4 layout. A 200 um pitch also leaves up to 141 um to the nearest grid point, and with half a group the distance passes 150 um.
+     - serious
+     - A 170 um grid over every square that holds logic, the bank channels and the AHB strip included, and further groups wherever logic or pins lie beyond 140 um (specification, Spare cells).
+     - the spare report on the 1.4 layout
+   * - M3
+     - The spare report fails where a spare pin is on a logic net, which an ECO does by design, and the groups that the ECO uses are no longer whole, so ``make signoff`` cannot pass on the 1.5 layout.
+     - serious
+     - The ECO writes a list of the spares that it used. The report allows their pins on logic nets, counts them as logic, and on a layout with a list reports distances without applying the distance bound.
+     - ``make spare-report-faults`` (fails on a copy with one unlisted spare pin moved onto a logic net, passes once the spare is listed); the spare report on the 1.4 layout, and on the 1.5 layout (planned)
+   * - M4
+     - The layout tool refuses to connect or disconnect a pin of a dont_touch cell, so the ECO stops at its first spare.
+     - minor
+     - Planned: the ECO clears dont_touch on each spare that it uses, and on its tie net, before rewiring it.
+     - the 1.5 ECO stage's run (planned)
+   * - M5
+     - A tie cell legalized beside some cells of its own group breaks the kit's npc.2 rule, which no metal change can mend once the base layers are made.
+     - minor
+     - The tie cell gets a site of placement padding on each side before every legalization.
+     - sign-off's DRC on the 1.4 layout
+   * - M6
+     - Rerouting the ECO's nets also moves neighbouring nets and clock trunks (release 1.1 rerouted 1,346 nets for 136 touched). The touched nets lie where ``hclk`` and ``clk_core`` enter on the south edge, ``ahb_addr[12]`` carries the worst hold (+0.093 ns at ff), and the latest ``clk_core`` sink has 22 ps to its target.
+     - minor
+     - Planned: hold, the clock report and the bank clocks are read again on sign-off's parasitics of the ECO layout, and where the router's moves cost them, the untouched nets are held as special wires while the touched ones are routed.
+     - sign-off's hold at ff and ``make clock-report`` on the 1.5 layout (planned)
+   * - M7
+     - An access to an address outside the register map while the core is in reset or initializing does not behave as before: release 1.4 answers ERROR after the core-reset wait, or waits and reads zero, while release 1.5 answers the two-cycle ERROR at once.
+     - minor
+     - Planned: release 1.5's interface specification, model and reset tests state the new answer.
+     - the patched testbench's reset runs with accesses to unnamed addresses (planned)
+   * - M8
+     - Every 1.3 target includes the ``clk_core`` skew target, which 1.3 missed at 0.410 ns, and four sign-off configurations of about 10 GB each do not run at once on a 48 GB machine.
+     - minor
+     - The skew target stays open with its figure measured again. The 1.5 closing run signs off the four configurations in pairs, in about two hours (planned).
+     - ``make clock-report`` on the 1.4 layout; the 1.5 closing run in pairs (planned)

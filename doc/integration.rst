@@ -211,6 +211,79 @@ spread plus the gate's own stage. The skew at ss, 0.410 ns, is over the
 project's 0.3 ns target (runs/clock_tree.rst). A chip that balances its
 tree to the block should use these figures.
 
+Spare cells
+-----------
+
+From release 1.4 the block carries groups of spare cells, so that a late
+fix can be made in the metal layers alone once the chip's base layers are
+made. Ports, pins, outline, supplies, macro places and grid stay those of
+release 1.3. The specification (Spare cells) gives the cells, the grid and
+the counts.
+
+Every group holds the same twelve cells in one row: an inverter, a 2x and
+an 8x buffer, a two-input NAND and NOR, a four-input NAND, an
+AND-OR-invert, a two-input multiplexer, an XOR, a delay cell, a scan
+flip-flop with reset and a tie cell. Every input is on the tie cell's
+low output and every output is open, so the flip-flop's clock is low and
+its reset asserted. The cells are fixed, and all but the flip-flop are
+dont_touch. They draw leakage only and change nothing at the ports.
+
+The groups stand wherever logic is placed:
+
+- in the elbow around the notch's inner corner, where the lanes, the
+  combiner, the error unit and the control gather;
+- on the inner legs, between the elbow and the two SRAM blocks;
+- in the channels between and beside the SRAMs, where the bank wrappers'
+  launch and capture registers sit;
+- in the strip by the AHB slave along the south edge;
+- beside the south-edge pins, toward which repair draws buffers.
+
+No group stands over an SRAM, and squares without logic get none.
+``make spare-report`` gives each group's place (groups.txt) and the
+nearest whole group of every logic cell (distances.txt). The hand-off netlists hold the spares as
+instances named ``spare_g<NNN>_<role>``, with open outputs and inputs on
+tie cells, and a chip-level check of unloaded outputs should accept them
+by that prefix.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+An ECO on the routed 1.4 database changes wires and vias only. Release 1.5
+is planned as the first change made this way. Its ECO stage:
+
+#. picks spares near the change from the report's groups and distances;
+#. clears dont_touch on each spare that it uses and on that group's tie
+   net, because the layout tool refuses to connect or disconnect a pin of
+   a dont_touch cell;
+#. takes the used pins off the tie net and joins them to the logic nets,
+   leaving the unused inputs of a used spare on the tie;
+#. cuts the wires of every net whose pins change and routes those nets
+   again;
+#. writes the used-spare list.
+
+No cell is added, removed, moved or resized, and no fill or decap cell
+changes. An antenna violation is fixed by routing (a jumper to a higher
+layer), because a diode is a base-layer cell. A hold or slew fix uses
+spares only, the delay cell and the buffers. A spare flip-flop that takes
+a state bit gets its domain's clock, reset and ``scan_en`` and is stitched
+into its domain's chain in metal. Once its clock leaves the tie net the
+scan checks count it as an ordinary scan flip-flop, so it must stand on a
+chain.
+
+The used-spare list is a text file with one spare instance name at the
+start of each line. The rest of the line is free text, ``#`` starts a
+comment, and blank lines are ignored::
+
+   # spares taken by the ECO
+   spare_g031_nand4   decode, first term
+   spare_g031_inv     decode, polarity
+
+The spare report reads the list on the ECO layout
+(``make spare-report SPARE_DATABASE=<database> USED_SPARES=<list>``). A
+listed spare may have pins on logic nets and counts as logic, every other
+spare must still be open or on its tie, and the distances are reported
+without the specification's bound, which applies to the base layout only.
+
 Hand-off views
 --------------
 

@@ -21,16 +21,18 @@ loaded registers to save power (Clock gating below). Release 1.2 is laid
 out again in the same outline, with the same pins, macro places and grid.
 Release 1.3 builds the same function for 90 MHz, with three sums of the
 context control rebuilt and the output queue's entries ungated (Speed
-grades below).
+grades below). Release 1.4 keeps the 1.3 RTL and adds groups of spare
+cells to the layout through the flow alone, so that a later fix can be
+made in the metal layers (Spare cells below).
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
 document gives the function, the numerics, the pipeline, the memories, the
-floorplan and the clocking. The algorithm, the accumulator sizing and the
-rounding rules follow the dissertation "Adaptive equalization in FPGA for
-WiMax channels", sections 2.4.1 (constant-modulus update), 4.3.1 (generic
-saturation level), 4.3.2 (symmetric rounding) and 5.2 (rounding effects,
-stalling and saturation). Its SUI channel tables (section 3.5.4) give the
+floorplan, the clocking and the spare cells. The algorithm, the
+accumulator sizing and the rounding rules follow the dissertation
+"Adaptive equalization in FPGA for WiMax channels", sections 2.4.1
+(constant-modulus update), 4.3.1 (generic saturation level), 4.3.2
+(symmetric rounding) and 5.2 (rounding effects, stalling and saturation). Its SUI channel tables (section 3.5.4) give the
 multipath profiles used as stimulus.
 
 Parameters and names
@@ -630,10 +632,13 @@ The ``clk_core`` tree is built from clock inverters and clock buffers of
 2x to 16x, because the tree builder keeps to one buffer family unless it
 is given a list, and that family's deeper stages made the 1.2 tree about
 1 ns later (runs/clock_tree.rst). After routing, the closure ECO stage
-gives each leaf net whose sinks arrive more than 0.25 ns before the latest
-sink at ss a weaker driver or a delay cell ahead of its driver, within the
-typical clock-pin slew, the port registers' offset from their interface's
-mean and a hold floor at ff, and adds hold cells where a trim costs hold.
+replaces the leaf driver of every clock sink whose pin slew at typical is
+over 140 ps with the strongest clock buffer (clkbuf_16), legalizes the
+resized cells alone and routes again. It makes no other change to the
+tree. A trim of the early leaf nets in that stage was taken
+out before release 1.3, because on the final RTL the routed skew at ss
+came out at 0.595 ns with it, against about 0.42 ns without
+(runs/clock_tree.rst).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -728,4 +733,198 @@ stage. The scan ports stand in the RTL with ``scan_out`` tied low. The
 chains are stitched by location after the first global placement, and
 taken apart and ordered again on the legal placement before the clock tree,
 in the shortest of serpentine orders over bands of 10 to 100 um. In
-``func`` mode ``scan_out`` carries no functional data.
+``func`` mode ``scan_out`` carries no functional data. The spare
+flip-flops stand on no chain (Spare cells below).
+
+Spare cells
+-----------
+
+From release 1.4 the layout carries groups of spare cells, so that a late
+functional fix can go into the metal layers while the base layers stay as
+they are. The RTL, the testbench and the limits are those of release 1.3.
+The flow creates the groups (flow/spares.tcl), so they are not in the
+synthesized netlist. How an ECO uses them is in the integration notes
+(Spare cells).
+
+Groups
+~~~~~~
+
+A group holds one of each cell below, enough for a small decode, a
+multiplexer, a comparison or a delay, and one bit of state. The cells
+stand in one row with the tie cell in the middle, and take 43.7 um of row
+with a site of padding on each side of the tie cell. A cell is named
+``spare_g<NNN>_<role>`` (``spare_g017_nand4``, for example) and the group's
+tie net ``spare_g<NNN>_low``. The list is in flow/spare_cells.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell (sky130_fd_sc_hd)
+     - per group
+     - use in an ECO
+   * - ``inv``
+     - inv_2
+     - 1
+     - polarity
+   * - ``buf``
+     - buf_2
+     - 1
+     - drive, splitting a load
+   * - ``buf_strong``
+     - buf_8
+     - 1
+     - long wires and large loads
+   * - ``nand2``
+     - nand2_2
+     - 1
+     - decode
+   * - ``nor2``
+     - nor2_2
+     - 1
+     - decode
+   * - ``nand4``
+     - nand4_1
+     - 1
+     - four-input decode
+   * - ``aoi``
+     - a21oi_2
+     - 1
+     - AND-OR select
+   * - ``mux``
+     - mux2_2
+     - 1
+     - select
+   * - ``xor``
+     - xor2_1
+     - 1
+     - compare
+   * - ``delay``
+     - dlygate4sd3_1
+     - 1
+     - hold repair
+   * - ``flop``
+     - sdfrtp_1
+     - 1
+     - a state bit with reset
+   * - ``tie``
+     - conb_1
+     - 1
+     - low level for the group's inputs
+
+The flip-flop is the scan flip-flop with asynchronous reset that the
+design's registers use, because full scan admits no other flip-flop. An
+ECO that takes it stitches it into its domain's chain in metal.
+
+Grid
+~~~~
+
+The groups follow the logic of the legal placement, which the flow reads
+by query. The core is divided into 170 um squares from its lower-left
+corner. Every square that holds at least ``SPARE_MIN_CELLS`` logic cells
+(10, flow/config.mk) gets a group at the free row span nearest its centre.
+Further groups are then added one at a time while a logic cell or a pin
+lies more than 140 um from every group. Each goes to the row span nearest
+the centre of the cells left out in the square that holds most of them.
+Pins count here because repair later draws buffers toward them. Logic
+cells are the standard cells other than tap, fill, decap and diode cells.
+A distance runs from a cell's centre to the far corner of a group, so that
+the whole group lies within it. No two groups stand in the same or
+adjacent rows within four sites of each other.
+
+The spare report's bound is 150 um (Spare report below). Every cell of a
+square lies within 170 / sqrt(2) = 120.2 um of the square's centre, and
+a group's far corner adds at most half the group's length (21.9 um).
+That gives 142.1 um and leaves about 8 um for the row grid and for
+legalization, where a 200 um pitch would give 163 um. The added groups
+are placed to 140 um, 10 um inside the bound, for the same reason. They
+cover squares below the threshold and squares whose nearest free row span
+lies far from their centre, such as those over an SRAM.
+
+The figures below are from a trial build of release 1.4 and stand until
+the closing run replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - trial build
+   * - groups on the grid
+     - 87
+   * - groups added for reach
+     - 18
+   * - groups
+     - 105
+   * - spare cells
+     - 1,260
+   * - share of the 37,742 synthesized cells
+     - 3.3%
+   * - nearest whole group on the final layout, worst
+     - 141.5 um
+   * - nearest whole group on the final layout, mean
+     - about 82 um
+
+Creation and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are created at the end of the placement legalization stage
+(flow/place_legalize.tcl), after the scan chains are stitched again on the
+legal cells. The stitch traces every scan flip-flop's clock to a port, and
+its sweep deletes buffers, inverters and delay cells that drive nothing,
+so a spare met by either would stop the stage or be lost. Both skip every
+instance whose name begins with ``spare_``, so that no later run of them
+takes a spare.
+
+Every input of a group is on its tie cell's ``LO`` output and every output
+is open. The groups are legalized with the rest of the placement and then
+fixed (placement status FIRM). The logic spares and the tie nets are
+dont_touch, so that repair leaves them as they are. The flip-flop is not,
+because the clock tree builder stops on a dont_touch flip-flop. Its
+``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are all on the tie net, so
+it is held in reset and stands in no clock tree and on no chain. The scan
+checks (the floorplan check and the scan shift simulation's chain reader)
+list it apart as a spare. A spare switches nothing and draws leakage only.
+The power by group (scripts/power_groups.py) gives the spare cells a row
+of their own.
+
+A tie cell legalized against some of its neighbours breaks the kit's
+npc.2 rule, and no metal change can mend that once the base layers are
+made. Every tie cell therefore gets one site of placement padding on each
+side before each legalization: in placement, in the clock tree stage, in
+the global routing stage (repair and antenna diodes), before the decap
+cells go in ahead of detailed routing, and in the closure ECO stage.
+
+Creation writes the count of spares by cell type into the flow's results
+(spares.txt). After every stage from legalization to the final database,
+and after both steps of the closure ECO stage, make compares the stage's
+database with that count and checks that every spare is still fixed
+(scripts/spare_count.tcl). Where either check fails, make deletes the
+stage's database and stops.
+
+Spare report
+~~~~~~~~~~~~
+
+``make spare-report`` reads a final database (by default the closure ECO
+stage's) and writes three tables: each group's cells, their places and
+whether the group is whole (groups.txt); each logic cell's distance to the
+far corner of its nearest whole group (distances.txt); and the net on
+every spare pin (pins.txt). A group is whole when it holds all twelve
+cells, none of them is used and none of its pins is on a logic net. A used
+spare is one named on the list that an ECO writes (``USED_SPARES``, format
+in the integration notes), and it counts as logic. The report fails when:
+
+- on a layout without a used-spare list, a logic cell lies more than
+  150 um from a whole group;
+- a spare pin is neither open nor on its group's tie net, and its spare is
+  not on the used-spare list;
+- the used-spare list names an instance that is not a spare of the layout;
+- a spare is not the cell of its role, or no group is whole.
+
+On a layout with a used-spare list (an ECO layout) the distances are
+reported but the bound is not applied, because the groups that the ECO
+used are no longer whole. ``make signoff`` runs the report.
+``make spare-report-faults`` runs it on two copies of the final database.
+The copy without the group nearest the centre of the logic must fail on
+distance. The copy with that group's NAND input moved from its tie onto
+the nearest logic net must fail on the pin, and must pass once that spare
+is on a used-spare list.
