@@ -109,9 +109,47 @@ dict for {group insts} $members {
 }
 close $channel
 
+# regions: beside an SRAM (its channels), the south strip, else the elbow or a leg by the notch's corner
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set notch_x 0
+set notch_y 0
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+proc region {x y} {
+  global macros notch_x notch_y dbu
+  foreach box $macros {
+    set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {hypot($dx, $dy) <= 70 * $dbu} {
+      return bank_channel
+    }
+  }
+  if {$y < 150 * $dbu} {
+    return south_strip
+  }
+  if {$y >= $notch_y} {
+    return west_leg
+  }
+  if {$x >= $notch_x} {
+    return south_leg
+  }
+  return elbow
+}
+
 # groups: cells, place and extent
 set channel [open $out/groups.txt w]
-puts $channel "group state x_um y_um width_um cells"
+puts $channel "group state region x_um y_um width_um cells"
 set whole_boxes {}
 foreach group [lsort -dictionary [dict keys $members]] {
   set insts [dict get $members $group]
@@ -134,7 +172,9 @@ foreach group [lsort -dictionary [dict keys $members]] {
   if {$state eq "whole"} {
     lappend whole_boxes [list $group $left $bottom $right $top]
   }
-  puts $channel [format "%s %s %.1f %.1f %.1f %s" $group $state [expr {($left + $right) / 2 / $dbu}] \
+  set place [region [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+  dict incr regions $place
+  puts $channel [format "%s %s %s %.1f %.1f %.1f %s" $group $state $place [expr {($left + $right) / 2 / $dbu}] \
     [expr {($bottom + $top) / 2 / $dbu}] [expr {($right - $left) / $dbu}] [join $cells " "]]
 }
 close $channel
@@ -197,6 +237,7 @@ foreach inst [$block getInsts] {
 close $channel
 
 set used_count [dict size $used]
+puts "spare_report: groups by region: [join [lmap {place count} $regions {string cat $place " " $count}] {, }]"
 puts [format "spare_report: %d groups (%d whole), %d spare cells, %d used" [dict size $members] [llength $whole_boxes] \
   $spares $used_count]
 puts [format "spare_report: %d logic cells, nearest whole group %.1f um on average, %.1f um at worst (%s)" \
