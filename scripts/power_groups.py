@@ -221,6 +221,7 @@ with open(table_path, "w") as table:
     for label, value in rows:
         table.write(f"| {label} | {value:.2f} |\n")
     table.write(f"| total | {total:.2f} |\n\n")
+    table.write(f"spare cells: {totals['spare'] * 1e6:.4f} uW, of which leakage {spare_leakage * 1e6:.4f} uW\n\n")
 
     table.write("| macro | clock edges per cycle |\n|---|---|\n")
     for name in sorted(macro_clock):
@@ -255,5 +256,6 @@ with open(detail_path, "w") as detail:
         detail.write(f"{name}\t{group['kind']}\t{group['bits']}\t{mean(group['load'])}\t{mean(group['change'])}\t"
                      f"{group['flop_w'] * 1e3:.4f}\t{group['hold_w'] * 1e3:.4f}\t{group['gate_w'] * 1e3:.4f}\n")
 
-print(f"power_groups: total {total:.2f} mW, {len(groups)} register groups, spare cells {totals['spare'] * 1e3:.3f} mW "
-      f"of which leakage {spare_leakage * 1e3:.3f} mW, table in {table_path}")
+# spares hold their inputs still, so their power is leakage of a few nW
+print(f"power_groups: total {total:.2f} mW, {len(groups)} register groups, {counts['spare']} spare cells "
+      f"{totals['spare'] * 1e6:.4f} uW of which leakage {spare_leakage * 1e6:.4f} uW, table in {table_path}")
