@@ -207,12 +207,12 @@ specification, and the testbench run or flow run that covers it. Run names are t
      - Spares created after global placement meet the scan stitch that runs again there. It traces every scan flip-flop's clock to a port, and a spare flip-flop's clock, tied low, reaches none, so the stage stops. With spares skipped by the stitch, its sweep deletes every spare buffer, inverter and delay cell, whose outputs drive nothing, or stops on one that is dont_touch.
      - serious
      - Spares are created at the end of the legalization stage, after the stitch, and the stitch and its sweep skip every name with the spare prefix.
-     - spare count by type after every stage from legalization to the final database and in the closure ECO stage
+     - spare count by type after every stage from legalization to the final database and in the closure ECO stage (1,260 at every stage of the 1845f50 closing run)
    * - M2
      - The grid covered only the elbow, but the bank wrappers' registers sit in the channels beside the SRAMs, up to about 1,000 um from it, so the spare report fails on the 1.4 layout. A 200 um pitch also leaves up to 141 um to the nearest grid point, and with half a group the distance passes 150 um.
      - serious
      - A 170 um grid over every square that holds logic, the bank channels and the AHB strip included, and further groups wherever logic or pins lie beyond 140 um (specification, Spare cells).
-     - the spare report on the 1.4 layout
+     - the spare report on the 1.4 layout (141.5 um at worst in the 1845f50 closing run)
    * - M3
      - The spare report fails where a spare pin is on a logic net, which an ECO does by design, and the groups that the ECO uses are no longer whole, so ``make signoff`` cannot pass on the 1.5 layout.
      - serious
@@ -227,7 +227,7 @@ specification, and the testbench run or flow run that covers it. Run names are t
      - A tie cell legalized beside some cells of its own group breaks the kit's npc.2 rule, which no metal change can mend once the base layers are made.
      - minor
      - The tie cell gets a site of placement padding on each side before every legalization.
-     - sign-off's DRC on the 1.4 layout
+     - sign-off's DRC on the 1.4 layout (clean in the 1845f50 closing run)
    * - M6
      - Rerouting the ECO's nets also moves neighbouring nets and clock trunks (release 1.1 rerouted 1,346 nets for 136 touched). The touched nets lie where ``hclk`` and ``clk_core`` enter on the south edge, ``ahb_addr[12]`` carries the worst hold (+0.093 ns at ff), and the latest ``clk_core`` sink has 22 ps to its target.
      - minor
@@ -242,4 +242,4 @@ specification, and the testbench run or flow run that covers it. Run names are t
      - Every 1.3 target includes the ``clk_core`` skew target, which 1.3 missed at 0.410 ns, and four sign-off configurations of about 10 GB each do not run at once on a 48 GB machine.
      - minor
      - The skew target stays open with its figure measured again. The 1.5 closing run signs off the four configurations in pairs, in about two hours (planned).
-     - ``make clock-report`` on the 1.4 layout; the 1.5 closing run in pairs (planned)
+     - ``make clock-report`` on the 1.4 layout (0.370 ns in the 1845f50 closing run); the 1.5 closing run in pairs (planned)

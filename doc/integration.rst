@@ -9,7 +9,7 @@ interface specification.
 Releases
 --------
 
-Four releases of the block exist. Release 1.1 added the TELEMETRY
+Five releases of the block exist. Release 1.1 added the TELEMETRY
 register (AHB address 16'h300C, two 16-bit counts of full-scale output
 symbols and of short blocks, cleared by software writing back what it
 read; the interface specification gives the fields and rules) as an ECO on
@@ -17,8 +17,10 @@ the routed 1.0 layout. Release 1.2 has the function of release 1.1, bit for
 bit, and draws less power: its SRAM macros and rarely loaded registers are
 clock-gated, and it is laid out again. Release 1.3 has the same function
 again and is built for a 90 MHz ``clk_core``; its one layout is signed off
-as two speed grades (Speed grades below). Ports, pins, pin order, outline,
-supplies, macro places and the grid are the same in all three, so a chip
+as two speed grades (Speed grades below). Release 1.4 is release 1.3 with
+groups of spare cells added to its layout for later metal-only ECOs (Spare
+cells below). Ports, pins, pin order, outline,
+supplies, macro places and the grid are the same in all of them, so a chip
 floorplan made for 1.0 takes every later release unchanged. In 1.0 the TELEMETRY
 address reads zero and ignores writes.
 
@@ -38,15 +40,18 @@ address reads zero and ignores writes.
      - ``make final`` at commit 7b89657
      - ``make handoff`` at commit 7b89657
    * - 1.3
+     - ``make final`` at commit 3161556
+     - ``make handoff`` at commit 3161556
+   * - 1.4
      - ``make final``
      - ``make handoff``, into build/handoff
 
-The figures below are those of release 1.3.
+The figures below are those of release 1.4.
 
 Speed grades
 ------------
 
-The release 1.3 layout is signed off as ``cma_eq`` with ``clk_core`` at
+The release 1.4 layout, as that of release 1.3, is signed off as ``cma_eq`` with ``clk_core`` at
 13.333 ns (75 MHz) and as ``cma_eq_90`` at 11.111 ns (90 MHz), each against
 its own configuration (signoff/cma_eq.toml, signoff/cma_eq_90.toml). A chip
 that runs ``clk_core`` at 75 MHz uses the first grade's figures and
@@ -111,11 +116,11 @@ therefore fall on those tracks, and no other chip met5 may cross the block
 over an SRAM. The static IR limit of 3% per rail is the block's share,
 measured with feed points at those crossings and 5 mW for each SRAM.
 
-On the workload run at tt the block draws 87.4 mW at 75 MHz, 45.0 mW of it
-the specification's allowance of 5 mW for each SRAM, and 104.8 mW at
+On the workload run at tt the block draws 86.6 mW at 75 MHz, 45.0 mW of it
+the specification's allowance of 5 mW for each SRAM, and 103.9 mW at
 90 MHz, 54.0 mW of it the allowance scaled with the clock to 6 mW for each
 SRAM (runs/power.rst). The four instances on the payload ASIC therefore
-draw about 350 mW at 75 MHz and 419 mW at 90 MHz. The figures have no
+draw about 347 mW at 75 MHz and 415 mW at 90 MHz. The figures have no
 glitch power, and their SRAM part rests on that allowance and the macros'
 typical-only Liberty. Static IR drop on that layout is 0.16% of the supply
 at 75 MHz and 0.19% at 90 MHz.
@@ -157,58 +162,59 @@ enable only selects data. Skew is the latest arrival less the earliest.
    * - ``clk_core``
      - ss_100C_1v60
      - 6545
-     - 2.568
-     - 2.978
-     - 0.410
-     - 0.220
+     - 2.621
+     - 2.991
+     - 0.370
+     - 0.227
    * - ``clk_core``
      - tt_025C_1v80
      - 6545
-     - 1.447
-     - 1.662
-     - 0.215
-     - 0.136
+     - 1.467
+     - 1.658
+     - 0.191
+     - 0.140
    * - ``clk_core``
      - ff_n40C_1v95
      - 6545
-     - 0.981
-     - 1.116
-     - 0.135
-     - 0.100
+     - 1.003
+     - 1.114
+     - 0.111
+     - 0.103
    * - ``hclk``
      - ss_100C_1v60
      - 141
-     - 0.753
-     - 0.764
-     - 0.011
-     - 0.122
+     - 0.769
+     - 0.791
+     - 0.022
+     - 0.123
    * - ``hclk``
      - tt_025C_1v80
      - 141
-     - 0.398
-     - 0.428
-     - 0.029
-     - 0.077
+     - 0.422
+     - 0.433
+     - 0.010
+     - 0.078
    * - ``hclk``
      - ff_n40C_1v95
      - 141
-     - 0.262
-     - 0.291
-     - 0.028
+     - 0.279
+     - 0.293
+     - 0.014
      - 0.058
 
 The SRAMs' unused second clock pins are tied off and not counted. The
 insertion delay does not depend on the grade. Sign-off's port skew, the
-spread of clock arrival over the registers on port paths, is 224 ps, within
+spread of clock arrival over the registers on port paths, is 145 ps, within
 its bound at both grades. With 5% derates the arrivals spread by a further
 5% either way.
 
-The release 1.3 tree is built from clock inverters and clock buffers and
-reaches its latest sink 1.03 ns earlier at ss than release 1.2's (3.555 to
-4.011 ns), and 0.34 ns later than release 1.0's (2.374 to 2.640 ns), which
-had fewer clock gates. The gated sinks arrive within the free sinks'
-spread plus the gate's own stage. The skew at ss, 0.410 ns, is over the
-project's 0.3 ns target (runs/clock_tree.rst). A chip that balances its
+The tree is built from clock inverters and clock buffers, as in release
+1.3 (2.568 to 2.978 ns at ss), and reaches its latest sink 1.02 ns earlier
+at ss than release 1.2's (3.555 to 4.011 ns), and 0.35 ns later than
+release 1.0's (2.374 to 2.640 ns), which had fewer clock gates. The gated
+sinks arrive within the free sinks' spread plus the gate's own stage. The
+skew at ss, 0.370 ns, is over the project's 0.3 ns target
+(runs/clock_tree.rst). A chip that balances its
 tree to the block should use these figures.
 
 Spare cells
@@ -287,10 +293,11 @@ without the specification's bound, which applies to the base layout only.
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the release 1.3 views
+``make handoff``, after ``make signoff``, writes the release 1.4 views
 from the final database into build/handoff and reads each one back with the
 tool that uses it (runs/handoff.rst). The views of releases 1.0 and 1.1 are
-built at commit c93cdd5, and those of release 1.2 at commit 7b89657
+built at commit c93cdd5, those of release 1.2 at commit 7b89657 and those
+of release 1.3 at commit 3161556
 (Releases above), with the same file names but for the functional
 constraints of the 90 MHz grade:
 

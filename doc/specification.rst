@@ -827,7 +827,9 @@ Further groups are then added one at a time while a logic cell or a pin
 lies more than 140 um from every group. Each goes to the row span nearest
 the centre of the cells left out in the square that holds most of them.
 Pins count here because repair later draws buffers toward them. Logic
-cells are the standard cells other than tap, fill, decap and diode cells.
+cells are the standard cells other than tap, fill, decap and diode cells,
+and on the final layout the report also leaves out cells whose outputs
+drive no net, such as the load inverters of the antenna repair.
 A distance runs from a cell's centre to the far corner of a group, so that
 the whole group lies within it. No two groups stand in the same or
 adjacent rows within four sites of each other.
@@ -841,14 +843,14 @@ are placed to 140 um, 10 um inside the bound, for the same reason. They
 cover squares below the threshold and squares whose nearest free row span
 lies far from their centre, such as those over an SRAM.
 
-The figures below are from a trial build of release 1.4 and stand until
-the closing run replaces them.
+The release 1.4 closing run (a clean ``make signoff`` of commit 1845f50)
+gave the figures below (runs/spares.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - trial build
+     - release 1.4
    * - groups on the grid
      - 87
    * - groups added for reach
@@ -862,7 +864,7 @@ the closing run replaces them.
    * - nearest whole group on the final layout, worst
      - 141.5 um
    * - nearest whole group on the final layout, mean
-     - about 82 um
+     - 82.3 um
 
 Creation and protection
 ~~~~~~~~~~~~~~~~~~~~~~~

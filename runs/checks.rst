@@ -159,3 +159,30 @@ row with its flag field replaced, on an endpoint whose clock it could not
 find, and on the closing run's folder given as timed at 11.111 ns. An
 endpoint renamed into a module that no stage names was counted under other
 with that module.
+
+Spare cells
+-----------
+
+``make spare-report-faults`` runs the spare report on two damaged copies of
+the final database in every ``make signoff``. In the release 1.4 closing
+run (commit 1845f50) it read, for the copy without group g051 and the copy
+with that group's NAND input moved onto a logic net::
+
+   spare_report: FAIL 300 logic cells lie beyond 150.0 um of a whole group, the furthest u_core.g_lane\[1\].u_lane.u_update.product_ii\[3\]$_DFF_P_ at 176.4 um
+   spare_report: FAIL spare_g051_nand2/A is on _11205_, which is neither its tie nor open, and spare_g051_nand2 is on no used-spare list
+
+The spare count check (scripts/spare_count.tcl), on the first copy of a
+trial build whose final database is byte-identical to the closing run's,
+stopped with exit 1::
+
+   spare_count: FAIL at group: sky130_fd_sc_hd__a21oi_2 104 (placed 105), ... sky130_fd_sc_hd__xor2_1 104 (placed 105)
+
+The scan chain trace (scripts/scan_chains.tcl) on a copy of that build's
+final netlist with one spare flip-flop's clock moved from its tie onto
+``clk_core`` counted it as a scan flip-flop on no chain, exit 1::
+
+   scan_chains: 1 of 6678 scan flops are on no chain, such as spare_g000_flop
+   SCAN FAIL: 1 fault in the chains of build/bad/spare_clocked.v
+
+The floorplan check's count of spare flip-flops was not run on a damaged
+copy.

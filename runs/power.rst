@@ -526,6 +526,81 @@ by a factor of 1.2, and the workload's energy is 35.4 uJ at both grades. In the 
 trial on the 1.2 RTL the figures were 87.74 and 105.16 mW
 (runs/speed.rst).
 
+Release 1.4
+-----------
+
+Release 1.4 adds 1,260 spare cells to the 1.3 design. ``make
+power-groups`` at commit cf87c6e on the two sign-off runs of the release
+1.4 closing run (a clean ``make signoff`` of commit 1845f50) gives, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.3, 75 MHz
+     - release 1.4, 75 MHz
+     - release 1.3, 90 MHz
+     - release 1.4, 90 MHz
+   * - SRAM allowance, 9 macros (specification; 6 mW a macro at 90 MHz)
+     - 45.00
+     - 45.00
+     - 54.00
+     - 54.00
+   * - SRAM clock pins
+     - 0.84
+     - 0.84
+     - 0.99
+     - 0.99
+   * - combinational cells
+     - 17.95
+     - 18.19
+     - 21.53
+     - 21.81
+   * - enable registers held by a multiplexer
+     - 2.73 (693)
+     - 2.73 (693)
+     - 3.23 (693)
+     - 3.23 (693)
+   * - registers behind clock gates
+     - 4.12 (4,326)
+     - 4.11 (4,326)
+     - 4.95 (4,326)
+     - 4.93 (4,326)
+   * - other flip-flops
+     - 7.78 (1,658)
+     - 7.79 (1,658)
+     - 9.33 (1,658)
+     - 9.34 (1,658)
+   * - clock buffers and inverters
+     - 8.65 (1,438)
+     - 7.62 (1,127)
+     - 10.35 (1,438)
+     - 9.11 (1,127)
+   * - clock gates
+     - 0.36 (135)
+     - 0.38 (135)
+     - 0.43 (135)
+     - 0.45 (135)
+   * - spare cells
+     -
+     - 0.00 (1,260)
+     -
+     - 0.00 (1,260)
+   * - total
+     - 87.44
+     - 86.65
+     - 104.81
+     - 103.85
+
+The spare cells draw 6.2 nW at both grades, all of it leakage, since their
+inputs are tied and nothing switches. The block draws 0.79 mW less at
+75 MHz and 0.96 mW less at 90 MHz than release 1.3. The saving is in the
+group of clock buffer and inverter cells, 311 fewer on the new placement
+(the group counts every cell of those types, also where repair used one
+on a data path), and the combinational cells cost 0.24 mW more. The
+change was not sought and was not traced further, so it is no design
+margin.
+
 Not done
 --------
 

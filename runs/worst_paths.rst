@@ -1,6 +1,84 @@
 Worst routed paths
 ==================
 
+Release 1.4
+-----------
+
+The worst paths of the release 1.4 closing run (``make signoff`` on a
+clean checkout of commit 1845f50), from sign-off's endpoint lists of the
+one layout at both grades (build/signoff-90 and build/signoff,
+``timing/MODE/CORNER/sta.tsv``, func at ss_100C_1v60, hold at
+ff_n40C_1v95).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``cma_eq_90`` (ns)
+     - ``cma_eq`` (ns)
+     - from
+     - to
+   * - setup, func
+     - +0.918
+     - +3.140
+     - ``sym_ready``
+     - ``u_core.u_output.g_entry[2].value[17]``
+   * - setup, func
+     - +0.964
+     - +3.186
+     - ``u_core.u_error.g_entry[0].value_i[2]``
+     - ``u_core.g_lane[2].u_lane.u_update.product_ii[19]``
+   * - setup, func
+     - +1.121
+     - +3.343
+     - ``u_core.g_lane[2].u_lane.fire_select[9]``
+     - ``u_core.g_lane[2].u_lane.u_filter.product_qq[23]``
+   * - setup, shift (recovery)
+     - +18.495
+     - +18.495
+     - ``core_rst_n``
+     - ``u_core.g_lane[3].u_lane.u_dither.state[10]``
+   * - hold, both modes
+     - +0.095
+     - +0.095
+     - ``ahb_addr[11]``
+     - ``u_ahb_slave.transfer_address[9]``
+   * - hold, both modes
+     - +0.097
+     - +0.097
+     - ``ahb_addr[12]``
+     - ``u_ahb_slave.transfer_address[10]``
+
+The leading path at 90 MHz is now the symbol output's ready input into
+entry 2 of the output queue. Its budget follows the tree: ``sym_ready``
+arrives 6.7 ns after the clock reaches the reference register of its
+interface (2.91 ns at ss), so 4.4 ns of the 11.111 ns period are left for
+the port buffer, the entry's load decision and the fan-out of that decision
+to the entry's 32 bits (an ``inv_8`` driving 25 loads and an ``inv_6``
+driving 20, then one ``a22o_1`` a bit). The logic takes 2.34 ns, the
+capture register's clock arrives 0.24 ns before the reference register's,
+and the uncertainty and setup time take 0.83 ns::
+
+   9.6096 ^ input external delay
+   11.3406 ^ _41001_/Y (sky130_fd_sc_hd__inv_8)          fanout 25
+   12.0298 v u_core.u_output.g_entry[2].value[17]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)
+   13.7779 ^ u_core.u_output.g_entry[2].value[17]$_DFFE_PP_/CLK
+   0.9182   slack (MET)
+
+The path of release 1.3 that led at 90 MHz, the lane's tap select into the
+filter product (+0.780 ns in 1.3), has +1.121 ns on this layout. Its cause
+is unchanged, and the RTL stays as it is. The select register
+``fire_select[9]`` is clocked at 2.903 ns and the product register at
+2.518 ns, so the path loses 0.385 ns to skew between launch and capture,
+of which 0.091 ns comes back as reconvergence credit. The select's
+fan-out of about 33 loads behind an ``inv_2``, an ``inv_8`` and a ``buf_8`` costs
+0.80 ns of clock-to-output and 0.73 ns of buffering before the first
+gate of the tap multiplexer, and the multiplexer, three full adders at 0.76
+to 1.14 ns and the product's carry network take the remaining 7.33 ns. The
+figures of this paragraph come from the project's own timing session on
+sign-off's ss parasitics with a 5% derate, which gives the same slack as
+sign-off's list, 1.120 ns.
+
 Release 1.3
 -----------
 
@@ -45,7 +123,7 @@ ss_100C_1v60, hold at ff_n40C_1v95). The grades differ only in the
      - a stager entry's scan input (``g_slot[4].value[2]``)
 
 The worst setup path is the lane filter's product stage: the tap select
-register drives 18 and then 11 loads through two buffers (about 0.8 ns),
+register drives 18 and then 11 loads (29) through two buffers (about 0.8 ns),
 the tap multiplexer and its select tree take 1.5 ns, and three full adders
 at 1.0 to 1.15 ns each and the carry network of the product take the
 rest, 9.18 ns from the clock pin to the D pin. The capture clock arrives
