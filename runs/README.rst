@@ -372,6 +372,42 @@ so every figure through them is an estimate.
      -
      -
      - handoff.rst
+   * - release 1.4: spare grid trials on the legal placement (any logic, 40 or 10 cells a square, pins for reach)
+     - detailed placement, two of them routed
+     - +0.855 at 90 MHz on the 103-group layout (sign-off's slack check)
+     - 0
+     - +0.094
+     -
+     -
+     -
+     - spares.rst
+   * - release 1.4 closing run, make signoff SIGNOFF_FLAGS=--record on a clean checkout of 1845f50
+     - SIGNOFF PASS at both grades (29 checks each), every project check and the spare report passed; power 86.65 and 103.85 mW
+     - +0.918 at 90 MHz, +3.140 at 75 MHz (sign-off)
+     - 0
+     - +0.095
+     -
+     - 0 (sign-off)
+     - 480,105 (sign-off)
+     - signoff.txt, spares.rst, worst_paths.rst
+   * - release 1.4, signoff --release of both grades on the layout of the 1845f50 closing run
+     - SIGNOFF PASS at both grades, nothing open (30 checks each, record within 2%)
+     - +0.918 at 90 MHz, +3.140 at 75 MHz (sign-off)
+     - 0
+     - +0.095
+     -
+     - 0 (sign-off)
+     - 480,105 (sign-off)
+     - release-1.4.txt
+   * - release 1.4 hand-off views, make handoff after the 1845f50 closing run
+     - views written with the spares, a functional SDC for each grade; read-back 60 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)
@@ -382,13 +418,15 @@ registers and the logic next to them.
 Sign-off counts 36,086 logic cells and 42,028 placed cells, taps, fill and
 decap left out, in the 1.0 closing run; the layout fills 57.5% of the
 L-shaped core with its 49,376 decap cells. In the release 1.2 closing run
-it counts 36,632 logic cells and 43,187 placed cells, and in the release
-1.3 closing run 37,470 logic cells and 44,261 placed cells.
+it counts 36,632 logic cells and 43,187 placed cells, in the release
+1.3 closing run 37,470 logic cells and 44,261 placed cells, and in the
+release 1.4 closing run 37,470 logic cells and 45,732 placed cells, the
+1,260 spare cells among the placed ones.
 
-layout.png shows the routed block of release 1.3 (make image-routed on the working build of commit e65d19f, whose final DEF is byte-identical to the closing run's)
+layout.png shows the routed block of release 1.4 (make image-routed on the final DEF of the 1845f50 closing run)
 with the supply grid and the signal wires hidden, the cell density coloured
 as in placed.png and the SRAMs solid; the rows of decap cells in the
-whitespace show as full. signoff.txt holds the lines of the release 1.3 closing run (e65d19f); those of release 1.2 are in it at commit 7b89657, and those of releases 1.0 and 1.1 at commit c93cdd5. The
+whitespace show as full. spares.png marks each spare group of that DEF in red (make image-spares), over the cell density in grey and the SRAMs in blue. signoff.txt holds the lines of the release 1.4 closing run (1845f50); those of release 1.3 are in it at commit 3161556, those of release 1.2 at commit 7b89657, and those of releases 1.0 and 1.1 at commit c93cdd5. The
 router marks every channelizer pin on the notch's inner edges as a short
 (31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

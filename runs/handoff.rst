@@ -14,6 +14,37 @@ miss (below); ``make -k handoff`` ran every other read-back, and they
 pass: 53 passed, 1 failed. Releases 1.0 and 1.1 ended in ``54 passed, 0
 failed`` (their views are built at commit c93cdd5).
 
+Release 1.4
+-----------
+
+Release 1.4 writes the same views as release 1.3, now with the 105 spare
+groups in the netlists, the abstract's obstructions and the GDS. ``make
+handoff`` after the release 1.4 closing run (clean checkout of commit
+1845f50, its database; 11 min 27 s, beside the two release runs) ended in
+``60 passed, 0 failed``. The netlist read-back found the database's 397,043
+instances and 47,242 nets, the spare cells among them. The SDC read-backs
+(slack on the netlist and the written SDC, with the router's reading of
+the source constraints in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup (ns)
+     - hold (ns)
+   * - ``cma_eq_func.sdc``
+     - +2.9921 (+2.9909)
+     - +0.4757 (+0.4761)
+   * - ``cma_eq_90_func.sdc``
+     - +0.7701 (+0.7689)
+     - +0.4757 (+0.4761)
+   * - ``cma_eq_shift.sdc``
+     - +18.3332 (+18.3345)
+     - +0.4757 (+0.4761)
+
+The timing models agree with the flat netlist within 0.0124 ns at ss,
+0.0045 ns at tt and 0.0016 ns at ff.
+
 Release 1.3
 -----------
 

@@ -11,36 +11,39 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-Release 1.3 of the block is signed off at both grades: one `make signoff`
-on a clean checkout of commit e65d19f rebuilt it from the RTL and ran the
-sign-off of both configurations, which each gave SIGNOFF PASS, and the
-project's own checks passed on the same layout (runs/signoff.txt). The
-table gives each target against that closing run; the bench figures come
-from its `test=workload` run.
+Release 1.4 of the block carries 105 groups of spare cells for metal-only
+ECOs and is signed off at both grades: one `make signoff` on a clean
+checkout of commit 1845f50 rebuilt it from the RTL and ran the sign-off of
+both configurations, which each gave SIGNOFF PASS, and the project's own
+checks passed on the same layout (runs/signoff.txt). The table gives each
+target against that closing run; the bench figures come from its
+`test=workload` run.
 
 | target | `cma_eq` (75 MHz) | `cma_eq_90` (90 MHz) |
 |---|---|---|
 | carrier rate, 128 carriers (`carrier_ksps`) | >= 128: 130.2 ksym/s | >= 153.6: 156.3 ksym/s |
 | latency, last sample to output (`latency_symbols`) | <= 3: 3.0 symbol periods | <= 3: 3.0 symbol periods |
-| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 87.44 mW | <= 108.0 mW (6 mW a macro): 104.81 mW |
-| setup at ss 1.60 V 100 C, func | 13.333 ns: +3.002 ns slack | 11.111 ns: +0.780 ns slack |
-| scan shift, both clocks | 50 ns: +19.16 ns slack | the same layout and figure |
-| hold at ff -40 C 1.95 V, both modes | >= 0: +0.093 ns | the same |
-| clock-pin slew at typical | <= 150 ps: 104 ps | the same |
-| port registers' clock skew | sign-off's limit: 224 ps | the same |
-| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.978 ns | the same |
-| clk_core skew at ss (project target) | <= 0.3 ns: 0.410 ns, missed | the same |
+| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 86.65 mW | <= 108.0 mW (6 mW a macro): 103.85 mW |
+| setup at ss 1.60 V 100 C, func | 13.333 ns: +3.140 ns slack | 11.111 ns: +0.918 ns slack |
+| scan shift, both clocks | 50 ns: +18.49 ns slack | the same layout and figure |
+| hold at ff -40 C 1.95 V, both modes | >= 0: +0.095 ns | the same |
+| clock-pin slew at typical | <= 150 ps: 120 ps | the same |
+| port registers' clock skew | sign-off's limit: 145 ps | the same |
+| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.991 ns | the same |
+| clk_core skew at ss (project target) | <= 0.3 ns: 0.370 ns, missed | the same |
+| spare cells (project target) | 80 to 105 groups, every logic cell within 150 um of a whole group: 105 groups of 12 cells, 141.5 um at worst | the same |
 | die area (outline goal) | <= 6,560,600 um2: 6,560,567 um2 | the same |
-| cells | <= 80,000: 37,742 synthesized | the same |
+| cells | <= 80,000: 37,742 synthesized, 1,260 spare | the same |
 | static IR drop per rail | <= 3%: 0.16% | <= 3%: 0.19% |
 | DRC, LVS, antennas | clean: clean | the same |
 | 512x32 macro instances | none: none in the final netlist and DEF | the same |
-| scan chains | 9, full scan: 9 chains, 6,677 flops | the same |
+| scan chains | 9, full scan: 9 chains, 6,677 flops, 105 spare flops off the chains | the same |
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates, and so does the power, which takes the macros from Liberty and
 the specification's allowance. The clock figures are the project's clock
-report on sign-off's parasitics.
+report on sign-off's parasitics. runs/spares.png marks the spare groups on
+the routed layout.
 
 ## Releases
 
@@ -48,10 +51,12 @@ Releases 1.0 and 1.1 are rebuilt from commit c93cdd5, at which
 `make signoff` builds and signs off both (release 1.0's database with
 `make final`, release 1.1's ECO database with `make telemetry`), and
 `make handoff` and `make handoff HANDOFF_RELEASE=1.0` write their views.
-Release 1.2 is rebuilt from commit 7b89657:
+Release 1.2 is rebuilt from commit 7b89657, and release 1.3 from commit
+3161556:
 
     git checkout c93cdd5 && make signoff && make handoff
     git checkout 7b89657 && make signoff && make handoff
+    git checkout 3161556 && make signoff && make handoff
 
 Release 1.0 is the layout that one `make signoff` on a clean checkout of
 commit 26abde4 built and signed off; `signoff run --release` on it passed
@@ -85,25 +90,52 @@ open (runs/release-1.3.txt); release 1.3 is that layout. `make handoff`
 writes its views, with a functional SDC for each grade, and reads each
 back: 60 passed, 0 failed (runs/handoff.rst).
 
+Release 1.4 keeps the RTL, testbench, outline, pins, macro places, grid,
+scan plan and both grades of release 1.3, and adds spare cells through the
+flow alone, so that a later functional fix can be made in the metal layers
+(specification and integration notes, Spare cells). At the end of the
+placement legalization stage, after the scan chains are stitched again,
+flow/spares.tcl places a group of twelve cells at the free row span nearest
+the centre of each 170 um square that holds ten or more logic cells, and
+adds groups wherever logic or a pin lies more than 140 um from one: 105
+groups, 1,260 cells, 3.3% of the synthesized cells (runs/spares.rst). Their
+inputs are tied, their outputs open, and they are fixed; the logic spares
+are dont_touch. The flow stops where the spare count by type changes, and
+`make spare-report`, run by `make signoff`, fails where a logic cell lies
+more than 150 um from a whole group or a spare pin is on a net that no
+used-spare list allows. In the closing run (a clean checkout of commit
+1845f50) both configurations gave SIGNOFF PASS, and every project check,
+the spare report and its faulty copies included, passed on the same layout
+(runs/signoff.txt). `signoff run --release` of both configurations on that
+layout passed too, 30 checks each with nothing open (runs/release-1.4.txt);
+release 1.4 is that layout. `make
+handoff` writes its views and reads each back: 60 passed, 0 failed (runs/handoff.rst).
+
 ## Status
 
-Closed: both grades sign off from a clean checkout of commit e65d19f;
-power meets both goals (87.44 mW at 75 MHz, 104.81 mW at 90 MHz); the
-latest clk_core sink is 2.978 ns at ss against 4.01 ns in 1.2; each
-rebuilt context sum is proved equal to its 1.2 expression, and each proof
-fails on a copy with one bit changed (review case S6); the output queue's
-port-dependent enables are multiplexers (S3); the scan ports have a fixed
-5.333 ns in func mode at both grades (S4); the hand-off views include a
-functional SDC for each grade, and the read-back of the shift SDC passes
-on this layout.
+Closed: both grades sign off from a clean checkout of commit 1845f50,
+the 1.4 layout with 105 spare groups, and every target that release 1.3
+met holds again: setup +3.140 ns at 75 MHz and +0.918 ns at 90 MHz, shift
++18.49 ns, hold +0.095 ns at ff, port skew 145 ps, clock-pin slew 120 ps,
+IR drop 0.16% and 0.19%, the latest clk_core sink 2.991 ns at ss, and
+power 86.65 and 103.85 mW. The spare report passes on that layout (every
+logic cell within 141.5 um of a whole group) and fails on its two faulty
+copies; the spare count by type held from legalization to the final
+database; the scan checks list the 105 spare flip-flops off the chains.
 
 Open:
-- clk_core skew at ss is 0.410 ns against the project's 0.3 ns target.
-  Three attempts missed it: clock inverters and buffers (0.425 ns), the
-  tree builder's skew bound (0.373 ns, with a later latest sink) and a
-  trim of early leaf nets in the closure ECO stage (0.276 ns on an earlier
-  netlist, 0.595 ns on the final one, so it was taken out). Routing adds
-  0.17 to 0.19 ns to every tree the tree stage builds (runs/clock_tree.rst).
+- clk_core skew at ss is 0.370 ns against the project's 0.3 ns target
+  (0.410 ns in release 1.3). Three attempts in release 1.3 missed it:
+  clock inverters and buffers (0.425 ns), the tree builder's skew bound
+  (0.373 ns, with a later latest sink) and a trim of early leaf nets in
+  the closure ECO stage (0.276 ns on an earlier netlist, 0.595 ns on the
+  final one, so it was taken out). Routing adds 0.17 to 0.19 ns to every
+  tree the tree stage builds (runs/clock_tree.rst). Release 1.4 did not
+  try again.
+- The latest clk_core sink meets its 3.0 ns target by 9 ps.
+- No spare has been used yet, so the metal-only ECO procedure of the
+  integration notes is unproven until release 1.5. The spare report
+  measures straight-line distance and knows nothing of routing blockages.
 - The Booth and carry-save form of the lane arithmetic was built, proved
   and placed, and did not place faster, so the lanes, the error multiply
   and the combiner keep their 1.2 form (runs/speed.rst).
@@ -139,11 +171,11 @@ bounding box of 2571.40 x 2551.36 um (6.56 mm2) and an L-shaped core of
 
 ## Documents
 
-- [Specification](doc/specification.rst): function, numerics, pipeline, memories, floorplan, clocking, speed grades
+- [Specification](doc/specification.rst): function, numerics, pipeline, memories, floorplan, clocking, speed grades, spare cells
 - [Interface](doc/interface.rst): ports, port budgets of each grade, registers and the outcome of every access that meets the datapath
 - [Design review](doc/design_review.rst)
 - [Testbench](doc/testbench.rst): runs, checks and the surviving mutants
-- [Integration notes](doc/integration.rst): outline, pins, power, clocks, speed grades and the hand-off views
+- [Integration notes](doc/integration.rst): outline, pins, power, clocks, speed grades, spare cells and metal-only ECOs, and the hand-off views
 - [Tap store on eight banks](doc/rebanking.rst)
 - [Runs](runs/README.rst)
 - [Tools](tools/README.rst): which tool runs each step
@@ -164,16 +196,18 @@ global placement with its own failure checks, the equivalence proof of
 that netlist against the RTL, `signoff run --early` on the placed design
 for both grades, the floorplan and scan target check, the four-state
 start-up check, the property proofs of the TELEMETRY counters and the
-macro clock gates and the module proofs of the context sums (10 min 26 s
-on a clean clone of commit 10341c1 with an empty HOME, "7 passed").
+macro clock gates and the module proofs of the context sums (18 min 27 s
+on a clean clone of commit 1845f50 with an empty HOME, beside the two
+sign-off runs of the release 1.4 closing run, "7 passed").
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage, runs the whole sign-off of both grades side by
 side, and then the scan shift simulation, the start-up check, the
 floorplan check, the withdrawn-macro check, the clock report (insertion
 delay and skew for each clock, corner and mode), the SRAM banks' clock
 arrivals, the equivalence proof, the property and module proofs and the
-power table by group for each grade. After it, `make handoff` writes the
+power table by group for each grade, the spare report and the spare
+report on its two faulty copies. After it, `make handoff` writes the
 hand-off views into build/handoff and reads each back. Only SIGNOFF PASS
 counts as signed off; open items would stand in signoff/pending, which
-release 1.3 does not have. The block is one flat level, so no flat timing
+release 1.4 does not have. The block is one flat level, so no flat timing
 across levels is needed.
