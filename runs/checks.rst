@@ -184,5 +184,10 @@ final netlist with one spare flip-flop's clock moved from its tie onto
    scan_chains: 1 of 6678 scan flops are on no chain, such as spare_g000_flop
    SCAN FAIL: 1 fault in the chains of build/bad/spare_clocked.v
 
-The floorplan check's count of spare flip-flops was not run on a damaged
-copy.
+The floorplan check (scripts/check_floorplan.tcl) on a copy of that
+build's final database with the same flip-flop's clock pin moved onto a
+leaf net of the ``clk_core`` tree counted it among the scan flip-flops,
+exit 1::
+
+   chain spares: 104 spare flops with their clock tied low, on no chain
+   FAIL: 6677 of 6678 scan flops are on a chain
