@@ -196,9 +196,9 @@ global placement with its own failure checks, the equivalence proof of
 that netlist against the RTL, `signoff run --early` on the placed design
 for both grades, the floorplan and scan target check, the four-state
 start-up check, the property proofs of the TELEMETRY counters and the
-macro clock gates and the module proofs of the context sums (18 min 27 s
-on a clean clone of commit 1845f50 with an empty HOME, beside the two
-sign-off runs of the release 1.4 closing run, "7 passed").
+macro clock gates and the module proofs of the context sums (9 min 42 s
+on a clean clone of the release 1.4 commit 135e0c2 with an empty HOME,
+"7 passed").
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage, runs the whole sign-off of both grades side by
 side, and then the scan shift simulation, the start-up check, the
