@@ -7,6 +7,7 @@ SIMULATE = poppy sim --threads 2 -f $(1) --top $(2) --seed $(3) $(4)
 SIM_DIR ?= build/sim
 DESIGN_JSON ?= design.json
 SIM_SEED ?= 1
+SIM_PERIOD ?= 13.333
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 SIM_FILES := tb/cma_model_pkg.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   tb/models/sky130_fd_sc_hd__sdlclkp_2.v $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') \
@@ -20,7 +21,7 @@ sim:
 	@printf '%s\n' +incdir+tests/cases $(SIM_FILES) > $(SIM_DIR)/files.f
 	@status=0; for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/$$run.log; \
-	  $(call SIMULATE,$(SIM_DIR)/files.f,cma_eq_tb,$(SIM_SEED),$$(echo $$run | tr , ' ') +period_ns=13.333) > $$log 2>&1; code=$$?; \
+	  $(call SIMULATE,$(SIM_DIR)/files.f,cma_eq_tb,$(SIM_SEED),$$(echo $$run | tr , ' ') +period_ns=$(SIM_PERIOD)) > $$log 2>&1; code=$$?; \
 	  last=$$(grep -v '^$$' $$log | tail -n 1); \
 	  if [ $$code -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$last" != "BENCH PASS" ]; then \
 	    echo "FAIL $$run ($$log)"; status=1; else echo "pass $$run"; fi; \

@@ -24,5 +24,8 @@ equivalence: $(EQUIVALENCE_DATABASE) $(EQUIVALENCE_SYNTH)/$(TOP).v
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQUIVALENCE)/job.yaml
 	cd $$(realpath $(EQUIVALENCE)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+# true where an equivalence run ended with a proof that the two designs differ
+EQUIVALENCE_REFUTED = grep -q "Verdict: NOT-EQUIVALENT" $(1)/run.log
+
 # synthesis summary lines
 SYNTH_SUMMARY = grep -E "FLOW-040|^cells|^area|^worst"
