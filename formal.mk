@@ -1,6 +1,7 @@
 # property proofs of the telemetry counters on the context control and of the clock of an SRAM bank's macro,
 # and of copies with a known fault
 FORMAL := $(BUILD)/formal
+FORMAL_RTL ?= rtl
 FORMAL_FILES := formal/telemetry.sby formal/telemetry_check.sv formal/clock_toggle.v formal/sky130_fd_sc_hd__sdlclkp_2.sv
 FORMAL_FAULTS := reversed_full_scale reversed_short unsaturated_short
 FORMAL_COVERS = $(shell grep -c ': cover' formal/telemetry_check.sv)
@@ -35,9 +36,9 @@ FORMAL_FAILS_gated_select := macro_pulse
 
 define formal_fault
 	@mkdir -p $(FORMAL)/$(1)
-	@cp $(2) rtl/clock_gate.sv $(FORMAL)/$(1)/
-	sed $(FORMAL_EDIT_$(1)) rtl/$(3).sv > $(FORMAL)/$(1)/$(3).sv
-	@test "$$(diff rtl/$(3).sv $(FORMAL)/$(1)/$(3).sv | grep -c '^>')" = $(FORMAL_LINES_$(1)) \
+	@cp $(2) $(FORMAL_RTL)/clock_gate.sv $(FORMAL)/$(1)/
+	sed $(FORMAL_EDIT_$(1)) $(FORMAL_RTL)/$(3).sv > $(FORMAL)/$(1)/$(3).sv
+	@test "$$(diff $(FORMAL_RTL)/$(3).sv $(FORMAL)/$(1)/$(3).sv | grep -c '^>')" = $(FORMAL_LINES_$(1)) \
 	  || { echo "formal: $(1) changes other than $(FORMAL_LINES_$(1)) lines"; exit 1; }
 
 endef
@@ -48,8 +49,8 @@ endef
 formal:
 	@rm -rf $(FORMAL)
 	@mkdir -p $(FORMAL)/rtl
-	@cp $(FORMAL_FILES) rtl/clock_gate.sv rtl/context_control.sv $(FORMAL)/rtl/
-	@cp $(MACRO_CLOCK_FILES) rtl/sram_bank.sv $(FORMAL)/rtl/
+	@cp $(FORMAL_FILES) $(FORMAL_RTL)/clock_gate.sv $(FORMAL_RTL)/context_control.sv $(FORMAL)/rtl/
+	@cp $(MACRO_CLOCK_FILES) $(FORMAL_RTL)/sram_bank.sv $(FORMAL)/rtl/
 	$(foreach fault,$(FORMAL_FAULTS),$(call formal_fault,$(fault),$(FORMAL_FILES),context_control))
 	$(foreach fault,$(MACRO_CLOCK_FAULTS),$(call formal_fault,$(fault),$(MACRO_CLOCK_FILES),sram_bank))
 	@status=0; \
@@ -98,7 +99,7 @@ formal:
 	exit $$status
 
 # the context control's property proofs read its sum modules too
-FORMAL_FILES += rtl/prefix_adder.sv rtl/context_sum.sv rtl/context_power.sv
+FORMAL_FILES += $(FORMAL_RTL)/prefix_adder.sv $(FORMAL_RTL)/context_sum.sv $(FORMAL_RTL)/context_power.sv
 
 # module proofs of the rewritten sums against their release 1.2 expressions, by a miter in Yosys and
 # ABC's combinational equivalence check; each is run again on a copy of the new module with one bit
@@ -109,19 +110,19 @@ ARITHMETIC_PROOFS := context_power context_sum error_magnitude
 # reference and new top, parameters, sources, the module that the faulty copy replaces and its change
 ARITHMETIC_TOPS_context_power := reference_context_power context_power
 ARITHMETIC_PARAMETERS_context_power :=
-ARITHMETIC_FILES_context_power := formal/reference_context_power.sv rtl/prefix_adder.sv
+ARITHMETIC_FILES_context_power := formal/reference_context_power.sv $(FORMAL_RTL)/prefix_adder.sv
 ARITHMETIC_MODULE_context_power := context_power
 ARITHMETIC_EDIT_context_power := -e "s/.carry_in (1'b1)/.carry_in (1'b0)/"
 
 ARITHMETIC_TOPS_context_sum := reference_context_sum context_sum
 ARITHMETIC_PARAMETERS_context_sum :=
-ARITHMETIC_FILES_context_sum := formal/reference_context_sum.sv rtl/prefix_adder.sv
+ARITHMETIC_FILES_context_sum := formal/reference_context_sum.sv $(FORMAL_RTL)/prefix_adder.sv
 ARITHMETIC_MODULE_context_sum := context_sum
 ARITHMETIC_EDIT_context_sum := -e "s/.carry_in (1'b0)/.carry_in (1'b1)/"
 
 ARITHMETIC_TOPS_error_magnitude := reference_error_magnitude zero_flag_magnitude
 ARITHMETIC_PARAMETERS_error_magnitude :=
-ARITHMETIC_FILES_error_magnitude := formal/reference_error_magnitude.sv formal/zero_flag_magnitude.sv rtl/prefix_adder.sv
+ARITHMETIC_FILES_error_magnitude := formal/reference_error_magnitude.sv formal/zero_flag_magnitude.sv $(FORMAL_RTL)/prefix_adder.sv
 ARITHMETIC_MODULE_error_magnitude := error_magnitude
 ARITHMETIC_EDIT_error_magnitude := -e "s/dispersion\[24\] \&\& low_zero/dispersion[16] \&\& low_zero/"
 
@@ -139,8 +140,8 @@ endef
 # arithmetic_fault(proof): the copy of the new module with one bit changed
 define arithmetic_fault
 	@mkdir -p $(ARITHMETIC)/$(1)/fault
-	sed $(ARITHMETIC_EDIT_$(1)) rtl/$(ARITHMETIC_MODULE_$(1)).sv > $(ARITHMETIC)/$(1)/fault/$(ARITHMETIC_MODULE_$(1)).sv
-	@test "$$(diff rtl/$(ARITHMETIC_MODULE_$(1)).sv $(ARITHMETIC)/$(1)/fault/$(ARITHMETIC_MODULE_$(1)).sv | grep -c '^>')" = 1 \
+	sed $(ARITHMETIC_EDIT_$(1)) $(FORMAL_RTL)/$(ARITHMETIC_MODULE_$(1)).sv > $(ARITHMETIC)/$(1)/fault/$(ARITHMETIC_MODULE_$(1)).sv
+	@test "$$(diff $(FORMAL_RTL)/$(ARITHMETIC_MODULE_$(1)).sv $(ARITHMETIC)/$(1)/fault/$(ARITHMETIC_MODULE_$(1)).sv | grep -c '^>')" = 1 \
 	  || { echo "formal-arithmetic: the $(1) fault changes other than one line"; exit 1; }
 
 endef
@@ -151,7 +152,7 @@ formal: formal-arithmetic
 formal-arithmetic:
 	@rm -rf $(ARITHMETIC)
 	$(foreach proof,$(ARITHMETIC_PROOFS),$(call arithmetic_fault,$(proof)))
-	$(foreach proof,$(ARITHMETIC_PROOFS),$(call arithmetic_run,$(proof),$(ARITHMETIC)/$(proof)/rtl,rtl/$(ARITHMETIC_MODULE_$(proof)).sv))
+	$(foreach proof,$(ARITHMETIC_PROOFS),$(call arithmetic_run,$(proof),$(ARITHMETIC)/$(proof)/rtl,$(FORMAL_RTL)/$(ARITHMETIC_MODULE_$(proof)).sv))
 	$(foreach proof,$(ARITHMETIC_PROOFS),$(call arithmetic_run,$(proof),$(ARITHMETIC)/$(proof)/fault,$(ARITHMETIC)/$(proof)/fault/$(ARITHMETIC_MODULE_$(proof)).sv))
 	@status=0; \
 	for proof in $(ARITHMETIC_PROOFS); do \
