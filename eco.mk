@@ -151,6 +151,13 @@ eco-nets: $(FLOW)/final.def $(METAL_VIEWS)/final.def
 	$(PYTHON) scripts/eco_nets.py $(FLOW)/final.def $(METAL_WORK)/moved_wire.def $(METAL_WORK)/nets.txt $(METAL_WORK)/moved_wire.md \
 	  && { echo "eco-nets: FAIL, the copy with an untouched net's wire moved passes"; exit 1; } || true
 
+# each used spare's place and the logic cells that it joins, for the eco record
+.PHONY: eco-spares
+eco-spares: $(METAL)/6_final.odb
+	DATABASE=$< USED_SPARES=$(METAL_WORK)/used_spares.txt REPORT=$(METAL_WORK)/spares.md $(PNR) scripts/eco_spare_table.tcl \
+	  > $(METAL_WORK)/spares.log 2>&1 || (tail -5 $(METAL_WORK)/spares.log; exit 1)
+	cat $(METAL_WORK)/spares.md
+
 # the spare report on the eco layout with the used-spare list, and again with the list emptied, which must fail
 .PHONY: spare-report-1.5
 spare-report-1.5: $(METAL)/6_final.odb
@@ -192,6 +199,7 @@ signoff-1.5: $(METAL_VIEWS)/final.def $(METAL_VIEWS)/final.gds $(METAL_VIEWS)/6_
 	  POWER_LIMITS=signoff/$(GRADE_FAST).limits.toml || status=1; \
 	$(MAKE) --no-print-directory spare-report-1.5 || status=1; \
 	$(MAKE) --no-print-directory eco-nets || status=1; \
+	$(MAKE) --no-print-directory eco-spares || status=1; \
 	$(MAKE) --no-print-directory mask-list || status=1; \
 	$(MAKE) --no-print-directory mask-list-fault || status=1; \
 	exit $$status
