@@ -9,7 +9,7 @@ interface specification.
 Releases
 --------
 
-Five releases of the block exist. Release 1.1 added the TELEMETRY
+Six releases of the block exist. Release 1.1 added the TELEMETRY
 register (AHB address 16'h300C, two 16-bit counts of full-scale output
 symbols and of short blocks, cleared by software writing back what it
 read; the interface specification gives the fields and rules) as an ECO on
@@ -19,7 +19,9 @@ clock-gated, and it is laid out again. Release 1.3 has the same function
 again and is built for a 90 MHz ``clk_core``; its one layout is signed off
 as two speed grades (Speed grades below). Release 1.4 is release 1.3 with
 groups of spare cells added to its layout for later metal-only ECOs (Spare
-cells below). Ports, pins, pin order, outline,
+cells below). Release 1.5 answers ERROR at the addresses that the register
+map does not name, made with nine of those spares as a metal-only ECO on
+the routed 1.4 layout (Metal-only ECO below). Ports, pins, pin order, outline,
 supplies, macro places and the grid are the same in all of them, so a chip
 floorplan made for 1.0 takes every later release unchanged. In 1.0 the TELEMETRY
 address reads zero and ignores writes.
@@ -44,9 +46,13 @@ address reads zero and ignores writes.
      - ``make handoff`` at commit 3161556
    * - 1.4
      - ``make final``
+     - ``make handoff HANDOFF_RELEASE=1.4``, into build/handoff-1.4
+   * - 1.5
+     - ``make metal`` (the ECO stage on the 1.4 database)
      - ``make handoff``, into build/handoff
 
-The figures below are those of release 1.4.
+The figures below are those of release 1.4, and release 1.5 keeps them but
+where the Metal-only ECO section gives its own.
 
 Speed grades
 ------------
@@ -255,34 +261,42 @@ Metal-only ECO
 ~~~~~~~~~~~~~~
 
 An ECO on the routed 1.4 database changes wires and vias only. Release 1.5
-is planned as the first change made this way. Its ECO stage:
+is the first change made this way (specification, Metal-only ECO). Its
+stage (``make metal``):
 
-#. picks spares near the change from the report's groups and distances;
+#. picks the groups nearest the logic that the change joins, by query;
 #. clears dont_touch on each spare that it uses and on that group's tie
    net, because the layout tool refuses to connect or disconnect a pin of
    a dont_touch cell;
 #. takes the used pins off the tie net and joins them to the logic nets,
    leaving the unused inputs of a used spare on the tie;
-#. cuts the wires of every net whose pins change and routes those nets
-   again;
-#. writes the used-spare list.
+#. cuts the wires of every net whose pins change, and routes those nets
+   and the new ones in a scratch session in which every other net is held
+   as special wires, so that no other wire moves;
+#. writes the used-spare list and the list of touched and new nets.
 
 No cell is added, removed, moved or resized, and no fill or decap cell
-changes. An antenna violation is fixed by routing (a jumper to a higher
-layer), because a diode is a base-layer cell. A hold or slew fix uses
-spares only, the delay cell and the buffers. A spare flip-flop that takes
-a state bit gets its domain's clock, reset and ``scan_en`` and is stitched
-into its domain's chain in metal. Once its clock leaves the tie net the
-scan checks count it as an ordinary scan flip-flop, so it must stand on a
-chain.
+changes. An antenna violation is fixed by routing (a metal bridge),
+because a diode is a base-layer cell. A hold or slew fix uses spares only,
+the delay cell and the buffers. A spare flip-flop that takes a state bit
+gets its domain's clock, reset and ``scan_en`` and is stitched into its
+domain's chain in metal. Once its clock leaves the tie net the scan checks
+count it as an ordinary scan flip-flop, so it must stand on a chain.
 
 The used-spare list is a text file with one spare instance name at the
 start of each line. The rest of the line is free text, ``#`` starts a
-comment, and blank lines are ignored::
+comment, and blank lines are ignored. Release 1.5 wrote::
 
-   # spares taken by the ECO
-   spare_g031_nand4   decode, first term
-   spare_g031_inv     decode, polarity
+   # spares that the release 1.5 decode uses: instance, master, output net
+   spare_g092_mux sky130_fd_sc_hd__mux2_2 eco_well_formed_named
+   spare_g092_nand2 sky130_fd_sc_hd__nand2_2 eco_named
+   spare_g092_nor2 sky130_fd_sc_hd__nor2_2 eco_zero_11_10
+   spare_g092_aoi sky130_fd_sc_hd__a21oi_2 eco_zero_7_6
+   spare_g026_inv sky130_fd_sc_hd__inv_2 eco_any_11_10
+   spare_g026_nand4 sky130_fd_sc_hd__nand4_1 eco_any_11_4
+   spare_g026_mux sky130_fd_sc_hd__mux2_2 eco_page_unnamed
+   spare_g026_nor2 sky130_fd_sc_hd__nor2_2 eco_zero_9_8
+   spare_g026_aoi sky130_fd_sc_hd__a21oi_2 eco_zero_5_4
 
 The spare report reads the list on the ECO layout
 (``make spare-report SPARE_DATABASE=<database> USED_SPARES=<list>``). A
@@ -290,11 +304,108 @@ listed spare may have pins on logic nets and counts as logic, every other
 spare must still be open or on its tie, and the distances are reported
 without the specification's bound, which applies to the base layout only.
 
+Register map change
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 an AHB transfer to 16'h2400 to 16'h2FFF or 16'h3010 to
+16'h3FFF gets the two-cycle ERROR and changes nothing, where releases 1.0
+to 1.4 read zero and ignored writes with OKAY. Such a transfer no longer
+reaches the core, so it gets ERROR at once also while the core is in reset
+or initializing. Every named register and every malformed transfer
+behaves as before (interface specification, AHB-Lite slave and Register
+map). Software that probes the map by reading unnamed words must expect
+ERROR from 1.5 on.
+
+Masks
+~~~~~
+
+The 1.5 layout shares every base layer with 1.4, so the wafers of 1.4 take
+it with new metal masks. ``make mask-list`` compares the two GDS layer by
+layer (scripts/mask_list.py); the layers that changed, and so the masks to
+order, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - GDS
+     - shapes removed
+     - shapes added
+   * - mcon
+     - 67/44
+     - 21
+     - 30
+   * - met1
+     - 68/20
+     - 123
+     - 130
+   * - via
+     - 68/44
+     - 22
+     - 57
+   * - met2
+     - 69/20
+     - 39
+     - 183
+   * - via2
+     - 69/44
+     - 0
+     - 62
+   * - met3
+     - 70/20
+     - 0
+     - 208
+   * - via3
+     - 70/44
+     - 0
+     - 55
+   * - met4
+     - 71/20
+     - 0
+     - 87
+
+The contact cells from local interconnect to metal 1 carry a local
+interconnect pad, so li1 gains 30 shapes and loses 21, each inside the
+cell pin that it lands on: the li1 drawn area is unchanged (zero XOR), and
+the li1 mask with it. No other layer changed. met5 and the grid are those
+of release 1.4.
+
+Spares left
+~~~~~~~~~~~
+
+Release 1.5 used nine cells of groups g092 and g026, both in the strip by
+the AHB slave, and left their other cells in place (each group keeps its
+buffers, delay cell, XOR and flip-flop). 103 groups stay whole for a later
+ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - whole groups
+   * - elbow
+     - 35
+   * - bank channels
+     - 32
+   * - west leg
+     - 18
+   * - south leg
+     - 15
+   * - strip by the AHB slave
+     - 3
+
+On the 1.5 layout 146 logic cells, five of the used spares among them, lie more than 150 um from a whole group,
+the furthest 188.5 um (``ahb_addr[7]``'s port buffer), all in the strip
+where the two groups were taken; a later ECO there can use the unused cells
+of g092 and g026 or the next groups to the west and north.
+
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the release 1.4 views
-from the final database into build/handoff and reads each one back with the
+``make handoff``, after ``make signoff``, writes the release 1.5 views
+from the ECO database into build/handoff, and
+``make handoff HANDOFF_RELEASE=1.4`` the release 1.4 views from the final
+database into build/handoff-1.4, and each reads every view back with the
 tool that uses it (runs/handoff.rst). The views of releases 1.0 and 1.1 are
 built at commit c93cdd5, those of release 1.2 at commit 7b89657 and those
 of release 1.3 at commit 3161556

@@ -233,15 +233,22 @@ AHB-Lite slave
 The slave takes a transfer in a cycle in which ``ahb_sel``, ``ahb_ready``
 and ``ahb_trans[1]`` are high (NONSEQ or SEQ; bursts are taken as single
 transfers). IDLE and BUSY get a zero-wait OKAY. A transfer must be a word
-(``ahb_size`` = 2) at an aligned address; any other gets ERROR. Every
-other transfer goes through the bridge to the core and is answered after
-the core has done it, with wait states (``ahb_readyout`` low) meanwhile.
+(``ahb_size`` = 2) at an aligned address; any other gets ERROR. From
+release 1.5 a transfer to an address that the register map does not name
+(16'h2400 to 16'h2FFF and 16'h3010 to 16'h3FFF) also gets ERROR, which the
+slave decodes in the address phase from ``ahb_addr[13:4]``. Every other
+transfer goes through the bridge to the core and is answered after the
+core has done it, with wait states (``ahb_readyout`` low) meanwhile.
 ERROR is the usual two-cycle response: ``ahb_readyout`` low with
-``ahb_resp`` high, then both high.
+``ahb_resp`` high, then both high. A transfer that gets ERROR changes
+nothing in the core.
 
-While the core is in reset every transfer gets ERROR. While the core is
-initializing after reset, transfers wait. While ``hresetn`` is low the
-slave takes no transfer and ``ahb_readyout`` is high.
+While the core is in reset every transfer to a named address gets ERROR.
+While the core is initializing after reset, such transfers wait. A
+malformed transfer, and from release 1.5 a transfer to an unnamed
+address, never reaches the bridge and gets its two-cycle ERROR at once in
+either case. While ``hresetn`` is low the slave takes no transfer and
+``ahb_readyout`` is high.
 
 Register map
 ------------
@@ -286,7 +293,7 @@ Byte addresses; every register is a 32-bit word.
    * - any other
      -
      - read, write
-     - reads zero, writes are ignored, OKAY
+     - release 1.5: ERROR, writes are ignored; releases 1.0 to 1.4: reads zero, writes are ignored, OKAY
 
 Unused bits read zero. c is the carrier tag 0 to 127 and t the tap 0 to 15.
 
@@ -442,7 +449,12 @@ an address phase still on the bus at the first ``hclk`` edge after
 the reset.
 
 The AHB side sees the core's reset state through a synchronizer, 35 to
-90 ns late. A transfer taken while the core is in reset gets ERROR after
-about seven ``hclk`` cycles, unless ``core_rst_n`` rises in that time, when it
-may be served instead (the order is free). A transfer taken after the
-core's reset has ended waits for the initialization and is served.
+90 ns late. A transfer to a named address taken while the core is in reset
+gets ERROR after about seven ``hclk`` cycles, unless ``core_rst_n`` rises in
+that time, when it may be served instead (the order is free). A transfer
+to a named address taken after the core's reset has ended waits for the
+initialization and is served. In releases 1.0 to 1.4 a transfer to an
+unnamed address behaves alike and then reads zero; from release 1.5 it
+gets the two-cycle ERROR at once, in reset and during the initialization
+too. A transfer held over the release of ``hresetn`` starts its ERROR once
+the slave has left reset.

@@ -23,7 +23,9 @@ Release 1.3 builds the same function for 90 MHz, with three sums of the
 context control rebuilt and the output queue's entries ungated (Speed
 grades below). Release 1.4 keeps the 1.3 RTL and adds groups of spare
 cells to the layout through the flow alone, so that a later fix can be
-made in the metal layers (Spare cells below).
+made in the metal layers (Spare cells below). Release 1.5 answers ERROR
+at the addresses that the register map does not name, made with those
+spares as a metal-only ECO on the routed 1.4 layout (Metal-only ECO below).
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
@@ -930,3 +932,106 @@ The copy without the group nearest the centre of the logic must fail on
 distance. The copy with that group's NAND input moved from its tie onto
 the nearest logic net must fail on the pin, and must pass once that spare
 is on a used-spare list.
+
+Metal-only ECO
+--------------
+
+Release 1.5 answers the two-cycle ERROR at the unnamed addresses
+16'h2400 to 16'h2FFF and 16'h3010 to 16'h3FFF (interface specification,
+AHB-Lite slave). The RTL, model and testbench of release 1.4 stay as they
+are, and the change is three patches in eco/ that make applies to a copy
+under build/eco (the RTL patch, the model patch and the bench patch). In
+the RTL the slave decodes the two ranges from ``ahb_addr[13:4]`` in the
+address phase and adds the result to its malformed term, so no state is
+added::
+
+   unnamed = ahb_addr[13] & (ahb_addr[12] ? ahb_addr[11:4] != 0 : ahb_addr[11:10] != 0)
+
+Gates
+~~~~~
+
+In the layout the decode is built from nine spares of the two groups
+nearest the slave's address logic. The malformed term of the 1.4 netlist
+has one four-input gate that checks ``ahb_size[0]``, ``ahb_size[2]`` and
+``ahb_addr[1:0]``; its output (high for a well-formed transfer) is cut from
+its loads and passes through a multiplexer that forces it low at an
+unnamed address. The gates are listed in flow/eco_decode.tcl, and the
+layout stage and the logical ECO netlist both apply that list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output net
+   * - g092 mux
+     - S ``eco_named``, A1 the well-formed term, A0 the tie
+     - ``eco_well_formed_named``, to the former loads of the well-formed term
+   * - g092 nand2
+     - ``ahb_addr[13]``, ``eco_page_unnamed``
+     - ``eco_named``
+   * - g092 nor2
+     - ``ahb_addr[11]``, ``ahb_addr[10]``
+     - ``eco_zero_11_10``
+   * - g092 aoi
+     - ``ahb_addr[7]`` on A1 and A2, ``ahb_addr[6]``
+     - ``eco_zero_7_6``
+   * - g026 inv
+     - ``eco_zero_11_10``
+     - ``eco_any_11_10``
+   * - g026 nand4
+     - ``eco_zero_11_10``, ``eco_zero_9_8``, ``eco_zero_7_6``, ``eco_zero_5_4``
+     - ``eco_any_11_4``
+   * - g026 mux
+     - S ``ahb_addr[12]``, A0 ``eco_any_11_10``, A1 ``eco_any_11_4``
+     - ``eco_page_unnamed``
+   * - g026 nor2
+     - ``ahb_addr[9]``, ``ahb_addr[8]``
+     - ``eco_zero_9_8``
+   * - g026 aoi
+     - ``ahb_addr[5]`` on A1 and A2, ``ahb_addr[4]``
+     - ``eco_zero_5_4``
+
+The AND-OR-invert with both AND inputs on one address bit serves as a
+second NOR. The gates that meet the slave's logic stand in the nearer
+group (g092, beside the four-input gate), and the wires between the groups
+are driven by the two-fold NOR, AND-OR-invert and multiplexer rather than
+by the four-input NAND. The address bits are taken after the port buffers,
+on the nets that already carry them into the slave.
+
+Layout stage
+~~~~~~~~~~~~
+
+``make metal`` runs on the final 1.4 database:
+
+#. flow/eco_edit.tcl finds the groups by query, clears dont_touch on the
+   used spares and their tie nets, takes their used inputs off the tie,
+   joins them to the logic nets, moves the well-formed term's loads to the
+   new multiplexer, and cuts the wires of every net whose pins changed
+   (13 nets: ten address bits, the well-formed term and two tie nets). It
+   writes the patched DEF, the used-spare list and the list of touched and
+   new nets (9 new).
+#. flow/eco_route.tcl reads the patched DEF into a scratch session, makes
+   every other signal net a special net whose wire shapes become special
+   wires, and routes the 22 listed nets alone, without timing and with
+   antenna violations mended by metal bridges. Markers on a listed net, or
+   a cell added, stop the stage.
+#. scripts/eco_splice.py puts the routed nets' wiring into the patched
+   DEF, which becomes the ECO database, and the flow's final report and GDS
+   merge run on it.
+
+No cell is added, removed, moved or resized, and no fill or decap cell
+changes, so every base layer is that of release 1.4. ``make eco-nets``
+compares the 1.4 and 1.5 DEF and fails where a net outside the list, or a
+clock net, has other wiring, or where any section other than the nets
+differs. ``make mask-list`` compares the two GDS layer by layer and fails
+where a layer below the contact from local interconnect to metal 1
+changes.
+
+The logical ECO netlist is the 1.4 synthesized netlist with the same nine
+spares and their group tie cells put in by the same procedure
+(scripts/eco_reference.tcl). The equivalence check proves it equal to the
+patched RTL, and fails on a copy with the page multiplexer's inputs
+swapped. Sign-off's equivalence compares the ECO layout with it, and its
+RTL comparison with the patched RTL.
+

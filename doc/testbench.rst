@@ -460,3 +460,53 @@ The proof rests on the zero-delay model of the gate cell and on half-cycle
 solver steps, so glitches, the enable's setup and hold at the gate, and
 reset recovery are left to static timing. The macro's own read timing is
 not modelled.
+
+Unnamed addresses
+-----------------
+
+Release 1.5 answers ERROR at the words that the register map does not
+name, 16'h2400 to 16'h2FFF and 16'h3010 to 16'h3FFF. Its bench and model
+changes are patches in eco/, applied with the RTL patch to a copy under
+build/eco, so tb/ keeps the bench of releases 1.0 to 1.4. The patched
+model gives the response from the register map (``named`` and
+``answers_error`` in ``cma_model``).
+
+The patched ``registers`` run writes and reads the ends of every range of
+the map, one word for each address bit of the decode and a word inside
+each unnamed range, then reads all 1,788 unnamed words back to back. A
+named word must answer OKAY with the model's value. An unnamed transfer
+must end in ERROR after exactly one wait cycle, which the master accepts
+only as ``ahb_readyout`` low with ``ahb_resp`` high, then both high. Named
+and unnamed transfers are also sent pipelined in turn. After the run's
+traffic, with TELEMETRY counting, every unnamed sample word is written, and
+the named words beside the ranges (16'h23FC, 16'h3000, 16'h300C) must read
+unchanged.
+
+The core reset that a read probes in mid-block (``reset_core`` and
+``telemetry``) queues the 16 unnamed sample words behind that read and is
+held until they are answered, so each is taken with the core in reset. The
+words are sent again as soon as the reset is released, while the core
+initializes. ``reset_both`` sends the same words from the first ``hclk``
+edge after both resets rise, with the core still in reset. The first word
+is held until the slave has left reset, so its ERROR may start up to two
+cycles late. Every other word must end in ERROR after one wait cycle, and
+each must be taken before the initialization has ended.
+
+``make bench-1.5``, which CI runs, builds the patched copy and runs
+``registers``, ``reset_core``, ``reset_ahb`` and ``reset_both`` at both
+grades' ``clk_core`` periods. With the patched model and bench on the
+release 1.4 RTL, ``registers``, ``reset_core``, ``reset_both`` and
+``telemetry`` fail at both periods (``write of unnamed word 00002400 not
+ERROR``, and ``ERROR at unnamed word 00002400 after 7 wait cycles, expected
+1``). Three hand changes of the decode each fail ``registers``,
+``reset_core`` and ``reset_both``: bits 11:5 in place of 11:4 in the upper
+page, ``ahb_addr[13]`` held at 1, and ``ahb_addr[11]`` alone in place of
+bits 11:10 in the lower page.
+
+``reset_ahb`` sends no unnamed word, so a held unnamed transfer over an
+``hresetn`` release with the core running is not tested. The patched
+bench trusts the model's ``named`` for the expected response, so a wrong
+range there would be wrong on both sides; the ranges were checked by hand
+against the register map. The probed core reset of ``reset_core`` and
+``telemetry`` lasts about 0.85 us, estimated from the cycle counts; every
+other core reset keeps the 200 ns minimum.
