@@ -58,7 +58,8 @@ eco-synth: $(ECO_SYNTH)/$(TOP).v
 # the layout edit: spares joined to the logic, wires of the touched nets cut, the used spares and nets listed
 $(STAMPS)/metal_edit: $(ECO)/6_final.odb FORCE
 	@mkdir -p $(STAMPS)
-	@scripts/stamp.sh $@ $(ECO)/6_final.odb flow/eco_decode.tcl flow/eco_edit.tcl flow/spare_cells.tcl
+	@scripts/stamp.sh $@ $(ECO)/6_final.odb flow/eco_decode.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/spare_cells.tcl \
+	  scripts/eco_splice.py scripts/def_database.tcl $(KIT)/tech_lef.list $(KIT)/cells_lef.list $(KIT)/design_lef.list
 
 $(METAL_WORK)/patched.def: $(STAMPS)/metal_edit
 	@mkdir -p $(METAL_WORK)
@@ -69,16 +70,16 @@ $(METAL_WORK)/patched.def: $(STAMPS)/metal_edit
 
 # the touched and new nets routed in a scratch session in which every other net is a special net, then
 # spliced into the patched DEF, so that no other net's wiring changes
-$(METAL_WORK)/routed.def: $(METAL_WORK)/patched.def flow/eco_route.tcl
+$(METAL_WORK)/routed.def: $(METAL_WORK)/patched.def
 	KIT=$(KIT) DEF=$< ECO_NETS=$(METAL_WORK)/nets.txt ROUTED_DEF=$@ REPORTS=$(METAL_WORK) \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	  $(PNR) flow/eco_route.tcl > $(METAL_WORK)/route.log 2>&1 || (tail -30 $(METAL_WORK)/route.log; exit 1)
 	@grep -E "FLW-0986|ANT" $(METAL_WORK)/route.log | tail -3
 
-$(METAL_WORK)/spliced.def: $(METAL_WORK)/routed.def scripts/eco_splice.py
+$(METAL_WORK)/spliced.def: $(METAL_WORK)/routed.def
 	$(PYTHON) scripts/eco_splice.py $(METAL_WORK)/patched.def $< $(METAL_WORK)/nets.txt $@
 
-$(METAL)/6_1_fill.odb: $(METAL_WORK)/spliced.def scripts/def_database.tcl
+$(METAL)/6_1_fill.odb: $(METAL_WORK)/spliced.def
 	@mkdir -p $(METAL)
 	KIT=$(KIT) DEF=$< DATABASE=$@ $(PNR) scripts/def_database.tcl > $(METAL_WORK)/database.log 2>&1 \
 	  || (tail -20 $(METAL_WORK)/database.log; exit 1)
@@ -108,7 +109,11 @@ $(METAL_VIEWS)/6_final.v: $(METAL)/6_final.odb
 metal: $(METAL_VIEWS)/final.def $(METAL_VIEWS)/final.gds $(METAL_VIEWS)/6_final.v
 
 # the logical eco netlist: the 1.4 synthesized netlist with the spares that the layout edit chose
-$(ECO_REFERENCE)/$(TOP).v: $(FLOW)/synth/$(TOP).v $(METAL_WORK)/patched.def scripts/eco_reference.tcl flow/eco_decode.tcl
+$(STAMPS)/eco_reference: $(FLOW)/synth/$(TOP).v $(METAL_WORK)/patched.def FORCE
+	@scripts/stamp.sh $@ $(FLOW)/synth/$(TOP).v $(METAL_WORK)/groups.txt scripts/eco_reference.tcl flow/eco_decode.tcl \
+	  flow/spare_cells.tcl $(KIT)/design_lib.list
+
+$(ECO_REFERENCE)/$(TOP).v: $(STAMPS)/eco_reference
 	@mkdir -p $(ECO_REFERENCE)
 	KIT=$(KIT) TOP=$(TOP) SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v SPARE_GROUPS=$(METAL_WORK)/groups.txt \
 	  OUTPUT=$@ OUTPUT_DB=$(ECO_REFERENCE)/$(TOP).odb USED_SPARES=$(ECO_REFERENCE)/used_spares.txt \
