@@ -9,8 +9,8 @@ made as an ECO on the 1.0 layout, was reviewed in the same way and added
 E1 to E4, and its first sign-off added E5 to E7. The plan of release 1.2,
 clock gating for power, added P1 to P3, and the plan of release 1.3, the
 90 MHz grade, added S1 to S6. The plan of releases 1.4 and 1.5, spare
-cells and a metal-only ECO, added M1 to M8. Fixes and checks marked
-planned belong to release 1.5 and have not been run. Each finding below
+cells and a metal-only ECO, added M1 to M8, whose checks ran in the
+release 1.4 and 1.5 closing runs. Each finding below
 gives the failing case, its severity, the fix taken into the
 specification, and the testbench run or flow run that covers it. Run names are the testbench's plusargs (``+test=NAME``).
 
@@ -217,12 +217,12 @@ specification, and the testbench run or flow run that covers it. Run names are t
      - The spare report fails where a spare pin is on a logic net, which an ECO does by design, and the groups that the ECO uses are no longer whole, so ``make signoff`` cannot pass on the 1.5 layout.
      - serious
      - The ECO writes a list of the spares that it used. The report allows their pins on logic nets, counts them as logic, and on a layout with a list reports distances without applying the distance bound.
-     - ``make spare-report-faults`` (fails on a copy with one unlisted spare pin moved onto a logic net, passes once the spare is listed); the spare report on the 1.4 layout, and on the 1.5 layout (planned)
+     - ``make spare-report-faults`` (fails on a copy with one unlisted spare pin moved onto a logic net, passes once the spare is listed); the spare report on the 1.4 layout, and on the 1.5 layout with its list of nine used spares (passes, distances reported, 188.5 um at worst), which fails with the list emptied (``make spare-report-1.5``, c7fadfe closing run)
    * - M4
      - The layout tool refuses to connect or disconnect a pin of a dont_touch cell, so the ECO stops at its first spare.
      - minor
-     - Planned: the ECO clears dont_touch on each spare that it uses, and on its tie net, before rewiring it.
-     - the 1.5 ECO stage's run (planned)
+     - The ECO stage clears dont_touch on each spare that it uses, and on its group's tie net, before rewiring it (flow/eco_decode.tcl).
+     - the 1.5 ECO stage's run: nine spares of groups g092 and g026 rewired (c7fadfe closing run)
    * - M5
      - A tie cell legalized beside some cells of its own group breaks the kit's npc.2 rule, which no metal change can mend once the base layers are made.
      - minor
@@ -231,15 +231,15 @@ specification, and the testbench run or flow run that covers it. Run names are t
    * - M6
      - Rerouting the ECO's nets also moves neighbouring nets and clock trunks (release 1.1 rerouted 1,346 nets for 136 touched). The touched nets lie where ``hclk`` and ``clk_core`` enter on the south edge, ``ahb_addr[12]`` carries the worst hold (+0.093 ns at ff), and the latest ``clk_core`` sink has 22 ps to its target.
      - minor
-     - Planned: hold, the clock report and the bank clocks are read again on sign-off's parasitics of the ECO layout, and where the router's moves cost them, the untouched nets are held as special wires while the touched ones are routed.
-     - sign-off's hold at ff and ``make clock-report`` on the 1.5 layout (planned)
+     - Every net that the ECO leaves alone is held as special wires in a scratch session while the 13 touched and 9 new nets are routed, and their wiring is spliced into the patched DEF, so no other wire moves. Hold, the clock report and the bank clocks are read again on sign-off's parasitics of the ECO layout.
+     - ``make eco-nets`` (0 untouched and 0 clock nets rerouted, fails on a copy with one untouched wire moved); sign-off's hold at ff (+0.098 ns against +0.095 ns in 1.4); ``make clock-report`` and ``make bank-clocks`` on the 1.5 layout (latest clk_core sink 2.991 ns and skew 0.370 ns, as in 1.4; hclk insertion 1.7 ps later) (c7fadfe closing run)
    * - M7
      - An access to an address outside the register map while the core is in reset or initializing does not behave as before: release 1.4 answers ERROR after the core-reset wait, or waits and reads zero, while release 1.5 answers the two-cycle ERROR at once.
      - minor
-     - Planned: release 1.5's interface specification, model and reset tests state the new answer.
-     - the patched testbench's reset runs with accesses to unnamed addresses (planned)
+     - Release 1.5's interface specification, model and reset tests state the new answer.
+     - the patched testbench's ``reset_core``, ``reset_both`` and ``telemetry`` runs with accesses to unnamed addresses in core reset and initialization, which fail on the 1.4 RTL (``make bench-1.5``, and sign-off's bench of ``cma_eq-1.5`` and ``cma_eq_90-1.5``)
    * - M8
      - Every 1.3 target includes the ``clk_core`` skew target, which 1.3 missed at 0.410 ns, and four sign-off configurations of about 10 GB each do not run at once on a 48 GB machine.
      - minor
-     - The skew target stays open with its figure measured again. The 1.5 closing run signs off the four configurations in pairs, in about two hours (planned).
-     - ``make clock-report`` on the 1.4 layout (0.370 ns in the 1845f50 closing run); the 1.5 closing run in pairs (planned)
+     - The skew target stays open with its figure measured again. The 1.5 closing run signs off the four configurations in pairs, in about two hours.
+     - ``make clock-report`` on the 1.4 and 1.5 layouts (0.370 ns on both in the c7fadfe closing run); the c7fadfe closing run in pairs (1 h 57 min), in which a third sign-off started beside the 1.5 pair cost ``cma_eq_90-1.5`` its routing check (a process killed, exit -9), and the release run of commit 9fbf13c in pairs with nothing beside it

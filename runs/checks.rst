@@ -191,3 +191,51 @@ exit 1::
 
    chain spares: 104 spare flops with their clock tied low, on no chain
    FAIL: 6677 of 6678 scan flops are on a chain
+
+Metal-only ECO (release 1.5)
+----------------------------
+
+``make signoff-1.5``, run by ``make signoff``, runs five checks of the ECO
+on damaged copies. In the release 1.5 closing run (commit c7fadfe):
+
+- The equivalence proof of a logical ECO netlist whose page multiplexer
+  (``spare_g026_mux``) has its A0 and A1 inputs swapped ended without a
+  proof of equality, as it must (``make equivalence-eco``); on the trial
+  build it ended ``NOT-EQUIVALENT (exit 1)``, naming the malformed term's
+  gate as the suspect.
+- The DEF comparison of the 1.4 layout and a copy of the 1.5 DEF with one
+  wire of the untouched net ``_00261_`` moved failed (``make eco-nets``)::
+
+     eco_nets: FAIL, 1 untouched and 0 clock nets rerouted (touched 13, new 9, untouched 1, clock 0)
+
+- The spare report on the ECO database with the used-spare list emptied
+  failed on the used spares' pins, which are on logic nets
+  (``make spare-report-1.5``).
+- The mask list of the 1.5 GDS against a copy with one poly shape moved by
+  0.5 um failed, and against a copy with one met1 wire moved and one via
+  cut added passed (``make mask-list-fault``)::
+
+     mask_list: FAIL, 1 layers changed, 1 not metal (poly.drawing 66/20)
+     mask_list: PASS, 2 layers changed, all metal
+
+  A copy with one standard cell moved by 0.5 um, made by hand on the trial
+  build, failed on 18 base layers.
+
+The patched bench (``make bench-1.5``) was run with the model and bench
+patches on the release 1.4 RTL: ``registers``, ``reset_core``,
+``reset_both`` and ``telemetry`` failed at both periods, with
+``BENCH FAIL edge of the register map: write of unnamed word 00002400 not
+ERROR`` and ``BENCH FAIL unnamed words during core reset: ERROR at unnamed
+word 00002400 after 7 wait cycles, expected 1`` (doc/testbench.rst,
+Unnamed addresses).
+
+Two stops of the ECO stage were provoked on damaged inputs in a scratch
+folder. The splice (scripts/eco_splice.py) with a net list that names a net
+the scratch DEF lacks stopped with exit 1::
+
+   eco_splice: FAIL, missing ['eco_no_such_net'], unrouted []
+
+and the RTL patch, applied as make applies it (``patch -p1 -F0``) to a copy
+whose context line in the slave's address phase was changed, stopped with
+``1 out of 2 hunks FAILED``. The stage's stops on router markers on its own
+nets and on a change of the cell count were not provoked.

@@ -2,7 +2,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that chip integration needs from the final
-database (``$(ECO)/6_final.odb``, or any ``HANDOFF_DATABASE``) and the
+database (release 1.5's ``$(METAL)/6_final.odb``, release 1.4's
+``$(ECO)/6_final.odb`` with ``HANDOFF_RELEASE=1.4``, or any
+``HANDOFF_DATABASE``) and the
 merged GDS into build/handoff/, and reads each one back with the tool that
 uses it. Each session runs on 4 threads (``HANDOFF_THREADS``). A second run
 of the slow corner and of the abstract gave byte-identical Liberty, SPEF,
@@ -13,6 +15,31 @@ beside the release run). It ends in a failure, which stands as a listed
 miss (below); ``make -k handoff`` ran every other read-back, and they
 pass: 53 passed, 1 failed. Releases 1.0 and 1.1 ended in ``54 passed, 0
 failed`` (their views are built at commit c93cdd5).
+
+Release 1.5
+-----------
+
+``make handoff`` writes the release 1.5 views from the ECO database
+(``$(METAL)/6_final.odb``) and the ECO's merged GDS into build/handoff, and
+``make handoff HANDOFF_RELEASE=1.4`` the release 1.4 views from the final
+database into build/handoff-1.4. Both ran on 4 threads in the build of a
+clean checkout of commit c7fadfe whose final DEF of each release is
+byte-identical to that of the c7fadfe closing run (the build's own
+sign-off was cut short by a stop of the session, so the closing run was
+made again on a second clean checkout). Release 1.5 took 6 min 28 s and
+ended in ``60 passed, 0 failed``; release 1.4 took 6 min 54 s and ended in
+``60 passed, 0 failed``.
+
+The 1.5 netlist read-back found 397,043 instances, as in 1.4, and 47,251
+nets against 47,242: the nine new nets of the decode. The SDC read-backs
+give the same slacks as in 1.4 (``cma_eq_func.sdc`` +2.9921 ns setup,
+``cma_eq_90_func.sdc`` +0.7701 ns, ``cma_eq_shift.sdc`` +18.3332 ns, hold
++0.4757 ns, each within 1.3 ps of the router's reading). The timing
+models agree with the flat netlist as in 1.4 above it (0.0124, 0.0045 and
+0.0016 ns at ss, tt and ff). Below it the 1.5 model reads up to 0.0453 ns
+less slack at tt and 0.0257 ns at ff, on the setup of ``ahb_addr[5]``,
+whose input now feeds the decode's spares (1.4: 0.0032 and 0.0013 ns), so
+the model is the more pessimistic there.
 
 Release 1.4
 -----------

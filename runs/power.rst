@@ -601,6 +601,78 @@ on a data path), and the combinational cells cost 0.24 mW more. The
 change was not sought and was not traced further, so it is no design
 margin.
 
+Release 1.5
+-----------
+
+Release 1.5 joins nine spare cells to the slave's address logic and
+reroutes 22 nets (runs/eco-1.5.rst). ``make power-groups`` in the release
+1.5 closing run (a clean ``make signoff`` of commit c7fadfe) gives, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.4, 75 MHz
+     - release 1.5, 75 MHz
+     - release 1.4, 90 MHz
+     - release 1.5, 90 MHz
+   * - SRAM allowance, 9 macros (specification; 6 mW a macro at 90 MHz)
+     - 45.00
+     - 45.00
+     - 54.00
+     - 54.00
+   * - SRAM clock pins
+     - 0.84
+     - 0.84
+     - 0.99
+     - 0.99
+   * - combinational cells
+     - 18.19
+     - 18.19
+     - 21.81
+     - 21.82
+   * - enable registers held by a multiplexer
+     - 2.73 (693)
+     - 2.73 (693)
+     - 3.23 (693)
+     - 3.23 (693)
+   * - registers behind clock gates
+     - 4.11 (4,326)
+     - 4.11 (4,326)
+     - 4.93 (4,326)
+     - 4.93 (4,326)
+   * - other flip-flops
+     - 7.79 (1,658)
+     - 7.79 (1,658)
+     - 9.34 (1,658)
+     - 9.34 (1,658)
+   * - clock buffers and inverters
+     - 7.62 (1,127)
+     - 7.62 (1,127)
+     - 9.11 (1,127)
+     - 9.11 (1,127)
+   * - clock gates
+     - 0.38 (135)
+     - 0.38 (135)
+     - 0.45 (135)
+     - 0.45 (135)
+   * - spare cells
+     - 0.00 (1,260)
+     - 0.00 (1,260)
+     - 0.00 (1,260)
+     - 0.00 (1,260)
+   * - total
+     - 86.65
+     - 86.66
+     - 103.85
+     - 103.86
+
+The nine used spares switch with the AHB address and draw 4.45 uW at
+75 MHz and 4.55 uW at 90 MHz (the 1,251 unused ones 6.2 nW of leakage, as
+in 1.4). Sign-off's totals are 86.658 and 103.865 mW against 86.646 and
+103.853 mW for 1.4, 12 uW more, of which the spares draw 4.5 uW; the rest
+lies below the table's rounding in the other groups and was not traced.
+
 Not done
 --------
 

@@ -1,6 +1,58 @@
 Worst routed paths
 ==================
 
+Release 1.5
+-----------
+
+The worst paths of the release 1.5 ECO layout in the c7fadfe closing run,
+from sign-off's reports of ``cma_eq_90-1.5`` and ``cma_eq-1.5``
+(build/signoff-1.5-90 and build/signoff-1.5, func at ss_100C_1v60, hold at
+ff_n40C_1v95). The ``clk_core`` paths are those of release 1.4, to the
+picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``cma_eq_90-1.5`` (ns)
+     - ``cma_eq-1.5`` (ns)
+     - from
+     - to
+   * - setup, func
+     - +0.918
+     - +3.140
+     - ``sym_ready``
+     - ``u_core.u_output.g_entry[2].value[17]``
+   * - setup, func, the new decode (``hclk``, the same period at both grades)
+     - +3.177
+     - +3.177
+     - ``ahb_addr[7]``
+     - ``u_ahb_slave.ahb_resp``
+   * - setup, shift (recovery)
+     - +18.495
+     - +18.495
+     - ``core_rst_n``
+     - ``u_core.g_lane[3].u_lane.u_dither.state[10]``
+   * - hold, both modes
+     - +0.098
+     - +0.098
+     - ``ahb_addr[3]``
+     - ``u_ahb_slave.transfer_address[1]``
+   * - hold, both modes
+     - +0.099
+     - +0.099
+     - ``scan_in[0]``
+     - ``u_core_reset.stage1``
+
+The decode path runs from the ``ahb_addr[7]`` port buffer through the
+spare AND-OR-invert of g092, the NAND4 and multiplexer of g026 and the
+NAND2 and multiplexer of g092 into the malformed term's former load and on
+to the response register (runs/eco-1.5.rst). Of its 11 ns input budget it
+leaves 3.177 ns. The hold paths of release 1.4's two worst endpoints,
+``ahb_addr[11]`` and ``ahb_addr[12]`` into the transfer address, run on
+nets that the ECO lengthened, and have more slack now; the worst hold is on
+``ahb_addr[3]``, which the ECO did not touch, 2.7 ps less than in 1.4.
+
 Release 1.4
 -----------
 
