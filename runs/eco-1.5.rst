@@ -95,7 +95,7 @@ The edit moved the four-input gate's one load onto the new multiplexer,
 took 22 spare inputs off two tie nets and joined them to ten address nets,
 and cut the wires of those 13 nets. The scratch session held the other
 47,229 signal nets as special wires (914,894 shapes) and routed the 13
-touched and 9 new nets in 0.5 s of global and 6.5 s of detailed routing,
+touched and 9 new nets in 0.4 s of global and 6.6 s of detailed routing,
 with no marker on them; the router's 31 markers at the notch pins, which
 the 1.4 layout has too, are on held nets. Routed lengths from
 ``make eco-nets``, which compares the 1.4 and 1.5 DEF:
