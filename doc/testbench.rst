@@ -275,7 +275,11 @@ closing run's bench), and its four survivors are the saturation comparison,
 ``end_done``, and the lost resets of ``valid_2`` and ``access_valid``,
 argued below. The release 1.3 RTL gives the same 28 of 30 and 18 of 20
 with the same four survivors (release 1.3 closing run, both grades); no
-mutant was drawn in the rebuilt context sums that the bench missed.
+mutant was drawn in the rebuilt context sums that the bench missed. The
+patched RTL of release 1.5 gives 28 of 30 and 18 of 20 with the same four
+survivors (c7fadfe closing run, both 1.5 configurations); no mutant fell in
+the new decode, whose own test is the three hand changes under Unnamed
+addresses.
 
 .. list-table::
    :header-rows: 1
