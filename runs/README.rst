@@ -408,6 +408,60 @@ so every figure through them is an estimate.
      -
      -
      - handoff.rst
+   * - release 1.5 ECO, first routed trial (gates filling the nearer group first)
+     - ECO layout; partial sign-off of cma_eq-1.5 (equiv, slack, electrical, frozen, antenna, clocks, sdc passed)
+     - +2.250 at 75 MHz (the new decode path from ``ahb_addr[5]``), +0.918 at 90 MHz (sign-off)
+     - 0
+     - +0.098
+     -
+     - 0 on the ECO's nets
+     - 480,105
+     - eco-1.5.rst
+   * - release 1.5 ECO, each gate in a named group
+     - ECO layout; partial sign-off of cma_eq-1.5 (slack, electrical, frozen, antenna, routing passed)
+     - +3.140 at 75 MHz; the decode path +3.177 against the input budget (sign-off)
+     - 0
+     - +0.098
+     -
+     - 0 on the ECO's nets
+     - 480,105
+     - eco-1.5.rst
+   * - release 1.5, trial sign-off of cma_eq-1.5 on the same layout
+     - every check passed but record (no row yet), 30 checks
+     - +3.140 (sign-off)
+     - 0
+     - +0.098
+     -
+     - 0 (sign-off)
+     - 480,105
+     - eco-1.5.rst
+   * - release 1.5 closing run, make signoff SIGNOFF_FLAGS=--record on a clean checkout of c7fadfe
+     - SIGNOFF PASS for cma_eq, cma_eq_90 and cma_eq-1.5; cma_eq_90-1.5 FAIL on routing, a routing process killed (exit -9) beside a third sign-off, 29 other checks passed; every project check passed on both layouts
+     - +3.140 at 75 MHz, +0.918 at 90 MHz on both layouts; the decode +3.177 (sign-off)
+     - 0
+     - +0.095 (1.4), +0.098 (1.5)
+     -
+     - 0 (sign-off)
+     - 480,105 (sign-off)
+     - signoff.txt, eco-1.5.rst
+   * - release 1.5 release run, make signoff SIGNOFF_FLAGS=--release on a clean checkout of 9fbf13c
+     - SIGNOFF PASS in release mode for all four (30 checks for cma_eq and cma_eq_90, 31 for cma_eq-1.5 and cma_eq_90-1.5, nothing open); every project check passed on both layouts
+     - as the closing run
+     - 0
+     - as the closing run
+     -
+     - 0 (sign-off)
+     - 480,105 (sign-off)
+     - release-1.5.txt
+   * - release 1.5 and 1.4 hand-off views, make handoff and make handoff HANDOFF_RELEASE=1.4 on the c7fadfe build
+     - views written from the ECO database and from the 1.4 database; read-back 60 passed, 0 failed for each
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density (blue sparse, red full)
@@ -423,10 +477,12 @@ it counts 36,632 logic cells and 43,187 placed cells, in the release
 release 1.4 closing run 37,470 logic cells and 45,732 placed cells, the
 1,260 spare cells among the placed ones.
 
-layout.png shows the routed block of release 1.4 (make image-routed on the final DEF of the 1845f50 closing run)
+eco-1.5.png shows the release 1.5 ECO region (make image-eco on the ECO DEF, byte-identical to that of the c7fadfe closing run): the used spares in red, the unused cells of their two groups in amber, the logic on the rerouted nets dark grey, the new nets blue and the touched nets green, over the other cells and a faint trace of the other wires.
+
+layout.png shows the routed block of release 1.4 (make image-routed on the final DEF of the 1845f50 closing run), which release 1.5 keeps at this scale,
 with the supply grid and the signal wires hidden, the cell density coloured
 as in placed.png and the SRAMs solid; the rows of decap cells in the
-whitespace show as full. spares.png marks each spare group of that DEF in red (make image-spares), over the cell density in grey and the SRAMs in blue. signoff.txt holds the lines of the release 1.4 closing run (1845f50); those of release 1.3 are in it at commit 3161556, those of release 1.2 at commit 7b89657, and those of releases 1.0 and 1.1 at commit c93cdd5. The
+whitespace show as full. spares.png marks each spare group of that DEF in red (make image-spares), over the cell density in grey and the SRAMs in blue. signoff.txt holds the lines of the release 1.5 closing run (c7fadfe) for all four configurations, and release-1.5.txt those of the release run (9fbf13c); those of release 1.4 are in it at commit 135e0c2, those of release 1.3 are in it at commit 3161556, those of release 1.2 at commit 7b89657, and those of releases 1.0 and 1.1 at commit c93cdd5. The
 router marks every channelizer pin on the notch's inner edges as a short
 (31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

@@ -11,29 +11,40 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-Release 1.4 of the block carries 105 groups of spare cells for metal-only
-ECOs and is signed off at both grades: one `make signoff` on a clean
-checkout of commit 1845f50 rebuilt it from the RTL and ran the sign-off of
-both configurations, which each gave SIGNOFF PASS, and the project's own
-checks passed on the same layout (runs/signoff.txt). The table gives each
-target against that closing run; the bench figures come from its
-`test=workload` run.
+Release 1.5 of the block answers ERROR at the AHB addresses that the
+register map does not name, a change made with nine of release 1.4's spare
+cells in the metal layers alone, and is signed off at both grades: one
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+9fbf13c rebuilt the 1.4 layout from the RTL, made the ECO on it and ran
+the release-mode sign-off of all four configurations, the 1.4 layout
+(`cma_eq`, `cma_eq_90`) and the 1.5 layout (`cma_eq-1.5`,
+`cma_eq_90-1.5`), which each gave SIGNOFF PASS, and the project's own
+checks passed on both layouts (runs/release-1.5.txt; the lines of the
+closing run that wrote the record, runs/signoff.csv, are in
+runs/signoff.txt). The table gives each target of the 1.5 layout against
+that run, whose figures equal the closing run's; the bench
+figures come from its `test=workload` run on the patched bench. The 1.4
+layout's figures are the same but for hold (+0.095 ns), the spare groups
+(105 whole, 141.5 um at worst) and the synthesized cells (37,742).
 
-| target | `cma_eq` (75 MHz) | `cma_eq_90` (90 MHz) |
+| target | `cma_eq-1.5` (75 MHz) | `cma_eq_90-1.5` (90 MHz) |
 |---|---|---|
 | carrier rate, 128 carriers (`carrier_ksps`) | >= 128: 130.2 ksym/s | >= 153.6: 156.3 ksym/s |
 | latency, last sample to output (`latency_symbols`) | <= 3: 3.0 symbol periods | <= 3: 3.0 symbol periods |
-| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 86.65 mW | <= 108.0 mW (6 mW a macro): 103.85 mW |
+| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 86.66 mW | <= 108.0 mW (6 mW a macro): 103.86 mW |
 | setup at ss 1.60 V 100 C, func | 13.333 ns: +3.140 ns slack | 11.111 ns: +0.918 ns slack |
+| unnamed-address decode at ss, from `ahb_addr` (11 ns input budget of 20 ns) | +3.177 ns slack | the same |
 | scan shift, both clocks | 50 ns: +18.49 ns slack | the same layout and figure |
-| hold at ff -40 C 1.95 V, both modes | >= 0: +0.095 ns | the same |
+| hold at ff -40 C 1.95 V, both modes | >= 0: +0.098 ns | the same |
 | clock-pin slew at typical | <= 150 ps: 120 ps | the same |
 | port registers' clock skew | sign-off's limit: 145 ps | the same |
 | latest clk_core sink at ss (project target) | <= 3.0 ns: 2.991 ns | the same |
 | clk_core skew at ss (project target) | <= 0.3 ns: 0.370 ns, missed | the same |
-| spare cells (project target) | 80 to 105 groups, every logic cell within 150 um of a whole group: 105 groups of 12 cells, 141.5 um at worst | the same |
+| metal-only change (sign-off's [frozen] against the 1.4 DEF) | no cell added, removed, moved or resized; base layers, clock tree, ports, pins, pin order and outline kept: all kept, 0 cells changed, 22 nets rerouted (13 touched, 9 new) | the same |
+| masks changed (project's GDS comparison) | contact to metal 1 and metal only: mcon, met1 to met4 and their vias | the same |
+| spare cells | 9 used in 2 groups, 103 groups whole | the same |
 | die area (outline goal) | <= 6,560,600 um2: 6,560,567 um2 | the same |
-| cells | <= 80,000: 37,742 synthesized, 1,260 spare | the same |
+| cells | <= 80,000: 37,753 synthesized (the logical ECO netlist), 1,260 spare of which 9 used | the same |
 | static IR drop per rail | <= 3%: 0.16% | <= 3%: 0.19% |
 | DRC, LVS, antennas | clean: clean | the same |
 | 512x32 macro instances | none: none in the final netlist and DEF | the same |
@@ -43,7 +54,7 @@ Figures through the SRAMs rest on their typical-only view and are
 estimates, and so does the power, which takes the macros from Liberty and
 the specification's allowance. The clock figures are the project's clock
 report on sign-off's parasitics. runs/spares.png marks the spare groups on
-the routed layout.
+the routed layout, and runs/eco-1.5.png the ECO's spares and wires.
 
 ## Releases
 
@@ -52,11 +63,16 @@ Releases 1.0 and 1.1 are rebuilt from commit c93cdd5, at which
 `make final`, release 1.1's ECO database with `make telemetry`), and
 `make handoff` and `make handoff HANDOFF_RELEASE=1.0` write their views.
 Release 1.2 is rebuilt from commit 7b89657, and release 1.3 from commit
-3161556:
+3161556. Releases 1.4 and 1.5 are rebuilt from the release 1.5 commit, at
+which `make signoff` builds and signs off both (release 1.4's database
+with `make final`, release 1.5's ECO database with `make metal`), and
+`make handoff HANDOFF_RELEASE=1.4` and `make handoff` write their views;
+release 1.4 alone is also rebuilt from its own release commit, 135e0c2:
 
     git checkout c93cdd5 && make signoff && make handoff
     git checkout 7b89657 && make signoff && make handoff
     git checkout 3161556 && make signoff && make handoff
+    git checkout 135e0c2 && make signoff && make handoff
 
 Release 1.0 is the layout that one `make signoff` on a clean checkout of
 commit 26abde4 built and signed off; `signoff run --release` on it passed
@@ -111,31 +127,77 @@ layout passed too, 30 checks each with nothing open (runs/release-1.4.txt);
 release 1.4 is that layout. `make
 handoff` writes its views and reads each back: 60 passed, 0 failed (runs/handoff.rst).
 
+Release 1.5 answers the two-cycle ERROR at the unnamed addresses 16'h2400
+to 16'h2FFF and 16'h3010 to 16'h3FFF, where releases 1.0 to 1.4 read zero
+with OKAY (interface specification, AHB-Lite slave), as a metal-only ECO
+on the routed 1.4 database (specification, Metal-only ECO;
+runs/eco-1.5.rst). The RTL, model and bench of 1.4 stay as they are; the
+change is three patches in eco/ that make applies to a copy under
+build/eco. `make metal` finds the two spare groups nearest the slave's
+address logic by query, joins nine of their cells to the logic as the
+decode, routes the 13 nets whose pins changed and the 9 new nets in a
+scratch session in which every other net is held as special wires, and
+splices that wiring into the patched DEF, so no other net and no clock net
+moves and no cell is added, moved or resized. The same procedure puts the
+nine spares into the 1.4 synthesized netlist, and the equivalence check
+proves that logical ECO netlist equal to the patched RTL. The closing run
+(`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+c7fadfe, 1 h 57 min) gave SIGNOFF PASS for `cma_eq`, `cma_eq_90` and
+`cma_eq-1.5`, and every project check passed on both layouts: scan shift,
+four-state start-up, floorplan and pins, withdrawn macro, clock report,
+bank clocks, the property and module proofs on the patched RTL,
+equivalence, power tables, the spare report with the used-spare list (and
+its failure with the list emptied), the comparison of the 1.4 and 1.5 DEF
+(no untouched or clock net rerouted) and the mask list (only mcon and
+metal changed), each with its faulty copy (runs/checks.rst). Its
+`cma_eq_90-1.5` failed one check that could not run: a routing process was
+killed (exit -9) while a third sign-off ran beside the pair, and
+29 of its other checks passed. That run's record (runs/signoff.csv) holds
+all four configurations. One `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit 9fbf13c, which adds that record and a change of
+the ECO stage's dependencies that builds the same ECO database, then ran
+every sign-off in release mode with nothing beside it: all four gave
+SIGNOFF PASS in release mode (30 checks for each 1.4 configuration and 31
+for each 1.5 one, the record check among them, nothing open), and every
+project check passed again on both layouts, in 1 h 57 min, exit 0 (runs/release-1.5.txt); release 1.5 is the ECO layout of that run, whose
+final DEF of each release is byte-identical to the closing run's.
+`make handoff` writes the 1.5 views and `make handoff HANDOFF_RELEASE=1.4`
+the 1.4 views, and each reads them back: 60 passed, 0 failed for each
+(runs/handoff.rst).
+
 ## Status
 
-Closed: both grades sign off from a clean checkout of commit 1845f50,
-the 1.4 layout with 105 spare groups, and every target that release 1.3
-met holds again: setup +3.140 ns at 75 MHz and +0.918 ns at 90 MHz, shift
-+18.49 ns, hold +0.095 ns at ff, port skew 145 ps, clock-pin slew 120 ps,
-IR drop 0.16% and 0.19%, the latest clk_core sink 2.991 ns at ss, and
-power 86.65 and 103.85 mW. The spare report passes on that layout (every
-logic cell within 141.5 um of a whole group) and fails on its two faulty
-copies; the spare count by type held from legalization to the final
-database; the scan checks list the 105 spare flip-flops off the chains.
+Closed: all four configurations sign off in release mode from one
+`make signoff` on a clean checkout of commit 9fbf13c, the 1.4 layout and
+the 1.5 ECO layout on it, and every target
+that release 1.4 met holds on the ECO layout at both grades: setup +3.140 ns
+at 75 MHz and +0.918 ns at 90 MHz, the new decode path +3.177 ns against the
+`ahb_addr` budget, shift +18.49 ns, hold +0.098 ns at ff, port skew 145 ps,
+clock-pin slew 120 ps, IR drop 0.16% and 0.19%, the latest clk_core sink
+2.991 ns at ss, and power 86.66 and 103.86 mW. The patched bench passes every
+run at both grades, and its register and reset runs fail on the 1.4 RTL.
 
 Open:
-- clk_core skew at ss is 0.370 ns against the project's 0.3 ns target
-  (0.410 ns in release 1.3). Three attempts in release 1.3 missed it:
-  clock inverters and buffers (0.425 ns), the tree builder's skew bound
-  (0.373 ns, with a later latest sink) and a trim of early leaf nets in
-  the closure ECO stage (0.276 ns on an earlier netlist, 0.595 ns on the
-  final one, so it was taken out). Routing adds 0.17 to 0.19 ns to every
-  tree the tree stage builds (runs/clock_tree.rst). Release 1.4 did not
-  try again.
+- clk_core skew at ss is 0.370 ns against the project's 0.3 ns target, on
+  both layouts (0.410 ns in release 1.3). Three attempts in release 1.3
+  missed it: clock inverters and buffers (0.425 ns), the tree builder's
+  skew bound (0.373 ns, with a later latest sink) and a trim of early leaf
+  nets in the closure ECO stage (0.276 ns on an earlier netlist, 0.595 ns
+  on the final one, so it was taken out). Routing adds 0.17 to 0.19 ns to
+  every tree the tree stage builds (runs/clock_tree.rst). Releases 1.4 and
+  1.5 did not try again; the ECO held every clock net.
 - The latest clk_core sink meets its 3.0 ns target by 9 ps.
-- No spare has been used yet, so the metal-only ECO procedure of the
-  integration notes is unproven until release 1.5. The spare report
-  measures straight-line distance and knows nothing of routing blockages.
+- Sign-off's mutant draw on the patched RTL put no mutant in the new
+  decode; its test rests on three hand changes that the patched bench
+  fails. The patched `reset_ahb` run sends no unnamed access, so an
+  unnamed transfer held over an `hresetn` release with the core running is
+  not tested (doc/testbench.rst, Unnamed addresses).
+- The two spare groups that the ECO used were the strip's nearest, so 146
+  logic cells around the AHB slave now lie over 150 um from a whole group
+  (188.5 um at worst); a later ECO there uses the rest of g092 and g026 or
+  groups further off (integration notes, Spares left).
+- The ECO's wires were routed without timing; the decode's slack comes
+  from sign-off, not from the router.
 - The Booth and carry-save form of the lane arithmetic was built, proved
   and placed, and did not place faster, so the lanes, the error multiply
   and the combiner keep their 1.2 form (runs/speed.rst).
@@ -145,14 +207,16 @@ Open:
   fill, and the kit's density rules were not run; current density and
   dynamic IR drop were not checked; the router marks 31 shapes at the
   notch pins, which sign-off's routing check and DRC find clean
-  (runs/routing.rst); four surviving mutants are argued equivalent, not
-  killed (doc/testbench.rst); `short_blocks` reaches 16'hFFFF only in the
-  property proof; the workload has no overload or short blocks, so counter
-  switching is not in the power figure; the property proofs rest on a
-  zero-delay model of the gate cell; the timers' different slew through a
-  multiplexer input held by case analysis, which failed the shift SDC
-  read-back in 1.2, is still there, although this layout's figure passes
-  (runs/handoff.rst).
+  (runs/routing.rst), on both layouts; four surviving mutants are argued
+  equivalent, not killed (doc/testbench.rst); `short_blocks` reaches
+  16'hFFFF only in the property proof; the workload has no overload or
+  short blocks, so counter switching is not in the power figure; the
+  property proofs rest on a zero-delay model of the gate cell; the timers'
+  different slew through a multiplexer input held by case analysis, which
+  failed the shift SDC read-back in 1.2, is still there, although this
+  layout's figure passes (runs/handoff.rst).
+- The antenna repair of 1.4 leaves load inverters and buffers that drive
+  nothing; the spare report leaves out cells that drive no net.
 
 ## RTL freeze
 
@@ -196,9 +260,9 @@ global placement with its own failure checks, the equivalence proof of
 that netlist against the RTL, `signoff run --early` on the placed design
 for both grades, the floorplan and scan target check, the four-state
 start-up check, the property proofs of the TELEMETRY counters and the
-macro clock gates and the module proofs of the context sums (9 min 42 s
-on a clean clone of the release 1.4 commit 135e0c2 with an empty HOME,
-"7 passed").
+macro clock gates and the module proofs of the context sums, and release
+1.5's patched register and reset runs at both grades' clock periods
+(`make bench-1.5`) (15 min 12 s on a clean clone of commit 83f52f4 with an empty HOME, beside two sign-off runs, "8 passed").
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage, runs the whole sign-off of both grades side by
 side, and then the scan shift simulation, the start-up check, the
@@ -206,8 +270,17 @@ floorplan check, the withdrawn-macro check, the clock report (insertion
 delay and skew for each clock, corner and mode), the SRAM banks' clock
 arrivals, the equivalence proof, the property and module proofs and the
 power table by group for each grade, the spare report and the spare
-report on its two faulty copies. After it, `make handoff` writes the
-hand-off views into build/handoff and reads each back. Only SIGNOFF PASS
-counts as signed off; open items would stand in signoff/pending, which
-release 1.4 does not have. The block is one flat level, so no flat timing
+report on its two faulty copies. It then makes the 1.5 ECO on that
+database (`make metal`) and runs `make signoff-1.5`: the sign-off of both
+1.5 configurations side by side, the same checks on the ECO layout with
+the patched RTL and bench, the equivalence proof of the logical ECO
+netlist and its faulty copy, the spare report with the used-spare list
+and with the list emptied, the DEF comparison of the two layouts, the
+used spares' table and the mask list with its faulty copies (about two
+hours in all, at most two sign-offs of about 10 GB at a time). After it,
+`make handoff` writes the 1.5 hand-off views into build/handoff and
+`make handoff HANDOFF_RELEASE=1.4` the 1.4 views into build/handoff-1.4,
+and each reads its views back. Only SIGNOFF PASS counts as signed off;
+open items would stand in signoff/pending, which release 1.5 does not
+have. The block is one flat level, so no flat timing
 across levels is needed.
