@@ -262,7 +262,7 @@ for both grades, the floorplan and scan target check, the four-state
 start-up check, the property proofs of the TELEMETRY counters and the
 macro clock gates and the module proofs of the context sums, and release
 1.5's patched register and reset runs at both grades' clock periods
-(`make bench-1.5`) (15 min 12 s on a clean clone of commit 83f52f4 with an empty HOME, beside two sign-off runs, "8 passed").
+(`make bench-1.5`) (9 min 51 s on a clean clone of the release 1.5 commit 81e7bee with an empty HOME, "8 passed").
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage, runs the whole sign-off of both grades side by
 side, and then the scan shift simulation, the start-up check, the
