@@ -194,8 +194,8 @@ check-final: $(FINAL_DATABASE)
 	DATABASE=$< CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOW)/make/check_floorplan_final.log 2>&1 || (grep -E "FAIL|Error" $(FLOW)/make/check_floorplan_final.log; exit 1)
 	grep -hE "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_final.log
 
-# sign-off of the 1.4 layout and the project's own checks on it, then of the 1.5 eco layout (signoff-1.5); every
-# one runs, and any failure fails the target;
+# sign-off of the layout at both grades, side by side, and the project's own checks on it; every one runs, and any
+# failure fails the target;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 .PHONY: signoff check-final
 signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
@@ -219,7 +219,6 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	$(MAKE) --no-print-directory power-groups POWER_SIGNOFF=$(BUILD)/signoff-90 POWER_GROUPS=$(BUILD)/power_groups-90 POWER_LIMITS=signoff/$(GRADE_FAST).limits.toml || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory spare-report-faults || status=1; \
-	$(MAKE) --no-print-directory signoff-1.5 || status=1; \
 	exit $$status
 
 # power by group, from a sign-off run's per-instance power, its workload activity and its netlist
@@ -252,18 +251,14 @@ bench: kit
 
 # everything that continuous integration runs
 .PHONY: ci bench
-ci: bench ci-flow equivalence early check-floorplan xprop formal bench-1.5
-	@echo "8 passed, 0 failed"
+ci: bench ci-flow equivalence early check-floorplan xprop formal
+	@echo "7 passed, 0 failed"
 
 include clock_report.mk
 
 include spare_image.mk
 
 include formal.mk
-
-# release 1.5: the metal-only eco on the 1.4 database
-include eco.mk
-include mask_list.mk
 
 # hand-off views for chip integration, read back by the tools that use them
 include handoff.mk

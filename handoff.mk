@@ -1,15 +1,7 @@
 # hand-off views of the final layout, each read back by the tool that uses it
-# release 1.5 by default; HANDOFF_RELEASE=1.4 builds the 1.4 views into a folder of their own
-HANDOFF_RELEASE ?= 1.5
-ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF := $(BUILD)/handoff-1.4
+HANDOFF := $(BUILD)/handoff
 HANDOFF_DATABASE ?= $(ECO)/6_final.odb
 HANDOFF_GDS ?= $(FLOW)/final.gds
-else
-HANDOFF := $(BUILD)/handoff
-HANDOFF_DATABASE ?= $(METAL)/6_final.odb
-HANDOFF_GDS ?= $(METAL_VIEWS)/final.gds
-endif
 HANDOFF_THREADS ?= 4
 HANDOFF_PNR = $(subst -threads 8,-threads $(HANDOFF_THREADS),$(PNR))
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit

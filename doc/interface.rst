@@ -4,9 +4,10 @@ cma_eq interface
 This document states what is seen at the ports and registers of
 ``cma_eq``, fully enough to verify the block from. Numerics, pipeline and
 memories are in the specification (doc/specification.rst). It describes
-releases 1.1 to 1.3, which differ from release 1.0 only in the TELEMETRY
-register, and whose ports and registers are the same at both speed
-grades.
+release 1.6, whose RTL is release 1.5's, and whose ports and registers are
+the same at both speed grades. Earlier releases are given as history where
+they differ: release 1.0 has no TELEMETRY register, and releases 1.0 to 1.4
+answer OKAY at unnamed addresses.
 
 Ports
 -----
@@ -233,10 +234,11 @@ AHB-Lite slave
 The slave takes a transfer in a cycle in which ``ahb_sel``, ``ahb_ready``
 and ``ahb_trans[1]`` are high (NONSEQ or SEQ; bursts are taken as single
 transfers). IDLE and BUSY get a zero-wait OKAY. A transfer must be a word
-(``ahb_size`` = 2) at an aligned address; any other gets ERROR. From
-release 1.5 a transfer to an address that the register map does not name
-(16'h2400 to 16'h2FFF and 16'h3010 to 16'h3FFF) also gets ERROR, which the
-slave decodes in the address phase from ``ahb_addr[13:4]``. Every other
+(``ahb_size`` = 2) at an aligned address; any other gets ERROR. A
+transfer to an address that the register map does not name (16'h2400 to
+16'h2FFF and 16'h3010 to 16'h3FFF) also gets ERROR, which the slave decodes
+in the address phase from ``ahb_addr[13:4]`` (releases 1.5 and 1.6; in
+releases 1.0 to 1.4 it went through the bridge, read zero and got OKAY). Every other
 transfer goes through the bridge to the core and is answered after the
 core has done it, with wait states (``ahb_readyout`` low) meanwhile.
 ERROR is the usual two-cycle response: ``ahb_readyout`` low with
@@ -245,7 +247,7 @@ nothing in the core.
 
 While the core is in reset every transfer to a named address gets ERROR.
 While the core is initializing after reset, such transfers wait. A
-malformed transfer, and from release 1.5 a transfer to an unnamed
+malformed transfer, and a transfer to an unnamed
 address, never reaches the bridge and gets its two-cycle ERROR at once in
 either case. While ``hresetn`` is low the slave takes no transfer and
 ``ahb_readyout`` is high.
@@ -293,7 +295,7 @@ Byte addresses; every register is a 32-bit word.
    * - any other
      -
      - read, write
-     - release 1.5: ERROR, writes are ignored; releases 1.0 to 1.4: reads zero, writes are ignored, OKAY
+     - ERROR, writes are ignored (releases 1.5 and 1.6); releases 1.0 to 1.4: reads zero, writes are ignored, OKAY
 
 Unused bits read zero. c is the carrier tag 0 to 127 and t the tap 0 to 15.
 
@@ -453,8 +455,8 @@ The AHB side sees the core's reset state through a synchronizer, 35 to
 gets ERROR after about seven ``hclk`` cycles, unless ``core_rst_n`` rises in
 that time, when it may be served instead (the order is free). A transfer
 to a named address taken after the core's reset has ended waits for the
-initialization and is served. In releases 1.0 to 1.4 a transfer to an
-unnamed address behaves alike and then reads zero; from release 1.5 it
-gets the two-cycle ERROR at once, in reset and during the initialization
-too. A transfer held over the release of ``hresetn`` starts its ERROR once
+initialization and is served. A transfer to an unnamed address gets
+the two-cycle ERROR at once, in reset and during the initialization too
+(releases 1.5 and 1.6; in releases 1.0 to 1.4 it behaved as a named one
+and then read zero). A transfer held over the release of ``hresetn`` starts its ERROR once
 the slave has left reset.
