@@ -73,10 +73,10 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth
 	@mkdir -p $(FLOW)/make
 	$(ORFS) do-yosys do-1_synth > $(FLOW)/make/1_synth.log 2>&1 || (tail -30 $(FLOW)/make/1_synth.log; exit 1)
 
-$(eval $(call stage,2_1_floorplan,1_synth,flow/scan_swap.tcl))
+$(eval $(call stage,2_1_floorplan,1_synth,flow/outline.tcl flow/scan_swap.tcl))
 $(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
-$(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/macro_straps.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/outline.tcl flow/pdn.tcl flow/macro_straps.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,flow/pins.tcl))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop))
@@ -187,6 +187,26 @@ check-floorplan: $(RESULTS)/2_4_floorplan_pdn.odb $(RESULTS)/3_3_place_gp.odb
 	DATABASE=$< SOURCES=$(FLOW)/power_sources.toml $(PNR) scripts/power_sources.tcl > $(FLOW)/make/power_sources.log 2>&1
 	sed -n '/^\[power\]/,$$p' signoff/$(TOP).common.toml | diff -q - $(FLOW)/power_sources.toml > /dev/null || (echo "check_floorplan: the feed points in signoff/$(TOP).common.toml differ from the grid's, see $(FLOW)/power_sources.toml"; exit 1)
 	grep -hE "^(outline|utilization|chain|scan_en|check_floorplan)" $(FLOW)/make/check_floorplan_start.log $(FLOW)/make/check_floorplan.log
+	$(MAKE) --no-print-directory check-floorplan-faults
+
+# the floorplan check on two faulty copies of the floorplan, each of which must fail on its own fault: the notch
+# moved (the die then differs from the outline's) and the start moved (a third of the cells removed)
+FLOORPLAN_FAULTS ?= $(FLOW)/floorplan_faults
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(RESULTS)/2_4_floorplan_pdn.odb
+	rm -rf $(FLOORPLAN_FAULTS)
+	mkdir -p $(FLOORPLAN_FAULTS)
+	DATABASE=$< FAULT=notch OUTPUT=$(FLOORPLAN_FAULTS)/notch.odb $(PNR) scripts/floorplan_faults.tcl > $(FLOORPLAN_FAULTS)/notch_copy.log 2>&1
+	KIT=$(KIT) DEF=$(FLOORPLAN_FAULTS)/notch.odb.def DATABASE=$(FLOORPLAN_FAULTS)/notch.odb $(PNR) scripts/def_database.tcl > $(FLOORPLAN_FAULTS)/notch_read.log 2>&1
+	DATABASE=$< FAULT=start OUTPUT=$(FLOORPLAN_FAULTS)/start.odb $(PNR) scripts/floorplan_faults.tcl > $(FLOORPLAN_FAULTS)/start_copy.log 2>&1
+	for fault in notch:"the die is" start:"utilization at the floorplan"; do \
+	  name=$${fault%%:*}; reason=$${fault#*:}; \
+	  START=1 DATABASE=$(FLOORPLAN_FAULTS)/$$name.odb CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl > $(FLOORPLAN_FAULTS)/$$name.log 2>&1 \
+	    && { echo "check-floorplan-faults: FAIL, the copy with the $$name moved passes"; exit 1; }; \
+	  grep -q "^FAIL: $$reason" $(FLOORPLAN_FAULTS)/$$name.log || { echo "check-floorplan-faults: FAIL, the copy with the $$name moved does not fail on it"; exit 1; }; \
+	  grep -h "^FAIL: $$reason" $(FLOORPLAN_FAULTS)/$$name.log; \
+	done
+	@echo "check-floorplan-faults: the copies with the notch moved and with the start moved both fail"
 
 # floorplan, pins, scan and layers held on the final database
 FINAL_DATABASE ?= $(ECO)/6_final.odb

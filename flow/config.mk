@@ -28,9 +28,10 @@ export NUM_CORES = 8
 # wire values measured against the kit's extraction, in place of the platform's
 export LAYER_PARASITICS_FILE = $(PROJECT)/flow/layer_rc.tcl
 
-# floorplan: the bounding box less its north-east quarter
-export DIE_AREA = 0 0 2571.40 0 2571.40 1275.68 1285.70 1275.68 1285.70 2551.36 0 2551.36
-export CORE_AREA = 10.12 10.88 2561.28 10.88 2561.28 1264.80 1275.58 1264.80 1275.58 2540.48 10.12 2540.48
+# floorplan: an L whose notch keeps its size and whose legs are thinned (release 1.6); flow/outline.tcl gives both
+# polygons
+export DIE_AREA = $(shell tclsh $(PROJECT)/flow/outline.tcl die)
+export CORE_AREA = $(shell tclsh $(PROJECT)/flow/outline.tcl core)
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macro_place.tcl
 # tap banks: ends (far ends of the legs) or elbow (beside the elbow, port 0 facing it)

@@ -76,6 +76,36 @@ foreach name {VDD VSS} {
 }
 utl::info FLW 910 "met5 over the SRAMs: $kept straps kept, $removed vias elsewhere removed"
 
+# each kept strap is centred on a track of its net's, counted from the notch's inner corner
+source [file join [file dirname [info script]] outline.tcl]
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set corner_y [expr {$y / double($dbu)}]
+  }
+}
+set off 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $met5} {
+        continue
+      }
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {abs([outline::met5_track $name $corner_y [expr {$centre - 1.0}]] - $centre) > 0.001} {
+        incr off
+      }
+    }
+  }
+}
+if {$off} {
+  utl::error FLW 911 "$off met5 straps lie off the chip's tracks counted from the notch corner at y = $corner_y um"
+}
+set first_vdd [outline::met5_track VDD $corner_y 0.0]
+set first_vss [outline::met5_track VSS $corner_y 0.0]
+utl::info FLW 912 "met5 straps on the chip's tracks: VDD at [format %.2f $first_vdd] + k [format %g $outline::met5_pitch] um, VSS at [format %.2f $first_vss] + k [format %g $outline::met5_pitch] um"
+
 # every supply shape and macro pin reaches the grid
 foreach name {VDD VSS} {
   check_power_grid -net $name

@@ -8,12 +8,32 @@ add_global_connection -net VSS -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# the chip grid's met5 tracks are fixed to the notch's inner corner (flow/outline.tcl); the grid's met5 offset
+# from the core's bottom edge puts the first VSS strap on the first VSS track above it, and VDD 50 um higher
+source [file join [file dirname [info script]] outline.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set corner_y ""
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set corner_y [expr {$y / double($dbu)}]
+  }
+}
+if {$corner_y eq ""} {
+  utl::error FLW 905 "the die has no notch corner"
+}
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set met5_offset [format %.2f [expr {[outline::met5_track VSS $corner_y $core_y] - $core_y}]]
+utl::info FLW 906 "met5 offset $met5_offset um from the core's bottom edge, from the notch corner at y = $corner_y um"
+
 # block grid: met1 rails, met4 straps over the logic, met5 on the chip grid's tracks
 # (1.6 um straps, VDD and VSS 50 um apart, 100 um pitch), which the next step keeps over the SRAMs only
 define_pdn_grid -name block -voltage_domains CORE -pins {met4}
 add_pdn_stripe -grid block -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid block -layer met4 -width 1.6 -pitch 54.4 -offset 13.6
-add_pdn_stripe -grid block -layer met5 -width 1.6 -pitch 100.0 -offset 39.12
+add_pdn_stripe -grid block -layer met5 -width 1.6 -pitch $outline::met5_pitch -offset $met5_offset
 add_pdn_connect -grid block -layers {met1 met4}
 add_pdn_connect -grid block -layers {met4 met5}
 

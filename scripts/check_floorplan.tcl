@@ -18,7 +18,8 @@ foreach {name want} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
   }
 }
 
-# outline and utilization over the L; at the floorplan it starts at 45%
+# outline and utilization over the L; at the floorplan it starts where the outline's derivation puts it
+source [file join [file dirname [info script]] .. flow outline.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,8 +40,23 @@ if {[llength $points] != 6 || $notch eq ""} {
 lassign $notch notch_x notch_y
 set notch_width [expr {[$die xMax] - $notch_x}]
 set notch_height [expr {[$die yMax] - $notch_y}]
-if {abs(2 * $notch_width - [$die dx]) > 10 || abs(2 * $notch_height - [$die dy]) > 10} {
-  fail "the notch is [um $notch_width] x [um $notch_height] um, not a quarter of [um [$die dx]] x [um [$die dy]] um"
+# release 1.6: the notch keeps its size (it holds the neighbour's buffer) and the die is the outline's polygon
+if {abs([um $notch_width] - $outline::notch_width) > 0.001 || abs([um $notch_height] - $outline::notch_height) > 0.001} {
+  fail "the notch is [um $notch_width] x [um $notch_height] um, not $outline::notch_width x $outline::notch_height um"
+}
+set polygon {}
+foreach point $points {
+  lassign $point x y
+  lappend polygon [list [format %.2f [um $x]] [format %.2f [um $y]]]
+}
+set want_polygon {}
+foreach {x y} [outline::die] {
+  lappend want_polygon [list [format %.2f $x] [format %.2f $y]]
+}
+# the same vertices, in whichever order and sense the database keeps them
+set same [expr {[lsort $polygon] eq [lsort $want_polygon]}]
+if {!$same} {
+  fail "the die is ([join $polygon]), not the outline's ([join $want_polygon])"
 }
 set margin_x [expr {[$core xMin] - [$die xMin]}]
 set margin_y [expr {[$core yMin] - [$die yMin]}]
@@ -64,8 +80,8 @@ set used [utilization $block]
 puts "outline: die [um [$die dx]] x [um [$die dy]] um less a [um $notch_width] x [um $notch_height] um notch; core L [format %.0f $core_area] um2"
 puts "utilization over the L: [format %.1f $used]%"
 set start [expr {[info exists ::env(START)] && $::env(START)}]
-if {$start && ($used < 43.5 || $used > 46.5)} {
-  fail "utilization at the floorplan is [format %.1f $used]%, not 45%"
+if {$start && abs($used - $outline::start_utilization) > $outline::start_allowance} {
+  fail "utilization at the floorplan is [format %.1f $used]%, not $outline::start_utilization% within $outline::start_allowance points"
 }
 if {$start} {
   foreach failure $failures {
@@ -171,6 +187,12 @@ if {[dict size $banks] == 9} {
 }
 
 # pins: channelizer on the notch's inner edges, symbols west, the rest south
+set south_block_left [$die xMax]
+foreach {number inst} $banks {
+  if {$number >= 4 && $number < 8} {
+    set south_block_left [expr {min($south_block_left, [[$inst getBBox] xMin])}]
+  }
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -193,8 +215,9 @@ foreach bterm [$block getBTerms] {
     set ok $west
     set side "the west edge"
   } else {
-    set ok $south
-    set side "the south edge"
+    # the south pins stay west of the south bank block, whose SRAMs would stand between them and the logic
+    set ok [expr {$south && [$box xMax] < $south_block_left}]
+    set side "the south edge west of the south bank block"
   }
   if {!$ok} {
     fail "port $name is not on $side"
@@ -362,6 +385,7 @@ puts "chain spares: $spare_flops spare flops with their clock tied low, on no ch
 set tree [list [[$block findBTerm scan_en] getNet]]
 set buffers 0
 set enables 0
+set diodes 0
 while {[llength $tree]} {
   set net [lindex $tree 0]
   set tree [lrange $tree 1 end]
@@ -381,12 +405,15 @@ while {[llength $tree]} {
           lappend tree [$output getNet]
         }
       }
+    } elseif {[string match *__diode_* [[$inst getMaster] getName]]} {
+      # an antenna diode of the router's repair: a load, no logic
+      incr diodes
     } else {
       fail "scan_en reaches [$inst getName]/$pin"
     }
   }
 }
-puts "scan_en: $enables scan enables behind $buffers buffers and inverters"
+puts "scan_en: $enables scan enables behind $buffers buffers and inverters, $diodes antenna diodes"
 
 # layers: pins up to met4, met5 only on the supplies over the SRAMs
 set met5 [[ord::get_db_tech] findLayer met5]

@@ -1,17 +1,31 @@
-# feed points of the chip grid: where its met5 straps (100 um pitch, VDD at 100 um, VSS at 50 um) cross the
-# block's met4 straps of the same net, and on each met5 strap over the SRAMs
+# feed points of the chip grid: where its met5 straps (100 um pitch, the tracks counted from the notch's inner
+# corner as flow/outline.tcl gives them) cross the block's met4 straps of the same net, and on each met5 strap
+# over the SRAMs
+source [file join [file dirname [info script]] .. flow outline.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set pitch [expr {100 * $dbu}]
+set pitch [expr {round($outline::met5_pitch * $dbu)}]
 set tech [ord::get_db_tech]
 set met4 [$tech findLayer met4]
 set met5 [$tech findLayer met5]
+set corner_y ""
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set corner_y [expr {$y / double($dbu)}]
+  }
+}
+if {$corner_y eq ""} {
+  puts "power_sources: the die has no notch corner"
+  exit 1
+}
 
 set channel [open $::env(SOURCES) w]
 puts $channel "\[power\]"
-foreach name {VDD VSS} first {100 50} {
+foreach name {VDD VSS} {
+  set first [outline::met5_track $name $corner_y 0.0]
   set points {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
@@ -23,7 +37,7 @@ foreach name {VDD VSS} first {100 50} {
       if {[$box getTechLayer] eq $met5} {
         dict set points [list met5 $x $y] 1
       } elseif {[$box getTechLayer] eq $met4 && [$box dx] < [$box dy]} {
-        for {set track [expr {$first * $dbu}]} {$track < [$die yMax]} {incr track $pitch} {
+        for {set track [expr {round($first * $dbu)}]} {$track < [$die yMax]} {incr track $pitch} {
           if {$track >= [$box yMin] && $track <= [$box yMax]} {
             dict set points [list met4 $x $track] 1
           }
