@@ -14,21 +14,6 @@ cma_eq,setup_slack_ns,3.14022
 cma_eq,synth_cells,37742
 cma_eq,timed_endpoints,29979
 cma_eq,wire_length_um,2.82934e+06
-cma_eq-1.5,bench_carrier_ksps,130.2
-cma_eq-1.5,bench_latency_symbols,3
-cma_eq-1.5,cell_area_um2,480105
-cma_eq-1.5,core_area_um2,6.45341e+06
-cma_eq-1.5,die_area_um2,6.56057e+06
-cma_eq-1.5,excepted_endpoints,2479
-cma_eq-1.5,exceptions,11
-cma_eq-1.5,hold_slack_ns,0.097837
-cma_eq-1.5,max_delays_ns,94.9995
-cma_eq-1.5,period_ns,13.333
-cma_eq-1.5,power_mw,86.6576
-cma_eq-1.5,setup_slack_ns,3.14022
-cma_eq-1.5,synth_cells,37753
-cma_eq-1.5,timed_endpoints,29979
-cma_eq-1.5,wire_length_um,2.83065e+06
 cma_eq_90,bench_carrier_ksps,156.3
 cma_eq_90,bench_latency_symbols,3
 cma_eq_90,cell_area_um2,480105
@@ -44,18 +29,3 @@ cma_eq_90,setup_slack_ns,0.918217
 cma_eq_90,synth_cells,37742
 cma_eq_90,timed_endpoints,29979
 cma_eq_90,wire_length_um,2.82934e+06
-cma_eq_90-1.5,bench_carrier_ksps,156.3
-cma_eq_90-1.5,bench_latency_symbols,3
-cma_eq_90-1.5,cell_area_um2,480105
-cma_eq_90-1.5,core_area_um2,6.45341e+06
-cma_eq_90-1.5,die_area_um2,6.56057e+06
-cma_eq_90-1.5,excepted_endpoints,2479
-cma_eq_90-1.5,exceptions,11
-cma_eq_90-1.5,hold_slack_ns,0.097837
-cma_eq_90-1.5,max_delays_ns,91.6665
-cma_eq_90-1.5,period_ns,11.111
-cma_eq_90-1.5,power_mw,103.865
-cma_eq_90-1.5,setup_slack_ns,0.918217
-cma_eq_90-1.5,synth_cells,37753
-cma_eq_90-1.5,timed_endpoints,29979
-cma_eq_90-1.5,wire_length_um,2.83065e+06
