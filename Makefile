@@ -256,6 +256,16 @@ power-groups:
 scan-report: $(ECO)/6_final.odb
 	DATABASE=$< $(PNR) scripts/scan_report.tcl 2>&1 | grep "^scan_report"
 
+# global-route overflow at the bank blocks' channel mouths and corners, and its picture
+CONGESTION_IMAGE ?= runs/congestion-1.6.png
+CONGESTION_REPORT = $(FLOW)/reports/sky130hd/$(TOP)/base/congestion.rpt
+.PHONY: congestion
+congestion: $(RESULTS)/5_1_grt.odb $(FLOW)/5_1_grt.def
+	DATABASE=$< REPORT=$(CONGESTION_REPORT) $(PNR) scripts/congestion_mouths.tcl > $(FLOW)/make/congestion_mouths.log 2>&1 \
+	  || { tail -5 $(FLOW)/make/congestion_mouths.log; exit 1; }
+	grep "^congestion_mouths" $(FLOW)/make/congestion_mouths.log
+	$(PYTHON) scripts/congestion_map.py $(FLOW)/5_1_grt.def $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(CONGESTION_REPORT) $(CONGESTION_IMAGE)
+
 # the placed layout as a picture
 image: $(FLOW)/3_5_place_dp.def
 	DEF=$< IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl

@@ -1,4 +1,4 @@
-# Global-route congestion at the mouths of the bank blocks' channels, from a routed database and the router's
+# Global-route congestion at the mouths of the bank blocks' channels and at three corners of the blocks, from a routed database and the router's
 # congestion report (its overflowed gcells): the west block's row channel where it opens east toward the notch
 # side, and the south block's column channel where it opens north toward it. Each mouth window is the channel's
 # width and 30 um to either side of it, from 30 um inside the block to the notch's edge of the core.
@@ -53,15 +53,31 @@ set west_top_low [tcl::mathfunc::min {*}[lmap b $west {lindex $b 3}]]
 set row_low $west_top_low
 set row_high [lindex $west_y end]
 lassign [span $west 0] - west_right
-set windows [list "west block row channel" \
+set windows [list "west block row channel mouth" \
   [list [expr {$west_right - 30}] [expr {$row_low - 30}] [expr {$corner_x - $margin_x}] [expr {$row_high + 30}]]]
 # the south block's column channel: between the east edge of its west column and the west edge of its east column
 set south_x [lsort -real -unique [lmap b $south {lindex $b 0}]]
 set column_low [tcl::mathfunc::min {*}[lmap b $south {lindex $b 2}]]
 set column_high [lindex $south_x end]
 lassign [span $south 1] - south_top
-lappend windows "south block column channel" \
+lappend windows "south block column channel mouth" \
   [list [expr {$column_low - 30}] [expr {$south_top - 30}] [expr {$column_high + 30}] [expr {$corner_y - $margin_y}]]
+
+# where the crowding was found on the 1.6 trials: the south block's row channel where it opens west toward the
+# elbow, the south block's north-west corner where the strip meets the band west of the block, and the west
+# block's south-east corner where its channel beside the notch meets the band south of the block; 60 um to either
+# side of the block's edge
+lassign [span $south 0] south_left -
+set south_y [lsort -real -unique [lmap b $south {lindex $b 1}]]
+set south_row_low [tcl::mathfunc::min {*}[lmap b $south {lindex $b 3}]]
+set south_row_high [lindex $south_y end]
+lappend windows "south block row channel west mouth" \
+  [list [expr {$south_left - 60}] [expr {$south_row_low - 30}] [expr {$south_left + 60}] [expr {$south_row_high + 30}]]
+lappend windows "south block north-west corner" \
+  [list [expr {$south_left - 60}] [expr {$south_top - 60}] [expr {$south_left + 60}] [expr {$corner_y - $margin_y}]]
+lassign [span $west 1] west_bottom -
+lappend windows "west block south-east corner" \
+  [list [expr {$west_right - 60}] [expr {$west_bottom - 60}] [expr {$corner_x - $margin_x}] [expr {$west_bottom + 60}]]
 
 # the report's overflowed gcells: a bbox line after a comment line with capacity and usage
 set channel [open $::env(REPORT)]
@@ -104,6 +120,12 @@ foreach {name window} $windows {
       }
     }
   }
-  puts [format "congestion_mouths: %s mouth (%.1f %.1f)-(%.1f %.1f) um: %d overflowed gcells, %d tracks over, worst %.0f%% of capacity" \
+  puts [format "congestion_mouths: %s (%.1f %.1f)-(%.1f %.1f) um: %d overflowed gcells, %d tracks over, worst %.0f%% of capacity" \
     $name $wx0 $wy0 $wx1 $wy1 $count $over $worst]
+  set inside($name) $over
 }
+set named 0
+foreach {name window} $windows {
+  incr named $inside($name)
+}
+puts [format "congestion_mouths: %d of %d tracks over lie in the windows above" $named $total_over]
