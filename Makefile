@@ -266,6 +266,12 @@ congestion: $(RESULTS)/5_1_grt.odb $(FLOW)/5_1_grt.def
 	grep "^congestion_mouths" $(FLOW)/make/congestion_mouths.log
 	$(PYTHON) scripts/congestion_map.py $(FLOW)/5_1_grt.def $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(CONGESTION_REPORT) $(CONGESTION_IMAGE)
 
+# the final database's area by class over the L core, for the outline record
+.PHONY: area-table
+area-table: $(FINAL_DATABASE)
+	DATABASE=$< $(PNR) scripts/area_table.tcl > $(FLOW)/make/area_table.log 2>&1 || { tail -5 $(FLOW)/make/area_table.log; exit 1; }
+	grep "^area_table" $(FLOW)/make/area_table.log
+
 # the placed layout as a picture
 image: $(FLOW)/3_5_place_dp.def
 	DEF=$< IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl
