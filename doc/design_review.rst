@@ -10,7 +10,9 @@ E1 to E4, and its first sign-off added E5 to E7. The plan of release 1.2,
 clock gating for power, added P1 to P3, and the plan of release 1.3, the
 90 MHz grade, added S1 to S6. The plan of releases 1.4 and 1.5, spare
 cells and a metal-only ECO, added M1 to M8, whose checks ran in the
-release 1.4 and 1.5 closing runs. Each finding below
+release 1.4 and 1.5 closing runs. The plan of release 1.6, a compact
+outline, added A1 to A5, whose checks ran in the global-route trials and
+the release 1.6 closing run. Each finding below
 gives the failing case, its severity, the fix taken into the
 specification, and the testbench run or flow run that covers it. Run names are the testbench's plusargs (``+test=NAME``).
 
@@ -243,3 +245,28 @@ specification, and the testbench run or flow run that covers it. Run names are t
      - minor
      - The skew target stays open with its figure measured again. The 1.5 closing run signs off the four configurations in pairs, in about two hours.
      - ``make clock-report`` on the 1.4 and 1.5 layouts (0.370 ns on both in the c7fadfe closing run); the c7fadfe closing run in pairs (1 h 57 min), in which a third sign-off started beside the 1.5 pair cost ``cma_eq_90-1.5`` its routing check (a process killed, exit -9), and the release run of commit 9fbf13c in pairs with nothing beside it
+   * - A1
+     - The met5 straps leave the chip's tracks. The grid's met5 offset (39.12 um above the core) puts VSS on 50 + 100 k and VDD on 100 + 100 k um from the die's origin; a block whose south leg is thinner has its origin higher on the chip by a distance that no whole number of rows makes a multiple of 100 um, so its straps over the SRAMs and its feed points fall off the chip's tracks.
+     - serious
+     - The met5 tracks are counted from the notch's inner corner, which does not move (VDD 24.32 um and VSS 74.32 um above it, modulo 100 um, flow/outline.tcl): the grid's met5 offset, the macro straps and the IR feed points take their first tracks from it, and the integration notes give the tracks in block coordinates and from the corner.
+     - The floorplan stage's check of every kept met5 strap against the tracks (FLW-0912: VDD at 30.72 and VSS at 80.72 + 100 k um, 24.32 and 74.32 um above the corner at y = 1006.40, as 100 and 50 um were 24.32 and 74.32 um above 1275.68 in 1.5); the feed points written from the grid and compared with signoff/cma_eq.common.toml by ``make check-floorplan``; sign-off's grid and IR checks with them in the 58a0161 closing run (VDD 0.161% and 0.194%, VSS 0.135% and 0.162% at 75 and 90 MHz, against 3%)
+   * - A2
+     - The 1.6 outline breaks the 45% rule and the floorplan check, which held the notch's sides at half the box and the start at 43.5% to 46.5%, so no 1.6 landing would pass CI.
+     - serious
+     - The derivative's outline is its own, stated beside the 1.0 outline in the specification with the reason (the neighbour's buffer does not change). The floorplan check holds the notch at its fixed size, the die at the outline's polygon and the start within 1.5 points of the derivation's 58.5%.
+     - ``make check-floorplan`` (in CI) on the 1.6 floorplan: 58.5% at the floorplan, every item as planned; ``make check-floorplan-faults``: the copy with the notch moved 100 um fails on the die polygon (and on the start), the copy with a third of the cells removed fails on the start (54.7%); the final database's check in the 58a0161 closing run
+   * - A3
+     - The plan budgeted 0.41 mm2 of cells, but sign-off counts 0.48 mm2 on the 1.5 layout and the flow adds about 0.54 mm2 of decap; the elbow beside bank 8 cannot hold the logic at the placement density of 0.55.
+     - minor
+     - The budget uses sign-off's area and the decap; the logic is planned over the elbow and the bands between it and the bank blocks.
+     - The area table of the final database (runs/outline-1.6.rst: 479,348 um2 of cells by sign-off, 60.1% of the L core before decap and 74.9% with 1.9 nF of it) and the placement picture (runs/placed.png: the logic over the elbow and both bands)
+   * - A4
+     - The bank blocks move toward the notch edges, so the mouths of the west block's row channel and the south block's column channel open 60 to 125 um from the notch edge, and the one trial with banks near the logic crowded such mouths.
+     - minor
+     - The strip widths were chosen at global route on the 1.6 floorplan, before the outline was fixed, from the overflow at the mouths and at the blocks' corners against 1.5, within the 5.50 mm2 bound.
+     - Five global-route trials (runs/outline-1.6.rst): both named mouths stayed at 0 tracks over in every trial, as in 1.5; the crowding came at the south block's north-west corner (235 tracks over with a 97.64 um strip, 11 with the 124.84 um strip taken, 14 in 1.5) and its row channel's west mouth (74, 21; 6 in 1.5); runs/congestion-1.5.png and runs/congestion-1.6.png
+   * - A5
+     - The latest ``clk_core`` sink met 3.0 ns by 9 ps in 1.5, every sink moves in 1.6, and the clock pins must move west of the south bank block; the same tree settings have moved it by 104 ps for a small change.
+     - minor
+     - The latest sink is measured at a tree-stage trial on the 1.6 floorplan before the outline is fixed; a miss is fixed in the tree, or listed after three attempts.
+     - The tree-stage trials (2.817 ns on the taken outline, placement wires; 2.866, 3.173, 3.039 and 3.062 ns on the other four), and ``make clock-report`` on the final layout in the 58a0161 closing run (latest sink 2.888 ns at ss, 112 ps inside the target; skew 0.319 ns, still over 0.3 ns)

@@ -9,7 +9,7 @@ interface specification.
 Releases
 --------
 
-Six releases of the block exist. Release 1.1 added the TELEMETRY
+Seven releases of the block exist. Release 1.1 added the TELEMETRY
 register (AHB address 16'h300C, two 16-bit counts of full-scale output
 symbols and of short blocks, cleared by software writing back what it
 read; the interface specification gives the fields and rules) as an ECO on
@@ -22,9 +22,14 @@ groups of spare cells added to its layout for later metal-only ECOs (Spare
 cells below). Release 1.5 answers ERROR at the addresses that the register
 map does not name, made with nine of those spares as a metal-only ECO on
 the routed 1.4 layout (Metal-only ECO below). Ports, pins, pin order, outline,
-supplies, macro places and the grid are the same in all of them, so a chip
-floorplan made for 1.0 takes every later release unchanged. In 1.0 the TELEMETRY
-address reads zero and ignores writes.
+supplies, macro places and the grid are the same in releases 1.0 to 1.5, so
+a chip floorplan made for 1.0 takes each of them unchanged. In 1.0 the
+TELEMETRY address reads zero and ignores writes. Release 1.6 has the
+function of release 1.5, bit for bit, in a smaller outline: the notch keeps
+its size and the legs are thinner, so the footprint, the block's origin on
+the chip, the pins on the outer edges, the macro places and the met5 tracks
+in block coordinates change (Release 1.6 footprint below). Its ports,
+supplies, notch pins and port budgets are those of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +50,22 @@ address reads zero and ignores writes.
      - ``make final`` at commit 3161556
      - ``make handoff`` at commit 3161556
    * - 1.4
-     - ``make final``
-     - ``make handoff HANDOFF_RELEASE=1.4``, into build/handoff-1.4
+     - ``make final`` at commit 81e7bee
+     - ``make handoff HANDOFF_RELEASE=1.4`` at commit 81e7bee, into build/handoff-1.4
    * - 1.5
-     - ``make metal`` (the ECO stage on the 1.4 database)
+     - ``make metal`` at commit 81e7bee (the ECO stage on the 1.4 database)
+     - ``make handoff`` at commit 81e7bee, into build/handoff
+   * - 1.6
+     - ``make final``
      - ``make handoff``, into build/handoff
 
-The figures below are those of release 1.4, and release 1.5 keeps them but
-where the Metal-only ECO section gives its own.
+The figures below are those of release 1.6 where they name it, and of
+release 1.4 elsewhere; the Metal-only ECO section gives release 1.5's.
 
 Speed grades
 ------------
 
-The release 1.4 layout, as that of release 1.3, is signed off as ``cma_eq`` with ``clk_core`` at
+The release 1.6 layout, as those of releases 1.3 and 1.4, is signed off as ``cma_eq`` with ``clk_core`` at
 13.333 ns (75 MHz) and as ``cma_eq_90`` at 11.111 ns (90 MHz), each against
 its own configuration (signoff/cma_eq.toml, signoff/cma_eq_90.toml). A chip
 that runs ``clk_core`` at 75 MHz uses the first grade's figures and
@@ -73,11 +81,41 @@ each grade's functional mode and one shift file for both
 Outline and placement
 ---------------------
 
-The die is the L-shaped polygon (0, 0) (2571.40, 0) (2571.40, 1275.68)
-(1285.70, 1275.68) (1285.70, 2551.36) (0, 2551.36) in um. The north-east
-notch, 1285.70 x 1275.68 um, is left for the channelizer's output buffer,
-which abuts the block's two inner edges there. The block must not be
+Release 1.6: the die is the L-shaped polygon (0, 0) (2385.56, 0)
+(2385.56, 1006.40) (1099.86, 1006.40) (1099.86, 2282.08) (0, 2282.08) in um,
+a bounding box of 2385.56 x 2282.08 um (5.444 mm2). The north-east notch,
+1285.70 x 1275.68 um, is left for the channelizer's output buffer, which
+abuts the block's two inner edges there. The notch's inner corner is at
+(1099.86, 1006.40) in block coordinates, so the block's origin lies
+1099.86 um west and 1006.40 um south of the corner. The block must not be
 mirrored or rotated against the pin order below.
+
+Releases 1.0 to 1.5: the die is (0, 0) (2571.40, 0) (2571.40, 1275.68)
+(1285.70, 1275.68) (1285.70, 2551.36) (0, 2551.36), with the notch's inner
+corner at (1285.70, 1275.68).
+
+Release 1.6 footprint
+~~~~~~~~~~~~~~~~~~~~~
+
+A chip floorplan that placed release 1.5 takes release 1.6 as follows. The
+notch's inner corner stays where it was on the chip, so the abutment with
+the channelizer's buffer and the notch pins are the same, and:
+
+- the block's origin moves 185.84 um east and 269.28 um north on the chip
+  (the west leg is that much narrower and the south leg that much lower);
+  the outer edges move with it, and the thinner legs give 1.117 mm2 of the
+  bounding box back to the chip;
+- the new LEF (Hand-off views) has the new SIZE and obstructions, and the
+  pins on the west and south edges move (Pins below), as do the SRAMs in
+  the block, which a chip's keep-outs over them must follow;
+- the chip's met5 grid does not move, and the block's met5 straps over the
+  SRAMs still lie on its tracks, but in block coordinates the tracks are
+  now VDD on y = 30.72 + 100 k um and VSS on y = 80.72 + 100 k um (Power
+  below); a chip that places the block elsewhere must keep the notch's
+  inner corner 24.32 um below a VDD track, modulo 100 um;
+- the chip's clock insertion budget and the port budgets are unchanged
+  (Clocks and resets, Speed grades), and the timing views and constraints
+  are the new hand-off's.
 
 Pins
 ----
@@ -91,21 +129,29 @@ flow/pins.tcl places them; the order is:
    * - edge
      - pins
      - position
-   * - notch, west inner edge (x = 1285.70)
+   * - notch, west inner edge (x = 1099.86; 1285.70 in 1.0 to 1.5)
      - ``ch_valid``, ``ch_ready``, ``ch_sob``, ``ch_eob``, ``ch_tag[0]`` to ``ch_tag[6]``
      - from 20 um north of the notch's corner, one every 5 um, northward
-   * - notch, south inner edge (y = 1275.68)
+   * - notch, south inner edge (y = 1006.40; 1275.68 in 1.0 to 1.5)
      - ``ch_i[0]`` to ``ch_i[9]``, ``ch_q[0]`` to ``ch_q[9]``
      - from 20 um east of the notch's corner, one every 5 um, eastward
    * - west (x = 0)
      - ``sym_*``
-     - y = 450 to 1250 um
+     - y = 448 to 1254 um (450 to 1250 um in 1.0 to 1.5)
    * - south (y = 0)
      - ``hclk``, ``hresetn``, ``ahb_*``
-     - x = 520 to 1000 um
+     - x = 520 to 960 um (520 to 1000 um in 1.0 to 1.5)
    * - south (y = 0)
      - ``clk_core``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - x = 1000 to 1500 um
+     - x = 960 to 1316 um, west of the south bank block (1000 to 1500 um in 1.0 to 1.5)
+
+The notch pins keep their offsets from the notch's inner corner in every
+release. The regions on the outer edges follow the SRAMs in release 1.6:
+the symbol output from 40 um above bank 8 to 130 um below the west bank
+block, the AHB ports from 30 um east of bank 8, and the test, clock and
+reset pins ending 40 um short of the south bank block. The placer puts
+each pin within its region; the hand-off's DEF and LEF give the exact
+places.
 
 Power
 -----
@@ -113,23 +159,27 @@ Power
 The block's supplies are VDD and VSS (the SRAMs' vccd1 and vssd1 are
 joined to them). Its own grid ends on met4: met1 rails and met4 straps
 1.6 um wide at a 54.4 um pitch for each net. The block expects the chip's
-met5 grid of 1.6 um straps at a 100 um pitch, VDD on y = 100 + 100 k um and
-VSS on y = 50 + 100 k um in the block's coordinates, and joins it at every
-crossing with its met4 straps. Over each SRAM the block carries its own
+met5 grid of 1.6 um straps at a 100 um pitch, with VDD 24.32 um and VSS
+74.32 um above the notch's inner corner, modulo the pitch: in release 1.6's
+block coordinates VDD on y = 30.72 + 100 k um and VSS on y = 80.72 + 100 k um
+(releases 1.0 to 1.5: VDD on y = 100 + 100 k um and VSS on y = 50 + 100 k um),
+and joins it at every crossing with its met4 straps. Over each SRAM the block carries its own
 met5 straps on exactly those tracks, extended 60 um to either side, because
 the SRAMs' rings can only be reached from met5. The chip's met5 straps must
 therefore fall on those tracks, and no other chip met5 may cross the block
 over an SRAM. The static IR limit of 3% per rail is the block's share,
 measured with feed points at those crossings and 5 mW for each SRAM.
 
-On the workload run at tt the block draws 86.6 mW at 75 MHz, 45.0 mW of it
-the specification's allowance of 5 mW for each SRAM, and 103.9 mW at
-90 MHz, 54.0 mW of it the allowance scaled with the clock to 6 mW for each
-SRAM (runs/power.rst). The four instances on the payload ASIC therefore
-draw about 347 mW at 75 MHz and 415 mW at 90 MHz. The figures have no
-glitch power, and their SRAM part rests on that allowance and the macros'
-typical-only Liberty. Static IR drop on that layout is 0.16% of the supply
-at 75 MHz and 0.19% at 90 MHz.
+On the workload run at tt the release 1.6 layout draws 87.4 mW at 75 MHz,
+45.0 mW of it the specification's allowance of 5 mW for each SRAM, and
+104.8 mW at 90 MHz, 54.0 mW of it the allowance scaled with the clock to
+6 mW for each SRAM (runs/power.rst; release 1.5: 86.7 and 103.9 mW). The
+four instances on the payload ASIC therefore draw about 350 mW at 75 MHz
+and 419 mW at 90 MHz. The figures have no glitch power, and their SRAM
+part rests on that allowance and the macros' typical-only Liberty. Static
+IR drop on that layout is 0.16% of the supply at 75 MHz and 0.19% at
+90 MHz on VDD (0.14% and 0.16% on VSS), with the feed points on the
+chip's tracks counted from the notch's corner (58a0161 closing run).
 
 Clocks and resets
 -----------------
@@ -150,10 +200,11 @@ Clock insertion delay
 
 The chip's tree must balance to the block's insertion delay. The figures
 below are the earliest and latest arrival at the block's register and SRAM
-clock pins, from the clock port, on sign-off's extraction of the final
-layout (``make clock-report``, run by ``make signoff``), one corner per
-session. The func and shift modes give the same figures, because the scan
-enable only selects data. Skew is the latest arrival less the earliest.
+clock pins of the release 1.6 layout, from the clock port, on sign-off's
+extraction of the final layout (``make clock-report``, run by ``make
+signoff``; 58a0161 closing run), one corner per session. The func and
+shift modes give the same figures, because the scan enable only selects
+data. Skew is the latest arrival less the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -168,59 +219,61 @@ enable only selects data. Skew is the latest arrival less the earliest.
    * - ``clk_core``
      - ss_100C_1v60
      - 6545
-     - 2.621
-     - 2.991
-     - 0.370
-     - 0.227
+     - 2.569
+     - 2.888
+     - 0.319
+     - 0.204
    * - ``clk_core``
      - tt_025C_1v80
      - 6545
-     - 1.467
-     - 1.658
-     - 0.191
-     - 0.140
+     - 1.427
+     - 1.607
+     - 0.180
+     - 0.125
    * - ``clk_core``
      - ff_n40C_1v95
      - 6545
-     - 1.003
-     - 1.114
-     - 0.111
-     - 0.103
+     - 0.963
+     - 1.078
+     - 0.115
+     - 0.092
    * - ``hclk``
      - ss_100C_1v60
      - 141
-     - 0.769
-     - 0.791
-     - 0.022
-     - 0.123
+     - 0.805
+     - 0.815
+     - 0.010
+     - 0.136
    * - ``hclk``
      - tt_025C_1v80
      - 141
-     - 0.422
-     - 0.433
-     - 0.010
-     - 0.078
+     - 0.429
+     - 0.454
+     - 0.025
+     - 0.080
    * - ``hclk``
      - ff_n40C_1v95
      - 141
-     - 0.279
-     - 0.293
-     - 0.014
-     - 0.058
+     - 0.283
+     - 0.309
+     - 0.026
+     - 0.061
 
 The SRAMs' unused second clock pins are tied off and not counted. The
 insertion delay does not depend on the grade. Sign-off's port skew, the
-spread of clock arrival over the registers on port paths, is 145 ps, within
+spread of clock arrival over the registers on port paths, is 139 ps, within
 its bound at both grades. With 5% derates the arrivals spread by a further
 5% either way.
 
-The tree is built from clock inverters and clock buffers, as in release
-1.3 (2.568 to 2.978 ns at ss), and reaches its latest sink 1.02 ns earlier
-at ss than release 1.2's (3.555 to 4.011 ns), and 0.35 ns later than
-release 1.0's (2.374 to 2.640 ns), which had fewer clock gates. The gated
-sinks arrive within the free sinks' spread plus the gate's own stage. The
-skew at ss, 0.370 ns, is over the project's 0.3 ns target
-(runs/clock_tree.rst). A chip that balances its
+The tree is built from clock inverters and clock buffers, as in releases
+1.3 to 1.5 (2.621 to 2.991 ns at ss in 1.4 and 1.5, 2.568 to 2.978 ns in
+1.3). On the 1.6 floorplan the tree builder made 1,619 buffers and
+inverters against 1,127 and reaches its latest sink 0.10 ns earlier, within
+the chip's 3.0 ns insertion budget by 112 ps; release 1.2's tree reached
+3.555 to 4.011 ns, and release 1.0's, with fewer clock gates, 2.374 to
+2.640 ns. The gated sinks arrive within the free sinks' spread plus the
+gate's own stage. The skew at ss, 0.319 ns, is over the project's 0.3 ns
+target (runs/clock_tree.rst). A chip that balances its
 tree to the block should use these figures.
 
 Spare cells

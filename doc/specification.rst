@@ -26,6 +26,9 @@ cells to the layout through the flow alone, so that a later fix can be
 made in the metal layers (Spare cells below). Release 1.5 answers ERROR
 at the addresses that the register map does not name, made with those
 spares as a metal-only ECO on the routed 1.4 layout (Metal-only ECO below).
+Release 1.6 folds that change into the RTL, model and testbench by applying
+the three patches, and is laid out again on a smaller L whose notch keeps
+its size (Floorplan below); its function is release 1.5's.
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification (doc/interface.rst). This
@@ -478,59 +481,105 @@ instance of it exists.
 Floorplan
 ---------
 
-The outline is an L: the bounding box less a north-east notch of a quarter
-of it, which holds the channelizer's output buffer. It was fixed from the
-first full synthesis at four lanes (36,091 cells, 0.357 mm2 of standard
-cells) and is kept. With S the cells after the scan swap (0.398 mm2), M
-the nine SRAMs (1.716 mm2) and taps at 1.66% of the rows, a starting
-utilization of 45% over the L-shaped core gives
-0.45 A = S + M + 0.0166 (A - M), so A = 4.81 mm2. The grids of rows
-(2.72 um) and sites (0.46 um) and the SRAMs' offsets from the global
-routing grid then fix the sizes below. The derivation is recorded in
-runs/outline.rst.
+The outline is an L, the bounding box less a north-east notch that holds
+the channelizer's output buffer. The notch is 1285.70 x 1275.68 um in every
+release, because that buffer, which abuts the block's two inner edges, does
+not change.
+
+Release 1.6 has an outline of its own. The 45% starting utilization of
+release 1.0 left most of the L empty (outside the nine SRAMs the cells
+covered about 15% of the core), and the payload ASIC carries four
+instances of the block, so release 1.6 keeps the notch and makes only the
+legs thinner. Each leg is its 2 x 2 bank block (1019.56 x 859.8 um), flush
+with the leg's outer edges, the core margins and a strip on the notch
+side: a channel of 60.06 um in the west leg, at least 60 um so that the
+SRAMs' met5 straps reach past a block strap of each net, and a strip of
+124.84 um in the south leg, chosen from global-route trials on the 1.6
+floorplan (runs/outline-1.6.rst). The widths fall on the sites (0.46 um)
+and rows (2.72 um), and the west banks' top edges sit 1.10 um above a
+6.9 um line of the global routing grid. The notch is then 30% of a box of
+5.444 mm2, within the 5.50 mm2 that the specification allows, and the
+starting utilization over the L core, by the formula below with the
+cells of the 1.6 RTL (S = 0.419 mm2), is 58.5% instead of 45%.
+flow/outline.tcl holds the outline, and the flow, the grid scripts and
+the floorplan check take it from there.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value (um)
+     - release 1.6 (um)
+     - releases 1.0 to 1.5 (um)
    * - die polygon
+     - (0, 0) (2385.56, 0) (2385.56, 1006.40) (1099.86, 1006.40) (1099.86, 2282.08) (0, 2282.08)
      - (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68) (1285.70, 2551.36) (0, 2551.36)
    * - core polygon
+     - (10.12, 10.88) (2375.44, 10.88) (2375.44, 995.52) (1089.74, 995.52) (1089.74, 2271.20) (10.12, 2271.20)
      - (10.12, 10.88) (2561.28, 10.88) (2561.28, 1264.80) (1275.58, 1264.80) (1275.58, 2540.48) (10.12, 2540.48)
    * - bounding box
-     - 2571.40 x 2551.36 (6.56 mm2); notch 1285.70 x 1275.68
-   * - core area of the L
-     - 4.813 mm2
+     - 2385.56 x 2282.08 (5.444 mm2)
+     - 2571.40 x 2551.36 (6.561 mm2)
+   * - notch
+     - 1285.70 x 1275.68, 30% of the box
+     - 1285.70 x 1275.68, a quarter of the box
+   * - legs (west width, south height)
+     - 1099.86, 1006.40
+     - 1285.70, 1275.68
+   * - strip beside the bank block on the notch side (core edge to block)
+     - 60.06 (west), 124.84 (south)
+     - 245.90 (west), 394.12 (south)
+   * - L-shaped die; core area of the L
+     - 3.804 mm2; 3.706 mm2
+     - 4.920 mm2; 4.813 mm2
+   * - starting utilization over the L core
+     - 58.5%
+     - 45.0% (45.2% after the RTL grew to 6,612 flops)
+
+The outline of release 1.0 was fixed from the first full synthesis at four
+lanes (36,091 cells, 0.357 mm2 of standard cells). With S the cells after
+the scan swap (0.398 mm2), M the nine SRAMs (1.716 mm2) and taps at 1.66%
+of the rows, a starting utilization of 45% over the L-shaped core gives
+0.45 A = S + M + 0.0166 (A - M), so A = 4.81 mm2. The grids of rows
+(2.72 um) and sites (0.46 um) and the SRAMs' offsets from the global
+routing grid then fixed the sizes; that derivation is recorded in
+runs/outline.rst, and release 1.6's in runs/outline-1.6.rst.
 
 Banks 0 to 3 lie in the outer (north-west) corner of the west leg and
 banks 4 to 7 in the outer (south-east) corner of the south leg, two by two,
-flush with the outer edges, with 60 um between columns and 64.8 um between
-rows, so that every SRAM's top edge sits 1.28 um above a 6.9 um line of the
-global routing grid. Bank 8 lies in the elbow's south-west corner, near the
-west and south pins. Each bank is oriented so that its port-0 pins face the
-channel that opens toward the elbow. Soft keep-outs 30 um deep cover the
-channels' mouths. The launch and capture registers of each bank are placed
-beside their macro. With the two bank blocks beside the elbow instead, port 0
-facing it, the bank nets were a third shorter, but routed length, buffers
-and hold repair at global route did not improve (runs/closure.rst), so the
-banks stay at the legs' far ends.
+flush with the outer edges, unrotated, with 60 um between columns and
+64.8 um between rows, so that every SRAM's top edge sits 0.8 to 1.5 um
+above a 6.9 um line of the global routing grid (1.28 um in the south leg,
+1.10 um in the west leg of release 1.6). Bank 8 lies in the elbow's
+south-west corner, near the west and south pins. Each bank is oriented so
+that its port-0 pins face the channel that opens toward the elbow. Soft
+keep-outs 30 um deep cover the channels' mouths. The launch and capture
+registers of each bank are placed beside their macro. With the two bank
+blocks beside the elbow instead, port 0 facing it, the bank nets were a
+third shorter, but routed length, buffers and hold repair at global route
+did not improve (runs/closure.rst), so the banks stay at the legs' far
+ends. In release 1.6 the bank blocks keep their distance from the notch's
+inner corner along the legs, so the bank paths are about as long as
+before.
 
-The standard cells are placed freely around the fixed macros, so the
-lanes, the combiner, the error unit and the control gather in the elbow
-around the notch's inner corner. Lanes fenced into the strips beside their
-banks, as first planned, could not be routed on four layers: about 7,800
-nets cross between the strips and the elbow (tap loads and write-backs,
-sample windows, e and the lane sums) over 240 to 390 um of edge, and a
-third of the die was over its routing capacity (runs/placement.rst). The
-tap loads and write-backs cross the distance from the banks to the elbow
-in the register-to-register paths that the wrappers' capture and launch
+The standard cells are placed freely around the fixed macros. In release
+1.6 the elbow (1.10 x 1.01 mm, 0.92 mm2 beside bank 8) cannot hold the
+logic at the placement density of 0.55, so the lanes, the combiner, the
+error unit, the control, the output queue and the AHB slave spread over
+the elbow and the bands between it and the bank blocks: 405 um south of
+the west block and 256 um west of the south block. Lanes fenced into the
+strips beside their banks, as first planned, could not be routed on four
+layers: about 7,800 nets cross between the strips and the elbow (tap loads
+and write-backs, sample windows, e and the lane sums), and a third of the
+die was over its routing capacity (runs/placement.rst). The tap loads and
+write-backs cross the distance from the banks to the elbow in the
+register-to-register paths that the wrappers' capture and launch
 registers start and end.
 
 Pins: the channelizer input (``ch_*``) lies on the notch's two inner
-edges, the symbol output (``sym_*``) on the west edge, and the AHB ports,
-scan ports, clocks and resets on the south edge. flow/pins.tcl gives the
-order on each edge.
+edges at fixed offsets from its inner corner, the symbol output
+(``sym_*``) on the west edge, and the AHB ports, scan ports, clocks and
+resets on the south edge, west of the south bank block. flow/pins.tcl
+gives the order on each edge and finds the regions from the SRAMs' places.
 
 Signals route on met1 to met4. The grid has met1 rails and met4 straps
 (1.6 um wide, 54.4 um pitch for each net) over the logic. Each SRAM's vccd1
@@ -538,7 +587,12 @@ ring lies inside its vssd1 ring on met3 and met4 with obstructions around
 it, so it can only be reached from met5: the block puts met5 straps (1.6 um
 wide, 100 um pitch, VDD and VSS 50 um apart) over each SRAM, on the tracks
 of the chip's met5 grid, and extends them 60 um to each side, past the
-nearest block strap of each net. No other met5 is used. The whitespace
+nearest block strap of each net. No other met5 is used. The chip's tracks
+are counted from the notch's inner corner, which keeps its place on the
+chip when the legs are thinned: VDD lies 24.32 um above the corner and VSS
+74.32 um above it, modulo the pitch, which in release 1.6's block
+coordinates is VDD on y = 30.72 + 100 k um and VSS on y = 80.72 + 100 k um
+(releases 1.0 to 1.5: 100 and 50 + 100 k um). The whitespace
 holds 1.9 nF of decap cells, ten times the capacitance that the logic
 switches in a cycle (45.5 mW at 1.8 V and 75 MHz is 187 pF a cycle), placed
 before detailed routing where the grid's static drop is largest. The static IR
@@ -547,7 +601,10 @@ the chip's met5 tracks and at the macro straps.
 
 Release 1.1 was placed and routed as an ECO on the signed-off 1.0 database
 (runs/eco.rst). Release 1.2 is placed and routed again from its RTL with the
-1.0 outline, pins, macro places, grid and scan plan. The clock tree builder
+1.0 outline, pins, macro places, grid and scan plan, and so are releases
+1.3 and 1.4; release 1.5 is a metal-only ECO on the 1.4 layout. Release
+1.6 is placed and routed again from the RTL of release 1.5 on its own
+outline. The clock tree builder
 balances each gated macro clock pin with the select, launch and capture
 registers beside it, because hold at the macro's pins depends on it; each
 clock gate is placed at the centre of its sinks' clock pins before the tree
@@ -846,27 +903,37 @@ cover squares below the threshold and squares whose nearest free row span
 lies far from their centre, such as those over an SRAM.
 
 The release 1.4 closing run (a clean ``make signoff`` of commit 1845f50)
-gave the figures below (runs/spares.rst).
+and the release 1.6 closing run (commit 58a0161), on its smaller outline
+and by the same rule, gave the figures below (runs/spares.rst,
+runs/outline-1.6.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.4
+     - release 1.6
    * - groups on the grid
      - 87
+     - 71
    * - groups added for reach
      - 18
+     - 11
    * - groups
      - 105
+     - 82
    * - spare cells
      - 1,260
-   * - share of the 37,742 synthesized cells
-     - 3.3%
+     - 984
+   * - share of the synthesized cells
+     - 3.3% of 37,742
+     - 2.5% of 39,066
    * - nearest whole group on the final layout, worst
      - 141.5 um
+     - 139.6 um
    * - nearest whole group on the final layout, mean
      - 82.3 um
+     - 82.5 um
 
 Creation and protection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -940,7 +1007,10 @@ Release 1.5 answers the two-cycle ERROR at the unnamed addresses
 16'h2400 to 16'h2FFF and 16'h3010 to 16'h3FFF (interface specification,
 AHB-Lite slave). The RTL, model and testbench of release 1.4 stay as they
 are, and the change is three patches in eco/ that make applies to a copy
-under build/eco (the RTL patch, the model patch and the bench patch). In
+under build/eco (the RTL patch, the model patch and the bench patch).
+This section describes that release; from release 1.6 the three patches
+are applied to the RTL, model and testbench themselves, the ECO's stage and
+scripts have left the tree, and the release 1.5 commit rebuilds it. In
 the RTL the slave decodes the two ranges from ``ahb_addr[13:4]`` in the
 address phase and adds the result to its malformed term, so no state is
 added::

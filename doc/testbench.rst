@@ -279,7 +279,9 @@ mutant was drawn in the rebuilt context sums that the bench missed. The
 patched RTL of release 1.5 gives 28 of 30 and 18 of 20 with the same four
 survivors (c7fadfe closing run, both 1.5 configurations); no mutant fell in
 the new decode, whose own test is the three hand changes under Unnamed
-addresses.
+addresses. Release 1.6's RTL, which holds that decode, gives 28 of 30 and
+18 of 20 with the same four survivors at both grades (58a0161 closing run),
+and again no mutant fell in the decode.
 
 .. list-table::
    :header-rows: 1
@@ -469,10 +471,12 @@ Unnamed addresses
 -----------------
 
 Release 1.5 answers ERROR at the words that the register map does not
-name, 16'h2400 to 16'h2FFF and 16'h3010 to 16'h3FFF. Its bench and model
-changes are patches in eco/, applied with the RTL patch to a copy under
-build/eco, so tb/ keeps the bench of releases 1.0 to 1.4. The patched
-model gives the response from the register map (``named`` and
+name, 16'h2400 to 16'h2FFF and 16'h3010 to 16'h3FFF. In release 1.5 its
+bench and model changes were patches in eco/, applied with the RTL patch to
+a copy under build/eco; release 1.6 applies them to tb/ and rtl/ themselves,
+so the runs below are the ordinary bench's, at both grades' ``clk_core``
+periods in sign-off's bench check, and the word "patched" below names
+release 1.5's copy. The model gives the response from the register map (``named`` and
 ``answers_error`` in ``cma_model``).
 
 The patched ``registers`` run writes and reads the ends of every range of
@@ -496,9 +500,11 @@ is held until the slave has left reset, so its ERROR may start up to two
 cycles late. Every other word must end in ERROR after one wait cycle, and
 each must be taken before the initialization has ended.
 
-``make bench-1.5``, which CI runs, builds the patched copy and runs
+In release 1.5, ``make bench-1.5`` built the patched copy and ran
 ``registers``, ``reset_core``, ``reset_ahb`` and ``reset_both`` at both
-grades' ``clk_core`` periods. With the patched model and bench on the
+grades' ``clk_core`` periods; from release 1.6 ``make bench`` (in CI) runs
+every run of the bench, these among them, at 13.333 ns and at 11.111 ns,
+and the separate target is gone. With the patched model and bench on the
 release 1.4 RTL, ``registers``, ``reset_core``, ``reset_both`` and
 ``telemetry`` fail at both periods (``write of unnamed word 00002400 not
 ERROR``, and ``ERROR at unnamed word 00002400 after 7 wait cycles, expected

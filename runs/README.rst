@@ -462,12 +462,76 @@ so every figure through them is an estimate.
      -
      -
      - handoff.rst
+   * - release 1.6 trial, legs 1099.86 x 979.20 um (strips 60.06 and 97.64 um)
+     - routed; tree-stage latest clk_core sink 2.866 ns (placement wires)
+     - +0.22 at global route, +0.186 routed (kit's extraction; 90 MHz clock)
+     - 0
+     - +0.096 (routed)
+     - 378 tracks over in 214 gcells (global route)
+     - 31 router markers, all at the notch pins
+     - 469,634 logic
+     - outline-1.6.rst
+   * - release 1.6 trial, legs 1099.86 x 992.80 um (strip 111.24 um)
+     - global route; tree-stage latest sink 3.173 ns
+     - +0.15 (global route, 90 MHz clock)
+     - 0
+     -
+     - 203 tracks over in 154 gcells
+     -
+     -
+     - outline-1.6.rst
+   * - release 1.6 trial, legs 1099.86 x 1006.40 um (strip 124.84 um), the outline taken
+     - routed; tree-stage latest sink 2.817 ns, routed 2.843 ns (kit's extraction)
+     - +0.71 at global route, +0.672 routed (kit's extraction; 90 MHz clock)
+     - 0
+     - +0.098 (routed)
+     - 76 tracks over in 63 gcells
+     - 31 router markers, all at the notch pins
+     - 469,634 logic
+     - outline-1.6.rst
+   * - release 1.6 trial, legs 1099.86 x 1020.00 um (strip 138.44 um)
+     - global route; tree-stage latest sink 3.039 ns
+     - +0.55 (global route, 90 MHz clock)
+     - 0
+     -
+     - 59 tracks over in 55 gcells
+     -
+     -
+     - outline-1.6.rst
+   * - release 1.6 trial, legs 1115.04 x 1006.40 um (channel 75.24, strip 124.84 um)
+     - global route; tree-stage latest sink 3.062 ns
+     - +0.56 (global route, 90 MHz clock)
+     - 0
+     -
+     - 43 tracks over in 37 gcells
+     -
+     -
+     - outline-1.6.rst
+   * - release 1.6 closing run, make signoff SIGNOFF_FLAGS=--record on a clean checkout of 58a0161
+     - SIGNOFF PASS for cma_eq and cma_eq_90 (28 checks each; lock not compared, the checkout lay outside the lock's folder); every project check passed (58 min, exit 0)
+     - +3.050 at 75 MHz, +0.828 at 90 MHz (sign-off)
+     - 0
+     - +0.093
+     - 76 tracks over in 63 gcells (global route)
+     - 0 (sign-off)
+     - 479,348 (sign-off)
+     - signoff.txt, outline-1.6.rst
+   * - release 1.6 hand-off views, make handoff on a build whose final DEF is byte-identical to the closing run's
+     - views written with the new LEF; read-back 60 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
-placed.png shows the final placement's cell density (blue sparse, red full)
-with the SRAMs solid red: the logic gathers in the elbow around the notch's
-corner, and the channels and strips beside the banks hold the bank wrappers'
-registers and the logic next to them.
+placed.png shows the final placement's cell density of the release 1.6
+closing run (blue sparse, red full) with the SRAMs solid red: the logic
+fills the elbow and spreads into the bands south of the west bank block
+and west of the south one, and the channels and strips beside the banks
+hold the bank wrappers' registers and the logic next to them.
 
 Sign-off counts 36,086 logic cells and 42,028 placed cells, taps, fill and
 decap left out, in the 1.0 closing run; the layout fills 57.5% of the

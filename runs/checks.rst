@@ -58,6 +58,38 @@ follow the repair's buffer and inverter cells (``bufbuf``, ``bufinv``); the
 list of cells it follows was widened until all 6,612 scan flops were found
 on their chains.
 
+Release 1.6 outline. ``make check-floorplan-faults``, part of
+``make check-floorplan`` and so of CI, writes two copies of the 1.6
+floorplan database and runs the starting check on each; each must fail on
+its own fault, and the target fails otherwise. The notch moved 100 um
+north-east, with the die grown so that the notch keeps its size, and a
+third of the standard cells removed::
+
+   FAIL: the die is (0.00 0.00 0.00 2382.08 1199.86 2382.08 1199.86 1106.40 2485.56 1106.40 2485.56 0.00), not the outline's (0.00 0.00 2385.56 0.00 2385.56 1006.40 1099.86 1006.40 1099.86 2282.08 0.00 2282.08)
+   FAIL: utilization at the floorplan is 54.7%, not 58.5% within 1.5 points
+
+The floorplan stage's strap check (flow/macro_straps.tcl) stops the flow
+where a kept met5 strap lies off the chip's tracks counted from the notch's
+corner. Run again on the 1.6 floorplan database with the VDD track put
+1 um higher in a scratch copy of flow/outline.tcl, it stopped::
+
+   [ERROR FLW-0911] 38 met5 straps lie off the chip's tracks counted from the notch corner at y = 1006.4 um
+
+and with the project's copy it passed (``VDD at 30.72 + k 100 um, VSS at
+80.72 + k 100 um``).
+
+The first final check of the 1.6 trial layout failed on the good layout
+(``scan_en reaches ANTENNA_43/DIODE``): the router's antenna repair had put
+a diode on a scan-enable net. A diode is a load, not logic, so the check
+now counts diodes apart and still fails on any other cell that
+``scan_en`` reaches.
+
+The congestion record's two readers fail on a report line they cannot
+read: the mouth report on a gcell whose capacity was blanked
+(``congestion_mouths: FAIL, a bbox line without its capacity``) and the
+picture on one whose congestion figure was (``congestion_map: FAIL, 63
+bbox lines but 62 read with their congestion``).
+
 The notch pins' order is checked on the final database too. With
 ``ch_valid`` moved 10 um north along the notch's west edge in a scratch
 copy of the final database, the check fails::

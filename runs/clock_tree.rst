@@ -172,3 +172,22 @@ trial trees and of the trim's cells was not measured.
 open output (``antload100``) that the antenna repair had left on the
 ``scan_en`` tree. With such outputs skipped, in a scratch copy of
 scripts/check_floorplan.tcl, the check passed.
+
+Release 1.6
+-----------
+
+The tree settings are release 1.3's; only the floorplan changed. At the
+tree stage of the five outline trials (``make clock-tree`` with
+``TREE_PLACED=1`` on each 4_1_cts database, placement wires, ss) the
+latest ``clk_core`` sink lay at 2.866, 3.173, 2.817, 3.039 and 3.062 ns
+for legs of 1099.86 um and a south leg of 979.20, 992.80, 1006.40 and
+1020.00 um, and for a 1115.04 um west leg with 1006.40 um (release 1.5's
+floorplan: 2.951 ns by the same measure). The builder's result moves by
+up to 0.36 ns between floorplans that differ by a few rows, so the tree
+was judged on each trial; the outline taken gave the earliest latest sink
+of the five (runs/outline-1.6.rst).
+Its tree has 1,619 buffers and inverters (1,127 in 1.5). On the final
+layout, on sign-off's parasitics (``make clock-report`` in the 58a0161
+closing run), the sinks arrive at 2.569 to 2.888 ns at ss: the latest
+112 ps inside the 3.0 ns target, and a skew of 0.319 ns against the
+0.3 ns target, which stays open. No tree change was tried in this release.

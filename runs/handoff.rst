@@ -2,9 +2,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that chip integration needs from the final
-database (release 1.5's ``$(METAL)/6_final.odb``, release 1.4's
-``$(ECO)/6_final.odb`` with ``HANDOFF_RELEASE=1.4``, or any
-``HANDOFF_DATABASE``) and the
+database (``$(ECO)/6_final.odb``, the closure ECO stage's, or any
+``HANDOFF_DATABASE``; at the release 1.5 commit, release 1.5's
+``$(METAL)/6_final.odb`` and release 1.4's with ``HANDOFF_RELEASE=1.4``) and the
 merged GDS into build/handoff/, and reads each one back with the tool that
 uses it. Each session runs on 4 threads (``HANDOFF_THREADS``). A second run
 of the slow corner and of the abstract gave byte-identical Liberty, SPEF,
@@ -15,6 +15,46 @@ beside the release run). It ends in a failure, which stands as a listed
 miss (below); ``make -k handoff`` ran every other read-back, and they
 pass: 53 passed, 1 failed. Releases 1.0 and 1.1 ended in ``54 passed, 0
 failed`` (their views are built at commit c93cdd5).
+
+Release 1.6
+-----------
+
+``make handoff`` writes the release 1.6 views, with a new LEF for the new
+outline, from the final database into build/handoff. It ran on 4 threads,
+beside the closing run's flow, in a working build of the same scripts whose
+final DEF is byte-identical to that of the release 1.6 closing run, and
+took 6 min 29 s: ``60 passed, 0 failed``.
+
+The LEF read-back gives a BLOCK of 2385.56 x 2282.08 um, 178 pins (176
+signal pins on met2 and met3 in their places, VDD with 79 met4 and 18 met5
+shapes, VSS with 80 and 20), antenna areas on every input and output, and
+obstructions on li1 and met1 to met4 of 3,803,897 um2 in two boxes each,
+the L itself, with 43 met5 obstructions and no shape outside the L. The
+GDS and netlist read-backs found the database's 250,427 instances (397,043
+in 1.4 and 1.5; the smaller core holds fewer fill cells) and 48,389 nets.
+The SDC read-backs (slack on the netlist and the written SDC, with the
+router's reading of the source constraints in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup (ns)
+     - hold (ns)
+   * - ``cma_eq_func.sdc``
+     - +2.8949 (+2.8942)
+     - +0.3800 (+0.3800)
+   * - ``cma_eq_90_func.sdc``
+     - +0.6729 (+0.6722)
+     - +0.3800 (+0.3800)
+   * - ``cma_eq_shift.sdc``
+     - +18.4643 (+18.4625)
+     - +0.3800 (+0.3800)
+
+The timing models agree with the flat netlist within 0.0061 ns at ss,
+0.0026 ns at tt and 0.0013 ns at ff over 644 port slacks each, so the 45 ps
+of pessimism that release 1.5's model had on ``ahb_addr[5]`` is gone with
+the decode now synthesized with the rest.
 
 Release 1.5
 -----------

@@ -673,6 +673,81 @@ in 1.4). Sign-off's totals are 86.658 and 103.865 mW against 86.646 and
 103.853 mW for 1.4, 12 uW more, of which the spares draw 4.5 uW; the rest
 lies below the table's rounding in the other groups and was not traced.
 
+Release 1.6
+-----------
+
+Release 1.6 is the release 1.5 function placed and routed again on the
+compact outline (runs/outline-1.6.rst). ``make power-groups`` in the
+release 1.6 closing run (a clean ``make signoff`` of commit 58a0161) gives,
+in mW, against release 1.5 in the c7fadfe closing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.5, 75 MHz
+     - release 1.6, 75 MHz
+     - release 1.5, 90 MHz
+     - release 1.6, 90 MHz
+   * - SRAM allowance, 9 macros (specification; 6 mW a macro at 90 MHz)
+     - 45.00
+     - 45.00
+     - 54.00
+     - 54.00
+   * - SRAM clock pins
+     - 0.84
+     - 0.84
+     - 0.99
+     - 0.99
+   * - combinational cells
+     - 18.19
+     - 18.13
+     - 21.82
+     - 21.74
+   * - enable registers held by a multiplexer
+     - 2.73 (693)
+     - 2.69 (693)
+     - 3.23 (693)
+     - 3.18 (693)
+   * - registers behind clock gates
+     - 4.11 (4,326)
+     - 4.00 (4,326)
+     - 4.93 (4,326)
+     - 4.79 (4,326)
+   * - other flip-flops
+     - 7.79 (1,658)
+     - 7.64 (1,658)
+     - 9.34 (1,658)
+     - 9.17 (1,658)
+   * - clock buffers and inverters
+     - 7.62 (1,127)
+     - 8.75 (1,619)
+     - 9.11 (1,127)
+     - 10.46 (1,619)
+   * - clock gates
+     - 0.38 (135)
+     - 0.37 (135)
+     - 0.45 (135)
+     - 0.44 (135)
+   * - spare cells
+     - 0.00 (1,260)
+     - 0.00 (984)
+     - 0.00 (1,260)
+     - 0.00 (984)
+   * - total
+     - 86.66
+     - 87.42
+     - 103.86
+     - 104.77
+
+Both totals stay within the limits (90.0 and 108.0 mW). The shorter wires
+took 0.1 to 0.2 mW from the data cells in each group, as the plan expected,
+but the clock tree that the tree builder made on the new floorplan has
+1,619 buffers and inverters against 1,127, and draws 1.13 mW more at
+75 MHz, so the total rose by 0.76 mW (0.9%). The larger tree came with a
+lower latest sink (2.888 against 2.991 ns at ss) and skew (0.319 against
+0.370 ns; runs/outline-1.6.rst); its size was not traded back for power.
+
 Not done
 --------
 

@@ -148,3 +148,16 @@ integration notes has not run. The report measures straight-line distance
 from a cell's centre to the far corner of a group and knows nothing of
 routing blockages between them. The spares' leakage is from the typical
 corner of sign-off's power check; at ss it is several times higher.
+
+Release 1.6
+-----------
+
+The same rule on the compact outline (58a0161 closing run, ``make
+spare-report`` on the final database): 71 groups on the 170 um grid and
+11 added for reach, 82 groups and 984 cells, every group whole; the
+45,408 logic cells lie 82.5 um from the nearest whole group on average and
+139.6 um at worst (``_38718_``), within the 150 um bound. By region: 35 in
+the bank channels, 20 in the elbow, 11 in the west leg, 2 in the south
+strip and 14 in the south leg. The spare count by type held after every
+stage, and the report's two faulty copies failed as they should
+(runs/signoff.txt).

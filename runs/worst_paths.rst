@@ -1,6 +1,61 @@
 Worst routed paths
 ==================
 
+Release 1.6
+-----------
+
+The worst paths of the release 1.6 layout in the 58a0161 closing run,
+from sign-off's reports of ``cma_eq_90`` and ``cma_eq`` (build/signoff-90
+and build/signoff, func at ss_100C_1v60, hold at ff_n40C_1v95), with
+release 1.5's figures (c7fadfe closing run) beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``cma_eq_90`` (ns)
+     - ``cma_eq`` (ns)
+     - release 1.5, 90 and 75 MHz (ns)
+     - from
+     - to
+   * - setup, func
+     - +0.828
+     - +3.050
+     - +0.918, +3.140
+     - ``sym_ready``
+     - ``u_core.u_output.g_entry[1].value[14]``
+   * - output setup, func
+     - +1.742
+     - +3.964
+     -
+     - ``u_core.u_output.sym_i[6]``
+     - ``sym_i[6]``
+   * - recovery, func
+     - +3.907
+     - +6.128
+     -
+     - ``u_core_reset.stage2``
+     - ``u_core.g_lane[3].u_lane.u_dither.state[0]``
+   * - setup, shift
+     - +18.650
+     - +18.650
+     - +18.495
+     - ``core_rst_n``
+     - ``u_core.u_context.u_end_sum_gate.u_cell/GATE``
+   * - hold, both modes
+     - +0.093
+     - +0.093
+     - +0.098
+     - ``ahb_addr[3]``
+     - ``u_ahb_slave.transfer_address[1]``
+
+The worst setup path is the same as in release 1.5, the symbol handshake
+into the output queue, 90 ps tighter; the queue's entries lie about 500 um
+east of ``sym_ready`` (centre at (500, 461) um on the 1.6 layout, against
+544 um at (544, 788) in 1.5), and the cause of the 90 ps was not traced.
+Hold keeps its worst path, the AHB address into the slave's transfer
+register, 5 ps tighter.
+
 Release 1.5
 -----------
 

@@ -11,50 +11,46 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-Release 1.5 of the block answers ERROR at the AHB addresses that the
-register map does not name, a change made with nine of release 1.4's spare
-cells in the metal layers alone, and is signed off at both grades: one
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-9fbf13c rebuilt the 1.4 layout from the RTL, made the ECO on it and ran
-the release-mode sign-off of all four configurations, the 1.4 layout
-(`cma_eq`, `cma_eq_90`) and the 1.5 layout (`cma_eq-1.5`,
-`cma_eq_90-1.5`), which each gave SIGNOFF PASS, and the project's own
-checks passed on both layouts (runs/release-1.5.txt; the lines of the
-closing run that wrote the record, runs/signoff.csv, are in
-runs/signoff.txt). The table gives each target of the 1.5 layout against
-that run, whose figures equal the closing run's; the bench
-figures come from its `test=workload` run on the patched bench. The 1.4
-layout's figures are the same but for hold (+0.095 ns), the spare groups
-(105 whole, 141.5 um at worst) and the synthesized cells (37,742).
+Release 1.6 of the block has release 1.5's function, now in the RTL, in a
+compact outline: the notch keeps its 1285.70 x 1275.68 um for the
+neighbour's buffer, and the legs are thinned to 1099.86 um (west) and
+1006.40 um (south), so the bounding box falls from 6.561 to 5.444 mm2 and
+the starting utilization rises from 45% to 58.5% (runs/outline-1.6.rst).
+The closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of commit 58a0161 with an empty build link, rebuilt it from the RTL and
+gave SIGNOFF PASS for `cma_eq` and `cma_eq_90`, and every project check
+passed (58 min, exit 0; runs/signoff.txt). The table gives
+each target against the closing run, with release 1.5's figure
+(c7fadfe closing run) after the arrow.
 
-| target | `cma_eq-1.5` (75 MHz) | `cma_eq_90-1.5` (90 MHz) |
+| target | `cma_eq` (75 MHz) | `cma_eq_90` (90 MHz) |
 |---|---|---|
+| bounding box (goal `die_area_um2`) | <= 5,500,000 um2: 5,444,039 um2 (<- 6,560,567) | the same |
+| L-shaped die; L core | 3.804 mm2 (<- 4.920); 3.706 mm2 (<- 4.813) | the same |
+| starting utilization over the L core (project target) | >= 57%: 58.5% (<- 45.2%) | the same |
 | carrier rate, 128 carriers (`carrier_ksps`) | >= 128: 130.2 ksym/s | >= 153.6: 156.3 ksym/s |
 | latency, last sample to output (`latency_symbols`) | <= 3: 3.0 symbol periods | <= 3: 3.0 symbol periods |
-| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 86.66 mW | <= 108.0 mW (6 mW a macro): 103.86 mW |
-| setup at ss 1.60 V 100 C, func | 13.333 ns: +3.140 ns slack | 11.111 ns: +0.918 ns slack |
-| unnamed-address decode at ss, from `ahb_addr` (11 ns input budget of 20 ns) | +3.177 ns slack | the same |
-| scan shift, both clocks | 50 ns: +18.49 ns slack | the same layout and figure |
-| hold at ff -40 C 1.95 V, both modes | >= 0: +0.098 ns | the same |
-| clock-pin slew at typical | <= 150 ps: 120 ps | the same |
-| port registers' clock skew | sign-off's limit: 145 ps | the same |
-| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.991 ns | the same |
-| clk_core skew at ss (project target) | <= 0.3 ns: 0.370 ns, missed | the same |
-| metal-only change (sign-off's [frozen] against the 1.4 DEF) | no cell added, removed, moved or resized; base layers, clock tree, ports, pins, pin order and outline kept: all kept, 0 cells changed, 22 nets rerouted (13 touched, 9 new) | the same |
-| masks changed (project's GDS comparison) | contact to metal 1 and metal only: mcon, met1 to met4 and their vias | the same |
-| spare cells | 9 used in 2 groups, 103 groups whole | the same |
-| die area (outline goal) | <= 6,560,600 um2: 6,560,567 um2 | the same |
-| cells | <= 80,000: 37,753 synthesized (the logical ECO netlist), 1,260 spare of which 9 used | the same |
-| static IR drop per rail | <= 3%: 0.16% | <= 3%: 0.19% |
+| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 87.42 mW (<- 86.66) | <= 108.0 mW (6 mW a macro): 104.77 mW (<- 103.86) |
+| setup at ss 1.60 V 100 C, func | 13.333 ns: +3.050 ns slack (<- +3.140) | 11.111 ns: +0.828 ns slack (<- +0.918) |
+| scan shift, both clocks | 50 ns: +18.65 ns slack (<- +18.49) | the same layout and figure |
+| hold at ff -40 C 1.95 V, both modes | >= 0: +0.093 ns (<- +0.098) | the same |
+| clock-pin slew at typical | <= 150 ps: 109 ps (<- 120) | the same |
+| port registers' clock skew | sign-off's limit: 139 ps (<- 145) | the same |
+| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.888 ns (<- 2.991) | the same |
+| clk_core skew at ss (project target) | <= 0.3 ns: 0.319 ns, missed (<- 0.370) | the same |
+| static IR drop per rail | <= 3%: 0.161% VDD, 0.135% VSS | <= 3%: 0.194% VDD, 0.162% VSS |
+| cells | <= 80,000: 39,066 synthesized, 984 spare | the same |
+| spare cells | every logic cell within 150 um of a whole group: 82 groups, 139.6 um at worst | the same |
 | DRC, LVS, antennas | clean: clean | the same |
 | 512x32 macro instances | none: none in the final netlist and DEF | the same |
-| scan chains | 9, full scan: 9 chains, 6,677 flops, 105 spare flops off the chains | the same |
+| scan chains | 9, full scan: 9 chains, 6,677 flops, 82 spare flops off the chains | the same |
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates, and so does the power, which takes the macros from Liberty and
 the specification's allowance. The clock figures are the project's clock
 report on sign-off's parasitics. runs/spares.png marks the spare groups on
-the routed layout, and runs/eco-1.5.png the ECO's spares and wires.
+the routed layout, and runs/congestion-1.6.png and runs/congestion-1.5.png
+the global router's overflow on both outlines.
 
 ## Releases
 
@@ -63,15 +59,17 @@ Releases 1.0 and 1.1 are rebuilt from commit c93cdd5, at which
 `make final`, release 1.1's ECO database with `make telemetry`), and
 `make handoff` and `make handoff HANDOFF_RELEASE=1.0` write their views.
 Release 1.2 is rebuilt from commit 7b89657, and release 1.3 from commit
-3161556. Releases 1.4 and 1.5 are rebuilt from the release 1.5 commit, at
-which `make signoff` builds and signs off both (release 1.4's database
-with `make final`, release 1.5's ECO database with `make metal`), and
-`make handoff HANDOFF_RELEASE=1.4` and `make handoff` write their views;
-release 1.4 alone is also rebuilt from its own release commit, 135e0c2:
+3161556. Releases 1.4 and 1.5 are rebuilt from the release 1.5 commit,
+81e7bee, at which `make signoff` builds and signs off both (release 1.4's
+database with `make final`, release 1.5's ECO database with `make metal`),
+and `make handoff HANDOFF_RELEASE=1.4` and `make handoff` write their
+views; release 1.4 alone is also rebuilt from its own release commit,
+135e0c2. Release 1.6 is built by this tree:
 
     git checkout c93cdd5 && make signoff && make handoff
     git checkout 7b89657 && make signoff && make handoff
     git checkout 3161556 && make signoff && make handoff
+    git checkout 81e7bee && make signoff && make handoff && make handoff HANDOFF_RELEASE=1.4
     git checkout 135e0c2 && make signoff && make handoff
 
 Release 1.0 is the layout that one `make signoff` on a clean checkout of
@@ -131,9 +129,9 @@ Release 1.5 answers the two-cycle ERROR at the unnamed addresses 16'h2400
 to 16'h2FFF and 16'h3010 to 16'h3FFF, where releases 1.0 to 1.4 read zero
 with OKAY (interface specification, AHB-Lite slave), as a metal-only ECO
 on the routed 1.4 database (specification, Metal-only ECO;
-runs/eco-1.5.rst). The RTL, model and bench of 1.4 stay as they are; the
-change is three patches in eco/ that make applies to a copy under
-build/eco. `make metal` finds the two spare groups nearest the slave's
+runs/eco-1.5.rst). At the release 1.5 commit the RTL, model and bench of
+1.4 stayed as they were, and the change was three patches in eco/ that make
+applied to a copy under build/eco. `make metal` finds the two spare groups nearest the slave's
 address logic by query, joins nine of their cells to the logic as the
 decode, routes the 13 nets whose pins changed and the 9 new nets in a
 scratch session in which every other net is held as special wires, and
@@ -165,39 +163,71 @@ final DEF of each release is byte-identical to the closing run's.
 the 1.4 views, and each reads them back: 60 passed, 0 failed for each
 (runs/handoff.rst).
 
+Release 1.6 keeps release 1.5's function and is laid out again on a
+smaller L (specification, Floorplan; integration notes, Release 1.6
+footprint). The three patches of release 1.5 were applied to the RTL,
+model and bench byte for byte (commit 8231bb6), so the ordinary bench runs
+the unnamed-address tests at both grades' periods, and release 1.5's ECO
+stage and scripts left the tree. The notch keeps its size and the
+channelizer pins their offsets from its inner corner; each leg keeps its
+2 x 2 bank block, unrotated and flush with its outer edges, with a 60.06 um
+channel (west) and a 124.84 um strip (south) on the notch side. The
+strips were chosen from five global-route trials against release 1.5's
+congestion: the two channel mouths that open toward the notch stayed clear
+in all of them, and the crowding came at the south block's north-west
+corner, 235 tracks over with the smallest strip and 11 with the one taken
+(runs/outline-1.6.rst, runs/congestion-1.6.png). flow/outline.tcl holds
+the outline; the grid's met5 offset, the macro straps and the IR feed
+points count the chip's met5 tracks from the notch's inner corner, which
+keeps its place on the chip (VDD 30.72 and VSS 80.72 + 100 k um in block
+coordinates). The pin regions on the outer edges follow bank 8 and the
+bank blocks, with `clk_core`, its reset and the scan ports west of the
+south block. The floorplan check holds the notch's size, the outline and
+the start of 58.5% within 1.5 points, and fails on copies with the notch
+moved and with the start moved (in CI). `make handoff` writes the 1.6
+views, with a new LEF of 2385.56 x 2282.08 um, and reads each back: 60
+passed, 0 failed (runs/handoff.rst).
+
 ## Status
 
-Closed: all four configurations sign off in release mode from one
-`make signoff` on a clean checkout of commit 9fbf13c, the 1.4 layout and
-the 1.5 ECO layout on it, and every target
-that release 1.4 met holds on the ECO layout at both grades: setup +3.140 ns
-at 75 MHz and +0.918 ns at 90 MHz, the new decode path +3.177 ns against the
-`ahb_addr` budget, shift +18.49 ns, hold +0.098 ns at ff, port skew 145 ps,
-clock-pin slew 120 ps, IR drop 0.16% and 0.19%, the latest clk_core sink
-2.991 ns at ss, and power 86.66 and 103.86 mW. The patched bench passes every
-run at both grades, and its register and reset runs fail on the 1.4 RTL.
+Closed: release 1.6 signs off at both grades on the compact outline from
+one `make signoff` on a clean checkout of commit 58a0161, a bounding box
+of 5,444,039 um2 (goal 5,500,000) and a start of 58.5% (target 57%), and
+every target that release 1.5 met holds: setup +3.050 ns at 75 MHz and
++0.828 ns at 90 MHz, shift +18.65 ns, hold +0.093 ns at ff, port skew
+139 ps, clock-pin slew 109 ps, IR drop 0.161% and 0.194%, the latest
+clk_core sink 2.888 ns at ss, power 87.42 and 104.77 mW, DRC, LVS and
+antennas clean, full scan with nine chains, and every logic cell within
+150 um of a whole spare group.
 
 Open:
-- clk_core skew at ss is 0.370 ns against the project's 0.3 ns target, on
-  both layouts (0.410 ns in release 1.3). Three attempts in release 1.3
-  missed it: clock inverters and buffers (0.425 ns), the tree builder's
-  skew bound (0.373 ns, with a later latest sink) and a trim of early leaf
-  nets in the closure ECO stage (0.276 ns on an earlier netlist, 0.595 ns
-  on the final one, so it was taken out). Routing adds 0.17 to 0.19 ns to
-  every tree the tree stage builds (runs/clock_tree.rst). Releases 1.4 and
-  1.5 did not try again; the ECO held every clock net.
-- The latest clk_core sink meets its 3.0 ns target by 9 ps.
-- Sign-off's mutant draw on the patched RTL put no mutant in the new
-  decode; its test rests on three hand changes that the patched bench
-  fails. The patched `reset_ahb` run sends no unnamed access, so an
-  unnamed transfer held over an `hresetn` release with the core running is
-  not tested (doc/testbench.rst, Unnamed addresses).
-- The two spare groups that the ECO used were the strip's nearest, so 146
-  logic cells around the AHB slave now lie over 150 um from a whole group
-  (188.5 um at worst); a later ECO there uses the rest of g092 and g026 or
-  groups further off (integration notes, Spares left).
-- The ECO's wires were routed without timing; the decode's slack comes
-  from sign-off, not from the router.
+- clk_core skew at ss is 0.319 ns against the project's 0.3 ns target
+  (0.370 ns in releases 1.4 and 1.5, 0.410 ns in 1.3). Three attempts in
+  release 1.3 missed it: clock inverters and buffers (0.425 ns), the tree
+  builder's skew bound (0.373 ns, with a later latest sink) and a trim of
+  early leaf nets in the closure ECO stage (0.276 ns on an earlier netlist,
+  0.595 ns on the final one, so it was taken out). Routing adds 0.17 to
+  0.19 ns to every tree the tree stage builds (runs/clock_tree.rst).
+  Releases 1.4 to 1.6 did not try again; 1.6's new floorplan alone took it
+  to 0.319 ns.
+- The tree builder's latest sink moved between 2.817 and 3.173 ns at the
+  tree stage over the five outline trials (runs/outline-1.6.rst); the taken
+  outline gives 2.888 ns routed, so a later change to the floorplan or the
+  netlist needs the tree-stage trial again.
+- The new tree has 1,619 clock buffers and inverters against 1,127, and
+  draws 1.13 mW more, so the workload power rose by 0.76 mW (0.9%)
+  although the shorter wires took a little from every data group
+  (runs/power.rst).
+- The 60 um west channel took 30 tracks of global-route overflow at the
+  west block's south-east corner, where release 1.5 had none; detailed
+  routing cleared it.
+- Setup at 90 MHz is 90 ps below release 1.5's on the same path
+  (``sym_ready`` into the output queue); its cause was not traced.
+- Sign-off's mutant draw on the 1.6 RTL again put no mutant in the
+  unnamed-address decode; its test rests on three hand changes that the
+  bench fails. `reset_ahb` sends no unnamed access, so an unnamed
+  transfer held over an `hresetn` release with the core running is not
+  tested (doc/testbench.rst, Unnamed addresses).
 - The Booth and carry-save form of the lane arithmetic was built, proved
   and placed, and did not place faster, so the lanes, the error multiply
   and the combiner keep their 1.2 form (runs/speed.rst).
@@ -207,16 +237,21 @@ Open:
   fill, and the kit's density rules were not run; current density and
   dynamic IR drop were not checked; the router marks 31 shapes at the
   notch pins, which sign-off's routing check and DRC find clean
-  (runs/routing.rst), on both layouts; four surviving mutants are argued
-  equivalent, not killed (doc/testbench.rst); `short_blocks` reaches
-  16'hFFFF only in the property proof; the workload has no overload or
-  short blocks, so counter switching is not in the power figure; the
-  property proofs rest on a zero-delay model of the gate cell; the timers'
-  different slew through a multiplexer input held by case analysis, which
-  failed the shift SDC read-back in 1.2, is still there, although this
-  layout's figure passes (runs/handoff.rst).
-- The antenna repair of 1.4 leaves load inverters and buffers that drive
-  nothing; the spare report leaves out cells that drive no net.
+  (runs/routing.rst); four surviving mutants are argued equivalent, not
+  killed (doc/testbench.rst); `short_blocks` reaches 16'hFFFF only in the
+  property proof; the workload has no overload or short blocks, so
+  counter switching is not in the power figure; the property proofs rest
+  on a zero-delay model of the gate cell; the timers' different slew
+  through a multiplexer input held by case analysis, which failed the
+  shift SDC read-back in 1.2, is still there, although this layout's
+  figure passes (runs/handoff.rst).
+- The antenna repair leaves load inverters and buffers that drive
+  nothing; the spare report leaves out cells that drive no net. An
+  antenna diode now sits on a scan-enable net, which the floorplan check
+  counts as a load.
+- The metal-only ECO scripts of release 1.5 left the tree rather than
+  being carried to the 1.6 database; the release 1.5 commit 81e7bee
+  rebuilds releases 1.4 and 1.5 with them.
 
 ## RTL freeze
 
@@ -226,12 +261,17 @@ review case D6 (commit 19baa3c, the AHB slave's transfers during its reset
 release), with the bench run that failed on the frozen RTL; for release
 1.1's TELEMETRY register, folded in at commit 6238c50; for release 1.2's
 clock gates (commit 9d0c2cd); and for release 1.3's output queue (commit
-60b97b1) and context sums (commit a2cdd36). The outline that the 45%
-starting utilization gives is fixed with it: the L-shaped die (0, 0)
-(2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68) (1285.70, 2551.36)
-(0, 2551.36) um, its core inset by 10.12 um in x and 10.88 um in y, a
-bounding box of 2571.40 x 2551.36 um (6.56 mm2) and an L-shaped core of
-4.813 mm2 (doc/specification.rst, Floorplan).
+60b97b1) and context sums (commit a2cdd36); and for release 1.5's
+unnamed-address decode, folded in from its patches at commit 8231bb6,
+after which the RTL and bench are locked again. The outline that the 45%
+starting utilization gave was fixed with the RTL through release 1.5: the
+L-shaped die (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68)
+(1285.70, 2551.36) (0, 2551.36) um, a bounding box of 2571.40 x 2551.36 um
+(6.56 mm2) and an L-shaped core of 4.813 mm2. Release 1.6 has its own
+outline, the same notch with thinner legs: (0, 0) (2385.56, 0) (2385.56,
+1006.40) (1099.86, 1006.40) (1099.86, 2282.08) (0, 2282.08) um, a box of
+5.444 mm2 and an L-shaped core of 3.706 mm2, each core inset by 10.12 um
+in x and 10.88 um in y (doc/specification.rst, Floorplan).
 
 ## Documents
 
@@ -273,17 +313,11 @@ floorplan check, the withdrawn-macro check, the clock report (insertion
 delay and skew for each clock, corner and mode), the SRAM banks' clock
 arrivals, the equivalence proof, the property and module proofs and the
 power table by group for each grade, the spare report and the spare
-report on its two faulty copies. It then makes the 1.5 ECO on that
-database (`make metal`) and runs `make signoff-1.5`: the sign-off of both
-1.5 configurations side by side, the same checks on the ECO layout with
-the patched RTL and bench, the equivalence proof of the logical ECO
-netlist and its faulty copy, the spare report with the used-spare list
-and with the list emptied, the DEF comparison of the two layouts, the
-used spares' table and the mask list with its faulty copies (about two
-hours in all, at most two sign-offs of about 10 GB at a time). After it,
-`make handoff` writes the 1.5 hand-off views into build/handoff and
-`make handoff HANDOFF_RELEASE=1.4` the 1.4 views into build/handoff-1.4,
-and each reads its views back. Only SIGNOFF PASS counts as signed off;
-open items would stand in signoff/pending, which release 1.5 does not
-have. The block is one flat level, so no flat timing
+report on its two faulty copies (58 min in the release 1.6 closing run).
+After it, `make handoff` writes the hand-off views into build/handoff and
+reads each back; `make congestion` and `make area-table` give the global
+route's overflow at the bank blocks' channel mouths and corners, with its
+picture, and the final layout's area by class (runs/outline-1.6.rst).
+Only SIGNOFF PASS counts as signed off; open items would stand in
+signoff/pending, which release 1.6 does not have. The block is one flat level, so no flat timing
 across levels is needed.
