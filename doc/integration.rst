@@ -315,7 +315,8 @@ Metal-only ECO
 
 An ECO on the routed 1.4 database changes wires and vias only. Release 1.5
 is the first change made this way (specification, Metal-only ECO). Its
-stage (``make metal``):
+stage (``make metal`` at the release 1.5 commit 81e7bee; release 1.6 holds
+the change in its RTL and no longer has the stage):
 
 #. picks the groups nearest the logic that the change joins, by query;
 #. clears dont_touch on each spare that it uses and on that group's tie
@@ -426,6 +427,12 @@ of release 1.4.
 Spares left
 ~~~~~~~~~~~
 
+Release 1.6 is laid out again with all 82 of its groups whole (2 in the
+strip by the AHB slave, 20 in the elbow, 35 in the bank channels, 11 in the
+west leg and 14 in the south leg), and every logic cell lies within
+139.6 um of one (58a0161 closing run). The rest of this section is release
+1.5's.
+
 Release 1.5 used nine cells of groups g092 and g026, both in the strip by
 the AHB slave, and left their other cells in place (each group keeps its
 buffers, delay cell, XOR and flip-flop). 103 groups stay whole for a later
@@ -455,13 +462,13 @@ of g092 and g026 or the next groups to the west and north.
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the release 1.5 views
-from the ECO database into build/handoff, and
-``make handoff HANDOFF_RELEASE=1.4`` the release 1.4 views from the final
-database into build/handoff-1.4, and each reads every view back with the
-tool that uses it (runs/handoff.rst). The views of releases 1.0 and 1.1 are
-built at commit c93cdd5, those of release 1.2 at commit 7b89657 and those
-of release 1.3 at commit 3161556
+``make handoff``, after ``make signoff``, writes the release 1.6 views
+from the final database into build/handoff, with the LEF of the new
+outline, and reads every view back with the tool that uses it
+(runs/handoff.rst). The views of releases 1.0 and 1.1 are
+built at commit c93cdd5, those of release 1.2 at commit 7b89657, those
+of release 1.3 at commit 3161556, and those of releases 1.4 and 1.5 at
+commit 81e7bee
 (Releases above), with the same file names but for the functional
 constraints of the 90 MHz grade:
 

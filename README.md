@@ -303,9 +303,12 @@ start-up check, the property proofs of the TELEMETRY counters and the
 macro clock gates and the module proofs of the context sums ("7 passed").
 The bench runs include the register and reset tests of the unnamed
 addresses at both grades' clock periods, now that the RTL holds release
-1.5's decode; the separate `make bench-1.5` is gone. At release 1.5 the
-command took 9 min 51 s on a clean clone of the release 1.5 commit 81e7bee
-with an empty HOME ("8 passed", with `make bench-1.5`).
+1.5's decode; the separate `make bench-1.5` is gone. The floorplan check
+includes its two faulty copies (`make check-floorplan-faults`). `.ci/run`
+on a clean clone of commit 634e541 with an empty HOME took 17 min 46 s,
+beside the release run's flow, and ended "7 passed, 0 failed" (at release
+1.5: 9 min 51 s on a clean clone of 81e7bee, "8 passed", with
+`make bench-1.5`).
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage, runs the whole sign-off of both grades side by
 side, and then the scan shift simulation, the start-up check, the
