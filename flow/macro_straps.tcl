@@ -78,13 +78,7 @@ utl::info FLW 910 "met5 over the SRAMs: $kept straps kept, $removed vias elsewhe
 
 # each kept strap is centred on a track of its net's, counted from the notch's inner corner
 source [file join [file dirname [info script]] outline.tcl]
-set die [$block getDieArea]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set corner_y [expr {$y / double($dbu)}]
-  }
-}
+set corner_y [lindex [outline::notch_corner $block] 1]
 set off 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {

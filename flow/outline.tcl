@@ -58,6 +58,20 @@ proc outline::core {} {
     $inner_x $inner_y $inner_x $y1 $x0 $y1]
 }
 
+# the notch's inner corner of a block's die in um, the one vertex off the die's bounding box; empty where there
+# is none
+proc outline::notch_corner {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  return {}
+}
+
 # the first VDD and VSS met5 track at or above a height, from the notch's inner corner (all in um)
 proc outline::met5_track {net corner_y above} {
   variable met5_pitch

@@ -13,17 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source [file join [file dirname [info script]] outline.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set corner_y ""
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set corner_y [expr {$y / double($dbu)}]
-  }
-}
-if {$corner_y eq ""} {
+set corner [outline::notch_corner $block]
+if {$corner eq ""} {
   utl::error FLW 905 "the die has no notch corner"
 }
+set corner_y [lindex $corner 1]
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set met5_offset [format %.2f [expr {[outline::met5_track VSS $corner_y $core_y] - $core_y}]]
 utl::info FLW 906 "met5 offset $met5_offset um from the core's bottom edge, from the notch corner at y = $corner_y um"

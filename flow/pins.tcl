@@ -1,14 +1,8 @@
 # die outline: the corner of the north-east notch is the vertex off the bounding box
+source [file join [file dirname [info script]] outline.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set ::notch_x [expr {$x / double($dbu)}]
-    set ::notch_y [expr {$y / double($dbu)}]
-  }
-}
+lassign [outline::notch_corner $block] ::notch_x ::notch_y
 
 # a pin every 5 um from 20 um off the notch's corner, on the tracks of its layer
 proc notch_pins {edge names} {

@@ -1,24 +1,19 @@
 # the area of a database by class of instance, over the L-shaped core: SRAMs, logic (with buffers, repair and the
 # tree), spares, tap cells, decap cells, antenna diodes and fill; DATABASE, prints one line a class and the totals
+source [file join [file dirname [info script]] .. flow outline.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set notch ""
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set notch $point
-  }
-}
+set notch [outline::notch_corner $block]
 if {$notch eq ""} {
   puts "area_table: FAIL, the die has no notch corner"
   exit 1
 }
 lassign $notch notch_x notch_y
 set um2 [expr {double($dbu) * $dbu}]
-set core_area [expr {([$core dx] * double([$core dy]) - ([$die xMax] - $notch_x) * double([$die yMax] - $notch_y)) / $um2}]
+set core_area [expr {[$core dx] * double([$core dy]) / $um2 - ([$die xMax] / double($dbu) - $notch_x) * ([$die yMax] / double($dbu) - $notch_y)}]
 foreach class {sram logic spare tap decap diode fill} {
   set area($class) 0.0
   set count($class) 0

@@ -3,18 +3,13 @@
 # side, and the south block's column channel where it opens north toward it. Each mouth window is the channel's
 # width and 30 um to either side of it, from 30 um inside the block to the notch's edge of the core.
 # DATABASE: the global-routed database; REPORT: the congestion report; prints one line a window and the totals.
+source [file join [file dirname [info script]] .. flow outline.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set corner ""
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set corner [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
-}
+set corner [outline::notch_corner $block]
 if {$corner eq ""} {
   puts "congestion_mouths: FAIL, the die has no notch corner"
   exit 1

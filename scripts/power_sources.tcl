@@ -10,17 +10,12 @@ set pitch [expr {round($outline::met5_pitch * $dbu)}]
 set tech [ord::get_db_tech]
 set met4 [$tech findLayer met4]
 set met5 [$tech findLayer met5]
-set corner_y ""
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set corner_y [expr {$y / double($dbu)}]
-  }
-}
-if {$corner_y eq ""} {
+set corner [outline::notch_corner $block]
+if {$corner eq ""} {
   puts "power_sources: the die has no notch corner"
   exit 1
 }
+set corner_y [lindex $corner 1]
 
 set channel [open $::env(SOURCES) w]
 puts $channel "\[power\]"
