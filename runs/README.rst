@@ -525,6 +525,15 @@ so every figure through them is an estimate.
      -
      -
      - handoff.rst
+   * - release 1.6 release run, make signoff SIGNOFF_FLAGS=--release on a clean checkout of 634e541
+     - SIGNOFF PASS in release mode for cma_eq and cma_eq_90 (30 checks each, lock and record compared, nothing open); every project check passed (71 min, exit 0); final DEF byte-identical to the closing run's
+     - as the closing run
+     - 0
+     - as the closing run
+     -
+     - 0 (sign-off)
+     - 479,348 (sign-off)
+     - release-1.6.txt
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density of the release 1.6

@@ -19,7 +19,14 @@ the starting utilization rises from 45% to 58.5% (runs/outline-1.6.rst).
 The closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
 of commit 58a0161 with an empty build link, rebuilt it from the RTL and
 gave SIGNOFF PASS for `cma_eq` and `cma_eq_90`, and every project check
-passed (58 min, exit 0; runs/signoff.txt). The table gives
+passed (58 min, exit 0; runs/signoff.txt). One `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 634e541, that
+commit with the run's record and documents, rebuilt the same layout (its
+final DEF byte-identical) and gave SIGNOFF PASS in release mode for both,
+30 checks each with the lock compared and nothing open, and every project
+check passed again (71 min, exit 0; runs/release-1.6.txt); release 1.6 is
+that layout. Commit 1f0b78f later gave six scripts one lookup of the
+notch's corner, and rebuilds the same final DEF. The table gives
 each target against the closing run, with release 1.5's figure
 (c7fadfe closing run) after the arrow.
 
@@ -198,7 +205,8 @@ every target that release 1.5 met holds: setup +3.050 ns at 75 MHz and
 139 ps, clock-pin slew 109 ps, IR drop 0.161% and 0.194%, the latest
 clk_core sink 2.888 ns at ss, power 87.42 and 104.77 mW, DRC, LVS and
 antennas clean, full scan with nine chains, and every logic cell within
-150 um of a whole spare group.
+150 um of a whole spare group. `signoff run --release` passed for both
+in the release run (runs/release-1.6.txt).
 
 Open:
 - clk_core skew at ss is 0.319 ns against the project's 0.3 ns target
