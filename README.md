@@ -313,8 +313,9 @@ The bench runs include the register and reset tests of the unnamed
 addresses at both grades' clock periods, now that the RTL holds release
 1.5's decode; the separate `make bench-1.5` is gone. The floorplan check
 includes its two faulty copies (`make check-floorplan-faults`). `.ci/run`
-on a clean clone of commit 634e541 with an empty HOME took 17 min 46 s,
-beside the release run's flow, and ended "7 passed, 0 failed" (at release
+on a clean clone of the release 1.6 commit deeb191 with an empty HOME took
+15 min 50 s with nothing beside it, and ended "7 passed, 0 failed" (17 min
+46 s on a clean clone of 634e541, beside the release run's flow; at release
 1.5: 9 min 51 s on a clean clone of 81e7bee, "8 passed", with
 `make bench-1.5`).
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
