@@ -1,6 +1,7 @@
 module ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        core_reset_n,
   input  logic        scan_en,
 
@@ -38,7 +39,6 @@ module ahb_slave (
   logic        acknowledge_sync;
   logic        core_ready;
   logic        take;
-  logic        reset_held;
   logic        early_first;
   logic        early_second;
   logic        early;
@@ -84,14 +84,18 @@ module ahb_slave (
   assign malformed = (ahb_size != 3'b010) | (ahb_addr[1:0] != 2'b00) | unnamed;
 
   // transfers addressed while the reset synchronizer releases
-  // These flops have no reset, so that they can take an address phase in the two cycles before rst_n rises;
-  // the slave holds such a transfer with wait states and starts it from READY. Nothing is taken on the first
-  // edge after rst_n falls, because the master may still show its address phase then, and AHB-Lite keeps
-  // HTRANS IDLE for the rest of the reset.
-  always_ff @(posedge hclk) begin
-    reset_held <= !rst_n;
-    early_first <= reset_held & !rst_n & take;
-    early_second <= !rst_n & early_first;
+  // These flops take an address phase in the two cycles after the hresetn pin rises, before rst_n rises; the
+  // slave holds such a transfer with wait states and starts it from READY. The pin clears them, so
+  // ahb_readyout is high throughout the reset, from power-up on. Their inputs are low at the pin's release,
+  // because AHB-Lite keeps HTRANS IDLE while hresetn is low.
+  always_ff @(posedge hclk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      early_first <= 1'b0;
+      early_second <= 1'b0;
+    end else begin
+      early_first <= !rst_n & take;
+      early_second <= !rst_n & early_first;
+    end
   end
 
   assign early = early_first | early_second;

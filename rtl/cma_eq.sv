@@ -82,6 +82,7 @@ module cma_eq #(
   ahb_slave u_ahb_slave (
     .hclk               (hclk),
     .rst_n              (ahb_reset_n),
+    .pin_rst_n          (hresetn),
     .core_reset_n       (core_reset_n),
     .scan_en            (scan_en),
     .ahb_sel            (ahb_sel),

@@ -131,10 +131,15 @@ module context_control (
       state_read <= block_start;
       if (block_start) begin
         slot_valid[block_parity] <= 1'b1;
-        // a back-to-back block takes the state of the full, adapted block before it
+        // a back-to-back block takes the end state of the full, adapted block before it while that
+        // state is not yet stored in the bank
         bypass[block_parity] <= slot_valid[!block_parity] && (carrier[!block_parity] == block_tag)
                              && !short_block[!block_parity] && !freeze[!block_parity];
         bypass[!block_parity] <= 1'b0;
+      end
+      // once the block before has stored its end state, the bank holds it or a later STATE write
+      if (state_read && end_done[!state_parity] && !end_pending) begin
+        bypass[state_parity] <= 1'b0;
       end
     end
   end

@@ -84,11 +84,7 @@ module stager #(
 
   logic [19:0]   buffer [2][16];
   logic          ready_next;
-  logic [5:0]    pace_position;
-  logic [3:0]    pace_gate;
-  logic          pace_opened;
-  logic          pace_allowed;
-  logic          lead_held;
+  logic [1:0]    ready_if;
 
   // symbol whose group 0 opens position p (p from 16 to 46)
   function automatic logic [3:0] gate_symbol(input logic [5:0] position);
@@ -286,19 +282,30 @@ module stager #(
     assign hold[index] = value;
   end
 
-  // ready for the next cycle, allowing for a sample accepted in this one
-  assign pace_position = write_position_next + 6'(ch_ready);
-  assign pace_gate = gate_symbol(pace_position);
-  assign pace_opened = (candidate_block == write_block_next + 2'd1)
-                    || ((candidate_block == write_block_next)
-                    && ((candidate_symbol > pace_gate)
-                    || ((candidate_symbol == pace_gate) && ((candidate_group != '0) || group_zero_next))));
-  assign pace_allowed = !open_next || (pace_position <= 6'd15) || (pace_position >= 6'd47) || pace_opened;
+  // ready for the next cycle: the sample offered then is at write_position_next, or one on if a sample
+  // is accepted in this cycle; both are judged, and the acceptance picks one, so ch_valid only meets
+  // the last multiplexer
+  for (genvar taken = 0; taken < 2; taken++) begin : g_pace
+    logic [5:0] position;
+    logic [3:0] gate;
+    logic       opened;
+    logic       allowed;
+    logic       held;
 
-  // a block on the kept set waits 2G drain steps for its first issue, so its position 15 is held
-  // until four of them are done; at two lanes the latency bound of three symbols needs this
-  assign lead_held = kept && open_next && (pace_position >= 6'd15) && (pace_position <= 6'd46) && !lead_ok;
-  assign ready_next = !init_busy && (hold_count_next == 2'd0) && !padding_next && pace_allowed && !lead_held;
+    assign position = write_position_next + 6'(taken);
+    assign gate = gate_symbol(position);
+    assign opened = (candidate_block == write_block_next + 2'd1)
+                 || ((candidate_block == write_block_next)
+                 && ((candidate_symbol > gate)
+                 || ((candidate_symbol == gate) && ((candidate_group != '0) || group_zero_next))));
+    assign allowed = !open_next || (position <= 6'd15) || (position >= 6'd47) || opened;
+    // a block on the kept set waits 2G drain steps for its first issue, so its position 15 is held
+    // until four of them are done; at two lanes the latency bound of three symbols needs this
+    assign held = kept && open_next && (position == 6'd15) && !lead_ok;
+    assign ready_if[taken] = !init_busy && (hold_count_next == 2'd0) && !padding_next && allowed && !held;
+  end
+
+  assign ready_next = ready_if[ch_valid && ch_ready];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
