@@ -217,6 +217,8 @@ check-final: $(FINAL_DATABASE)
 # sign-off of the layout at both grades, side by side, and the project's own checks on it; every one runs, and any
 # failure fails the target;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+# the checks on extracted parasitics read the 75 MHz run's (build/signoff/parasitics), which the 90 MHz run shares
+# because both grades extract the same layout
 .PHONY: signoff check-final
 signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	status=0; \
@@ -233,6 +235,9 @@ signoff: $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/6_final.v
 	$(MAKE) --no-print-directory clock-report SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
 	rm -rf $(FLOW)/bank_clocks $(FLOW)/bank_clocks.txt; \
 	$(MAKE) --no-print-directory bank-clocks SIGNOFF_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
+	rm -rf $(FLOW)/macro_pin_slew $(FLOW)/macro_pin_slew.txt; \
+	$(MAKE) --no-print-directory macro-pin-slew MACRO_PIN_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
+	$(MAKE) --no-print-directory macro-pin-slew-faults MACRO_PIN_PARASITICS=$(abspath $(BUILD)/signoff/parasitics) || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
@@ -291,6 +296,8 @@ ci: bench ci-flow equivalence early check-floorplan xprop formal
 	@echo "7 passed, 0 failed"
 
 include clock_report.mk
+
+include macro_pin_slew.mk
 
 include spare_image.mk
 
