@@ -192,8 +192,9 @@ pin rises. The fabric may address the AHB slave from the first ``hclk``
 cycle after ``hresetn`` rises; the slave holds such a transfer with wait
 states until it has left reset. While ``hresetn`` is low the fabric must
 drive ``ahb_trans`` IDLE. Each reset must be held low for at least
-200 ns. After ``core_rst_n`` the block initializes its memories for 256
-cycles of ``clk_core``, with ``ch_ready`` low and AHB accesses waiting.
+200 ns. Either clock may stop while its own domain's reset is held low.
+After ``core_rst_n`` the block initializes its memories for 256 cycles of
+``clk_core``, with ``ch_ready`` low and AHB accesses waiting.
 
 Clock insertion delay
 ---------------------

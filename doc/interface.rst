@@ -3,7 +3,7 @@ cma_eq interface
 
 This document states what is seen at the ports and registers of
 ``cma_eq``, fully enough to verify the block from. Numerics, pipeline and
-memories are in the specification (doc/specification.rst). It describes
+memories are in the specification. It describes
 release 1.6, whose RTL is release 1.5's, and whose ports and registers are
 the same at both speed grades. Earlier releases are given as history where
 they differ: release 1.0 has no TELEMETRY register, and releases 1.0 to 1.4
@@ -211,12 +211,16 @@ Sample stream
 -------------
 
 A sample is accepted in a cycle in which ``ch_valid`` and ``ch_ready`` are
-both high. Block structure, pacing, padding of short blocks and the
-handling of samples outside a block are given in the specification (Blocks
-and symbols; Short and malformed blocks; Issue and pacing). In a sustained
-stream with ``ch_valid`` and ``sym_ready`` always high, consecutive ``ch_sob``
-acceptances are 72 cycles apart, and every symbol's latency is between 7
-and 12 cycles (three symbol periods at most).
+both high. ``ch_valid`` may fall before its sample is accepted. Block
+structure, pacing, padding of short blocks and the handling of samples
+outside a block are given in the specification (Blocks and symbols; Short
+and malformed blocks; Issue and pacing). In a sustained stream with
+``ch_valid`` and ``sym_ready`` always high, consecutive ``ch_sob``
+acceptances are 72 cycles apart at four lanes. At two lanes they are 128
+cycles apart, and 144 after a block that follows a block of its own
+carrier, except that the first two blocks of the stream are 124 cycles
+apart. Every symbol's latency is at least 7 cycles and at most three symbol
+periods, which is 12 cycles at four lanes and 24 at two.
 
 Symbol stream
 -------------
@@ -241,6 +245,9 @@ in the address phase from ``ahb_addr[13:4]`` (releases 1.5 and 1.6; in
 releases 1.0 to 1.4 it went through the bridge, read zero and got OKAY). Every other
 transfer goes through the bridge to the core and is answered after the
 core has done it, with wait states (``ahb_readyout`` low) meanwhile.
+Outside reset and initialization its data phase lasts at most 17
+``clk_core`` periods plus 6 ``hclk`` periods, which is 17 ``hclk`` cycles
+with ``clk_core`` at 75 MHz and 15 at 90 MHz.
 ERROR is the usual two-cycle response: ``ahb_readyout`` low with
 ``ahb_resp`` high, then both high. A transfer that gets ERROR changes
 nothing in the core.
@@ -380,12 +387,15 @@ Where requests meet
 -------------------
 
 An AHB access reaches the core at one point in the sample stream. The
-outcomes below are stated against the acceptance of each block's
-``ch_sob`` sample. An access that is still in flight (from its address
-phase to its response) while a ``ch_sob`` of the same carrier is accepted
-may fall before or after that block; the order is free there, and the
-outcome is one of the two below. TELEMETRY accesses are stated against the
-``clk_core`` cycle in which the core performs them.
+outcomes below are stated against the start of each block, which is the
+acceptance of its ``ch_sob`` sample. A block whose ``ch_sob`` sample waits
+in the stager behind a padding (specification, Short and malformed blocks)
+starts when that padding ends, which is before ``ch_ready`` rises again.
+An access that is still in flight (from its address phase to its response)
+while a block of the same carrier starts may fall before or after that
+block; the order is free there, and the outcome is one of the two below.
+TELEMETRY accesses are stated against the ``clk_core`` cycle in which the
+core performs them.
 
 .. list-table::
    :header-rows: 1
@@ -393,17 +403,17 @@ outcome is one of the two below. TELEMETRY accesses are stated against the
    * - requests
      - outcome
    * - TAP write and blocks of that carrier
-     - The write completes once the bank holds the value. Every block of the carrier accepted after the write completes starts with the written tap and the carrier's other taps as adapted. Blocks accepted before it run on with their own value of that tap, and their updates of that tap are not stored, also when the set is retiring or is kept for a back-to-back block.
+     - The write completes once the bank holds the value. Every block of the carrier that starts after the write completes starts with the written tap and the carrier's other taps as adapted. Blocks started before it run on with their own value of that tap, and their updates of that tap are not stored, also when the set is retiring or is kept for a back-to-back block.
    * - TAP read and blocks of that carrier
-     - Returns the tap as of the end of the carrier's last block whose taps have been written back, or a written value that came later. Around a block's end the read may return the value before or after that block.
+     - Returns the tap as of the end of the carrier's last block whose taps have been written back, or a written value that came later. A block's taps are written back two to five cycles after the update side's step in which its last update is multiplied, 3G - 2 steps after its last issue (specification, Update side). A read before then returns the value before that block.
    * - CONFIG write and blocks of that carrier
-     - Read by a block at its ``ch_sob``. A block accepted after the write completes uses the new radius, shifts and freeze; a block already accepted uses the old.
+     - Read by a block at its start. A block that starts after the write completes uses the new radius, shifts and freeze; a block already started uses the old.
    * - freeze set or cleared
      - As a CONFIG write. A frozen block filters and outputs as usual, changes no tap, leaves STATE as it was and does not step the LFSRs.
    * - bin rewritten (re-tune to a neighbouring bin)
      - As a CONFIG write. Taps and step state are kept; the bin is stored and read back only.
    * - STATE write and blocks of that carrier
-     - Stored in the bank. If a full, non-frozen block of the carrier that was accepted before the write completes is still running, its end state is stored over the written one and the carrier's next block starts from that end state. Otherwise the next block starts from the written state.
+     - Stored in the bank. If a full, non-frozen block of the carrier that started before the write completes is still running, its end state is stored over the written one and the carrier's next block starts from that end state. Otherwise the next block starts from the written state. A full block runs until its end state is stored, at most 8 cycles after the later of the acceptance of its position 46 and the first ``sym_valid`` cycle of its symbol 15.
    * - ENTER, EXIT or BLOCKS write
      - Used from the next block end on; the order against a block end in flight is free.
    * - back-to-back blocks of one carrier
@@ -434,7 +444,7 @@ Resets
      - effect
    * - ``core_rst_n``
      - 200 ns
-     - Clears the datapath, the tap sets, the LFSRs, the queue, the global registers, the TELEMETRY counts and the core side of the bridge. ``ch_ready`` and ``sym_valid`` are low from the asserting edge. AHB transfers get ERROR until the core reset has ended, then wait for the 256-cycle initialization, which rewrites every tap and context word to its default.
+     - Clears the datapath, the tap sets, the LFSRs, the queue, the global registers, the TELEMETRY counts and the core side of the bridge. ``ch_ready`` and ``sym_valid`` are low from the asserting edge. AHB transfers get ERROR until the core reset has ended, then wait for the 256-cycle initialization, which rewrites every tap and context word to its default. ``ch_ready`` first rises 257 cycles after the core leaves reset.
    * - ``hresetn``
      - 200 ns
      - Clears the AHB slave and its side of the bridge. A transfer in flight is abandoned: a write reaches the core intact or not at all, and no later transfer takes its response. The sample and symbol streams run on, and the TELEMETRY counts go on counting.

@@ -31,7 +31,7 @@ the three patches, and is laid out again on a smaller L whose notch keeps
 its size (Floorplan below); its function is release 1.5's.
 
 The ports, registers and the outcome of every access that can meet the
-datapath are in the interface specification (doc/interface.rst). This
+datapath are in the interface specification. This
 document gives the function, the numerics, the pipeline, the memories, the
 floorplan, the clocking and the spare cells. The algorithm, the
 accumulator sizing and the rounding rules follow the dissertation
@@ -243,6 +243,12 @@ discarded. The tag of a sample without ``ch_sob`` is ignored, and so is
 where position 46 would be closes the open block at position 45 as a short
 block.
 
+``ch_ready`` is low from the second cycle after the sample that ends a
+block early, so one more sample can be accepted after it. That sample waits
+for the padding if it carries ``ch_sob``. Otherwise it is position 1 of the
+new block when a ``ch_sob`` without ``ch_eob`` ended the block, and it is
+discarded when the ending sample carries ``ch_eob``.
+
 Telemetry
 ~~~~~~~~~
 
@@ -335,11 +341,11 @@ the input.
 they come, once the previous block has reached position 46, except for
 the hold of position 15 described under Update side. Position p from
 16 to 46 is accepted no earlier than the cycle in which symbol
-max(0, floor((p - 15) / 2) - 1) issues its group 0. Symbol k's newest sample is
-therefore accepted no earlier than four cycles before the symbol's first
-issue, and with ``sym_ready`` high the latency is between 7 and 12 cycles.
-``ch_ready`` is also low during core reset, during initialization and while
-padding a short block.
+max(0, floor((p - 15) / 2) - 1) issues its group 0. With ``sym_ready``
+high, the newest sample of symbol k from 1 on is therefore accepted no
+earlier than G cycles before the symbol's first issue, and every symbol's
+latency is between 7 and 3G cycles. ``ch_ready`` is also low during core
+reset, during initialization and while padding a short block.
 
 With four lanes a block takes 64 issue cycles. The next block's 16 lead-in
 samples can only follow position 46, which the pacing holds back, so in a
@@ -426,15 +432,16 @@ Tap sets
 ~~~~~~~~
 
 Each lane holds three register sets of its taps: active, next and retiring.
-Each set has a carrier tag and a valid bit, cleared by reset. When a block's
-``ch_sob`` sample is accepted, its carrier's taps are read from the banks
-into the next set. At the block's first issue the sets rotate by pointer:
-next becomes active, active becomes retiring and retiring becomes next. The
-retiring set is written back to its banks once its last update has landed.
-If the block's carrier is the one in the active set (valid, same tag) the
-sets do not rotate: the active set is kept, and its taps are written back
-after the previous block's last update. Updates always go to the set of the
-symbol that made them.
+Each set has a carrier tag and a valid bit, cleared by reset. When a block
+starts, its carrier's taps are read from the banks into the next set. A
+block starts when its ``ch_sob`` sample is accepted, or, if that sample
+waited behind a padding, when the padding ends. At the block's first issue
+the sets rotate by pointer: next becomes active, active becomes retiring
+and retiring becomes next. The retiring set is written back to its banks
+once its last update has landed. If the block's carrier is the one in the
+active set (valid, same tag) the sets do not rotate: the active set is
+kept, and its taps are written back after the previous block's last update.
+Updates always go to the set of the symbol that made them.
 
 Memories
 --------
@@ -772,11 +779,12 @@ state reaches the AHB side through a synchronizer; while the core is in
 reset, the AHB slave answers core accesses with ERROR.
 
 The AHB slave leaves its reset two ``hclk`` edges after ``hresetn`` rises.
-Two flops without reset take an address phase in those two cycles, hold
+Two flops take an address phase in those two cycles, hold
 ``ahb_readyout`` low until the slave has left reset, and let the slave take
-the transfer from its idle state. They take nothing on the first edge after
-``hresetn`` falls, and the fabric drives ``ahb_trans`` IDLE for the rest of
-the reset.
+the transfer from its idle state. The ``hresetn`` pin clears them, so
+``ahb_readyout`` is high while the pin is low, from power-up on. Their
+inputs are low when the pin rises, because the fabric drives ``ahb_trans``
+IDLE throughout the reset, so their release needs no synchronizer.
 
 Each reset must be held low for at least 200 ns. That covers the other
 domain's synchronizer and a whole handshake round trip (two ``hclk`` and two
