@@ -23,6 +23,8 @@ Structure
      - the delays and powers of the SUI-1 to SUI-6 profiles, from "Adaptive equalization in FPGA for WiMax channels", section 3.5.4
    * - ``tests/lanes2_tb.sv``
      - the top at ``LANES`` = 2, which reuses ``cma_eq_bench``
+   * - ``tests/xprop_tb.sv``
+     - ``cma_eq_xprop_tb``, the four-state start-up check
    * - ``tb/models/``
      - simulation models of the SRAM macro and the clock-gate cell
 
@@ -56,12 +58,22 @@ expect, and that ``ch_ready`` and ``sym_valid`` are low from the asserting
 edge of ``core_rst_n`` and ``ch_ready`` stays low for the 256 cycles of
 the initialization.
 
+Every run also checks the lead-in. Once a block has reached position 46,
+each of positions 0 to 15 of the next block must be accepted in the first
+cycle in which it is offered (specification, Issue and pacing). Position
+15 of a block that follows a block of its own carrier may be held until
+the fourth drain step after the last issue of the block before
+(specification, Update side). The block before first shows its symbol 15
+five cycles after that issue, so position 15 is judged only when it is
+offered in that cycle or later. A block that follows a short block is not
+judged, because the ports do not show when the padding ends, and neither
+is a sample offered in the first 264 cycles after ``core_rst_n`` rises.
+
 Where a run enables them, two timing checks apply:
 
 - latency, from the acceptance of a symbol's newest sample (position
   2k + 15) to its first ``sym_valid`` cycle, at most 3G cycles (12 at four
-  lanes). The symbol 0 of a block that follows a block of its own carrier
-  may take 27 cycles at two lanes.
+  lanes).
 - block period, 72 cycles between consecutive ``ch_sob`` acceptances at
   four lanes. At two lanes it is 16G cycles, and 2G more after a block that
   follows a block of its own carrier.
@@ -74,11 +86,22 @@ each either after the previous response or pipelined into its data phase,
 and holds ``ahb_wdata`` through the data phase. It checks the two-cycle
 ERROR response, the zero-wait OKAY of IDLE, BUSY and unselected transfers,
 known ``ahb_readyout``, ``ahb_resp`` and read data, and ``ahb_readyout``
-high while ``hresetn`` is low. A transfer held for more than 4,000 wait
+high while ``hresetn`` is low, 0.1 ns after its fall and after every
+``hclk`` edge until it rises. A transfer held for more than 4,000 wait
 states fails. An OKAY write enters the model when its response ends, which
 is the completion that the interface specification (Where requests meet)
 orders against block acceptance. A transfer in flight when ``hresetn``
 falls is recorded as abandoned, and its outcome is checked by the run.
+
+A STATE write that completes while a full, adapting block of its carrier
+is still running is stored over by that block's end state (interface
+specification, Where requests meet), so the model keeps the end state and
+drops the write. The bench takes such a block as running until its
+position 46 is accepted, and as ended 3G + 8 cycles after it first shows
+its symbol 15, which leaves a wide margin over the few cycles in which the
+end state is stored. A STATE write that the slave takes between the two,
+or that is in flight when a ``ch_sob`` of its carrier is accepted, fails
+the run as a fault of the test.
 
 Running
 -------
@@ -98,6 +121,8 @@ Running
      - every run on the simulator in four states, logs in ``build/sim``
    * - ``make lanes2``, ``make lanes2-sim``
      - every run at two lanes, in Verilator and on the simulator
+   * - ``make xprop``
+     - the four-state start-up check on the simulator
 
 The runs are the ``bench.plusargs`` entries of design.json. A run passes
 when its last line is ``BENCH PASS``. Each failed check prints a line
@@ -131,6 +156,9 @@ the stream to drain and for every transfer to end.
    * - ``stall``
      - Eight carriers, five rounds, ``sym_ready`` low for spells of 20 to 400 cycles, and short input gaps in every other round.
      - Symbols only, since the stalls set the latency.
+   * - ``lead_in``
+     - Pauses before a block's position 14 or 15, below.
+     - The lead-in check, and latency while the output runs.
    * - ``back_to_back``
      - Runs of blocks of one carrier in a fixed order, with and without gaps. One carrier's block end against its next ``ch_sob`` at 24 offsets. A block end held by the output (below).
      - Block period while gapless, latency, and every word of the carriers read back.
@@ -138,7 +166,7 @@ the stream to drain and for every transfer to end.
      - Blocks ended by ``ch_eob`` or by the next ``ch_sob`` at several positions, a late ``ch_sob`` in place of position 46, samples outside a block and blocks without ``ch_eob``.
      - Latency, and every word of the carriers read back.
    * - ``ahb_live``
-     - Tap and CONFIG writes between blocks, while a set retires, on a live carrier and on a kept set. Freeze set during a block and cleared between blocks, a bin rewritten between blocks, and tap reads while blocks run.
+     - Tap and CONFIG writes between blocks, while a set retires, on a live carrier and on a kept set. Freeze set during a block and cleared between blocks, a bin rewritten between blocks, and tap reads while blocks run. STATE writes between and during blocks of one carrier (below).
      - A live tap read may return the value before one of the carrier's last two blocks. A frozen carrier's taps and STATE stay as they were. Every word is read back.
    * - ``kept_writes``
      - Every tap of a carrier rewritten while its block runs, then its next block released 0 to 19 or 30 cycles after the block's last sample, on frozen and on adapting carriers.
@@ -150,7 +178,7 @@ the stream to drain and for every transfer to end.
      - ``core_rst_n`` alone in mid-block and in the lead-in, and swept over one bridge transfer in 6.1 ns steps. Accesses after the release (below).
      - A read taken 30 to 50 ns into the reset ends in ERROR. After each reset the taps, CONFIG and the global registers read their defaults, and the next blocks start from them.
    * - ``reset_ahb``
-     - ``hresetn`` alone, swept over one read and one write in 6.1 ns steps, with gapless traffic running. Accesses after the release (below).
+     - ``hresetn`` alone, swept over one read and one write in 6.1 ns steps, with gapless traffic running. Accesses after the release, and ``hresetn`` asserted again over a held transfer (below).
      - Block period and latency through every reset. A cut write leaves the old or the new value, a write answered OKAY is never lost, and an untouched reference tap reads unchanged.
    * - ``reset_both``
      - Both resets together in mid-block and swept over one transfer. Accesses after the release (below).
@@ -233,6 +261,99 @@ and the second block's symbol 0 is checked against the latency limit. The
 first block's own latency is not checked, because the held output sets
 it.
 
+Lead-in pauses
+~~~~~~~~~~~~~~
+
+``lead_in`` is the third part of ``gaps_stall`` and can be run alone by
+its name. Each of its 80 cases sends a full block of carrier 46 and, right
+after its position 46, a full block of carrier 46 or 47 whose samples come
+without a gap except for a pause of 1, 2, 3, 5 or 8 cycles before position
+14 or before position 15. In half of the cases the first block itself
+follows a block of carrier 46. Every case is sent once with ``sym_ready``
+high and once with ``sym_ready`` low for 40 to 80 cycles from the cycle in
+which the first block shows its symbol 12, so that its symbols 12 to 15
+hold every output credit while the lead-in of the second block arrives.
+The stream drains between cases. The lead-in check judges every case, and
+latency is checked in the cases without the stall.
+
+On the release 1.6 RTL, which counts a cycle with ``ch_ready`` high and
+``ch_valid`` low as an acceptance, the lead-in check fails at both lane
+counts. At four lanes position 15 of the other carrier's block is refused
+after pauses of 1, 3 and 5 cycles with the output stopped. At two lanes
+the same happens, and position 14 of a block of the same carrier is also
+refused after pauses of 1 and 3 cycles, with and without the stop, and
+position 15 after a pause of 8 cycles with the output running.
+
+STATE writes between blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``ahb_live`` writes STATE around blocks of carriers 110
+to 114. Their CONFIG words set the acquisition shift to 2 and the tracking
+shift to 14 (32'h6EE2_0400 for carrier 110), so a block that starts from
+the wrong tracking flag departs from the model within a few symbols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - carrier
+     - sequence
+     - outcome
+   * - 110
+     - A block, 100 idle cycles, a STATE read, a write of 32'h0017_A96C (tracking set), and 50 cycles later two blocks back to back.
+     - The first of the two starts from the written state, the second from its advance.
+   * - 111
+     - Eight rounds of a block, a STATE write started 3G + 8 cycles after the block shows its symbol 15, the next block released 0 to 3 cycles after the write's response, and a third block at once. The tracking flag alternates between rounds.
+     - The next block starts from the written state, and the third from the end state of the next.
+   * - 112
+     - Four rounds in which the write completes while a block waits 150 cycles before its position 30. Full blocks alternate with blocks ended by ``ch_eob`` at position 40.
+     - The end state of a full block replaces the written state. After a short block the written state stays.
+   * - 113, 114
+     - A write after a block of carrier 113 that a block of carrier 110 follows, and a write between two blocks of the frozen carrier 114.
+     - The next block starts from the written state.
+
+Every word of each carrier, STATE included, is read back and compared
+with the model at the end of its part. On the release 1.6 RTL, where a
+block that follows a full, adapting block of its own carrier always takes
+that block's end state, the run fails at both lane counts at symbol 3 of
+the block after the write to carrier 110, and carrier 111 fails in its
+first round. Carriers 112 to 114 pass there.
+
+hresetn over a held transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_ahb`` ends with 18 releases of ``hresetn`` shorter than three
+``hclk`` cycles, with traffic running. Each release comes 1 ns after a
+rising edge of ``hclk``, and a read or a write of CONFIG of carrier 122
+is addressed in the first or the second cycle after it, so that the slave
+holds it with ``ahb_readyout`` low. ``hresetn`` then falls again 1, 9 or
+18 ns after the first edge (transfers of the first cycle) or the second
+edge (either cycle). ``ahb_readyout`` must be high from the fall on, the
+transfer must be abandoned, and the word must read its old value, or the
+written one after a write. After 200 ns ``hresetn`` is released again
+1 ns after an ``hclk`` edge, and a write and a read of CONFIG of carrier
+123 in the first or second cycle are judged as under Accesses after a
+reset. On the release 1.6 RTL, whose two flops of the release window have
+no reset, ``ahb_readyout`` stays low after the fall and the run fails at
+both lane counts.
+
+Four-state start-up
+-------------------
+
+``cma_eq_xprop_tb`` runs the design on the simulator in four states, with
+every register and memory unknown at power-up (``make xprop``). Both
+resets are low from time 0 and rise at 200 ns, the sample and symbol
+inputs are idle with ``sym_ready`` high, and after the initialization a
+read of tap 7 of carrier 0 must return 32'h4000_0000. ``ch_ready`` and
+``sym_valid`` are sampled 0.5 ns after every edge of ``clk_core`` from its
+first rising edge, and ``ahb_readyout`` and ``ahb_resp`` 0.5 ns after
+every edge of ``hclk`` from its first rising edge, 10 ns after power-up.
+A sample fails when one of them is unknown, and while the reset of its
+domain is low also when ``ch_ready`` or ``sym_valid`` is high or
+``ahb_readyout`` is low. The check passes with 1,251 samples. On the
+release 1.6 RTL ``ahb_readyout`` is unknown at 10.5 and 20.5 ns, before
+the second ``hclk`` edge, and the check fails.
+
 Figures
 -------
 
@@ -265,23 +386,15 @@ Mutants
 
 The sign-off command draws single-bit mutants from the RTL and reruns the
 bench against each (``make bench``). A mutant counts as caught when a run
-fails or hangs. Before the held block end was added, the bench caught 28
-of 30 mutants in the draw over all modules and 16 of 20 in control logic,
-and left six survivors. With it, the same draw gives 28 of 30 and 17 of
-20. The five survivors that remain cannot be told from the design at the
-ports, for the reasons below. On the release 1.2 RTL, with the clock gates,
-the draw gives 28 of 30 and 18 of 20 (sign-off's mutants check, from the
-closing run's bench), and its four survivors are the saturation comparison,
-``end_done``, and the lost resets of ``valid_2`` and ``access_valid``,
-argued below. The release 1.3 RTL gives the same 28 of 30 and 18 of 20
-with the same four survivors (release 1.3 closing run, both grades); no
-mutant was drawn in the rebuilt context sums that the bench missed. The
-patched RTL of release 1.5 gives 28 of 30 and 18 of 20 with the same four
-survivors (c7fadfe closing run, both 1.5 configurations); no mutant fell in
-the new decode, whose own test is the three hand changes under Unnamed
-addresses. Release 1.6's RTL, which holds that decode, gives 28 of 30 and
-18 of 20 with the same four survivors at both grades (58a0161 closing run),
-and again no mutant fell in the decode.
+fails or hangs. On the current RTL the draw gives 29 of 30 over all
+modules and 18 of 20 in control logic (sign-off's mutants check at
+13.333 ns). Four more mutants of the draw are proved equivalent by the
+command, and one is set aside by its rule for idle RAM pins and unused
+reads. The three survivors are the saturation comparison and the lost
+resets of ``valid_2`` and ``access_valid``, which cannot be told from the
+design at the ports, for the reasons below. The ``end_done`` mutant is caught, because a block that
+follows a full, adapting block of its own carrier reads ``end_done`` to
+choose between the bank and the end-state register.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +411,7 @@ and again no mutant fell in the decode.
      - equivalent
    * - ``context_control``, ``end_done``
      - bit 0 stuck at 1 in the OR that sets ``end_done[end_parity]``
-     - equivalent
+     - caught by ``ahb_live``: STATE of carrier 42 differs from the model
    * - ``context_control``, ``bank_request``
      - request forced high in every cycle with no init, block start, state read or end write
      - equivalent
@@ -317,26 +430,6 @@ can change only for a value from -2052 to -2049. Those are 16'hF7FC to
 16'hF7FF, whose bit 2 is already 1. The comparison therefore gives the same
 result for every input, which an exhaustive check over all 65,536 values
 confirms.
-
-End flag of a slot
-~~~~~~~~~~~~~~~~~~
-
-``end_done[s]`` tells a back-to-back block in the other slot that the
-previous block's end state is ready, and nothing else reads it. The mutant
-also sets ``end_done[0]`` when a block in slot 1 ends. That differs from
-the design only when a block C in slot 1 bypasses the state read because
-it follows block B of its own carrier in slot 0, and B has not ended when
-C's state read comes. C then takes the last end state written, which is
-that of an earlier block, instead of waiting. A bypass is set only when B
-is full and not frozen, so B's end always follows, and at that end the
-design and the mutant both store B's end state into C's slot. The error
-unit first reads C's shift when C's symbol 0 leaves the combiner. That is
-at least 12 cycles after B's symbol 15 does, because C's first issue waits
-for 2G drain steps after B's last issue, and it is long after C's own
-``ch_sob``, which closes B. B's end state is stored five cycles after B's
-symbol 15 leaves the combiner, or three cycles after B is closed if that
-comes later. The wrong value is therefore always replaced before it is
-read. STATE reads come from the bank, which the mutant does not change.
 
 Idle context reads
 ~~~~~~~~~~~~~~~~~~
@@ -377,6 +470,7 @@ To make room for ``telemetry``, ``gaps`` and ``stall`` run as one run,
 same CONFIG, and differ only in handshake timing. The stream drains and the
 latency check is switched off between the two parts, so every check of
 both is kept, and each part can still be run alone by its own name. The
+run ends with ``lead_in`` once the stream has drained again. The
 ``registers`` run uses 16'h3014 as its unmapped word in place of 16'h300C,
 and the ``workload`` run reads TELEMETRY at its end and compares it with
 the model.

@@ -143,9 +143,8 @@ module cma_eq_bench #(
   localparam int LATENCY_LIMIT = 3 * GROUPS;
   localparam int BLOCK_PERIOD = (LANES == 4) ? 72 : 16 * GROUPS;
 
-  // at two lanes a block that follows its own carrier starts 2G cycles late, and its symbol 0 may take 27
+  // at two lanes a block that follows its own carrier starts 2G cycles late
   localparam int FOLLOW_DELAY = (LANES == 4) ? 0 : 2 * GROUPS;
-  localparam int FOLLOW_LATENCY = (LANES == 4) ? LATENCY_LIMIT : 27;
   localparam int SUSTAINED_CARRIERS = 32 * LANES;
   localparam real REQUIRED_KSPS = 128.0;
   localparam real RESET_NS = 200.0;
@@ -170,6 +169,9 @@ module cma_eq_bench #(
   // earliest two cycles after it starts; eight cycles cover both with a margin for the stager's own register
   localparam int EVENT_MARGIN = 8;
   localparam longint LATE_CLOSE = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // a block stores its end state a few cycles after it first shows its symbol 15, well within 3G + 8 cycles
+  localparam int END_MARGIN = 3 * GROUPS + 8;
 
   typedef struct {
     int gap;
@@ -202,6 +204,8 @@ module cma_eq_bench #(
     real start_ns;
     real taken_ns;
     real end_ns;
+    longint start_cycle;
+    longint taken_cycle;
     int waits;
     bit core_running;
   } transfer_t;
@@ -238,7 +242,11 @@ module cma_eq_bench #(
   int block_ordinal [$];
   longint block_dispersion [$];
   bit block_follows [$];
+  longint last_shown [$];
   int carrier_blocks [CARRIERS];
+  int carrier_last [CARRIERS];
+  int carrier_adapting [CARRIERS];
+  int offered_item = -1;
   int blocks_accepted = 0;
   int blocks_total = 0;
   longint core_release_cycle = -1;
@@ -399,6 +407,7 @@ module cma_eq_bench #(
       block_ordinal.push_back(-1);
       block_dispersion.push_back(0);
       block_follows.push_back(0);
+      last_shown.push_back(-1);
     end
     stream.push_back(item);
   endfunction
@@ -469,8 +478,13 @@ module cma_eq_bench #(
     block_ordinal.delete();
     block_dispersion.delete();
     block_follows.delete();
-    for (int c = 0; c < CARRIERS; c++)
+    last_shown.delete();
+    offered_item = -1;
+    for (int c = 0; c < CARRIERS; c++) begin
       carrier_blocks[c] = 0;
+      carrier_last[c] = -1;
+      carrier_adapting[c] = -1;
+    end
     blocks_accepted = 0;
     last_sob_cycle = -1;
     last_sob_block = -1;
@@ -502,6 +516,9 @@ module cma_eq_bench #(
       fail("bench: block accepted before its samples were planned");
     block_ordinal[item.block] = carrier_blocks[block.tag];
     block_follows[item.block] = (item.block > 0) && (stager.blocks[item.block - 1].tag == block.tag);
+    carrier_last[block.tag] = item.block;
+    if (block.last == LAST_POSITION && !model.freeze[block.tag])
+      carrier_adapting[block.tag] = item.block;
     carrier_blocks[block.tag]++;
     blocks_accepted++;
     blocks_total++;
@@ -518,6 +535,29 @@ module cma_eq_bench #(
     end
     last_sob_cycle = core_cycle;
     last_sob_block = item.block;
+  endfunction
+
+  // position 15 of a block that follows its own carrier may be held until the fourth drain step after the last issue
+  // of the block before, so it is judged only from the cycle in which that block first shows its symbol 15, five
+  // cycles after that issue.
+  function automatic void judge_lead_in(int index);
+    item_t item;
+    int previous;
+    item = stream[index];
+    if (item.block < 0 || item.position > 15 || core_rst_n !== 1'b1 ||
+        core_cycle - core_release_cycle < INIT_CYCLES + 8)
+      return;
+    previous = item.block - 1;
+    if (previous >= 0) begin
+      if (accept_cycle[previous * POSITIONS + LAST_POSITION] < 0)
+        return;
+      if (item.position == 15 && stager.blocks[previous].tag == stager.blocks[item.block].tag &&
+          (last_shown[previous] < 0 || core_cycle < last_shown[previous]))
+        return;
+    end
+    if (ch_ready !== 1'b1)
+      fail($sformatf("carrier %0d block %0d position %0d refused in the first cycle it was offered",
+                     stager.blocks[item.block].tag, item.block, item.position));
   endfunction
 
   always @(negedge clk_core) begin
@@ -551,6 +591,11 @@ module cma_eq_bench #(
     if (core_release_cycle >= 0 && core_cycle - core_release_cycle < INIT_CYCLES && ch_ready === 1'b1)
       fail($sformatf("ch_ready high %0d cycles after core_rst_n rose, before the initialization", core_cycle - core_release_cycle));
 
+    if (offer && stream_head != offered_item) begin
+      offered_item = stream_head;
+      judge_lead_in(stream_head);
+    end
+
     if (offer && ch_ready === 1'b1 && core_rst_n === 1'b1) begin
       accept(stream_head);
       stream_head++;
@@ -577,7 +622,6 @@ module cma_eq_bench #(
     int got_q;
     longint accepted;
     int latency;
-    int limit;
     longint modulus;
     got_i = int'($signed(sym_i));
     got_q = int'($signed(sym_q));
@@ -587,6 +631,8 @@ module cma_eq_bench #(
       return;
     end
     want = expected.pop_front();
+    if (2 * want.k + 17 > stager.blocks[want.block].last)
+      last_shown[want.block] = first_valid_cycle;
     if (int'(sym_tag) != want.tag || got_i != want.value_i || got_q != want.value_q) begin
       fail($sformatf("symbol mismatch carrier %0d block %0d (carrier's block %0d) k %0d: expected tag %0d (%0d, %0d), got tag %0d (%0d, %0d)",
                      want.tag, want.block, block_ordinal[want.block], want.k, want.tag, want.value_i, want.value_q,
@@ -600,15 +646,14 @@ module cma_eq_bench #(
       return;
     end
     latency = int'(first_valid_cycle - accepted);
-    limit = (want.k == 0 && block_follows[want.block]) ? FOLLOW_LATENCY : LATENCY_LIMIT;
     if (want.block == held_block && want.k == held_after)
       output_held = 1;
     if (want.block != held_block) begin
       if (latency > latency_worst && latency_check)
         latency_worst = latency;
-      if (latency_check && latency > limit)
+      if (latency_check && latency > LATENCY_LIMIT)
         fail($sformatf("carrier %0d block %0d k %0d latency %0d cycles, limit %0d", want.tag, want.block, want.k,
-                       latency, limit));
+                       latency, LATENCY_LIMIT));
     end
 
     modulus = longint'(got_i) * got_i + longint'(got_q) * got_q;
@@ -683,10 +728,36 @@ module cma_eq_bench #(
     transfer.start_ns = 0.0;
     transfer.taken_ns = 0.0;
     transfer.end_ns = 0.0;
+    transfer.start_cycle = 0;
+    transfer.taken_cycle = 0;
     transfer.waits = 0;
     transfer.core_running = 0;
     transfers.push_back(transfer);
     return transfers.size() - 1;
+  endfunction
+
+  // a full, adapting block runs at least until its position 46 is accepted and has ended END_MARGIN cycles after it
+  // first shows its symbol 15. A STATE write taken between the two cannot be judged, nor one in flight at a ch_sob.
+  function automatic bit state_overwritten(int id);
+    int carrier;
+    int block;
+    longint last_sample;
+    carrier = (transfers[id].address >> 3) & 127;
+    block = carrier_last[carrier];
+    if (block >= 0 && accept_cycle[block * POSITIONS] >= transfers[id].start_cycle) begin
+      fail($sformatf("bench: STATE write of carrier %0d in flight at the ch_sob of block %0d", carrier, block));
+      return 0;
+    end
+    block = carrier_adapting[carrier];
+    if (block < 0)
+      return 0;
+    last_sample = accept_cycle[block * POSITIONS + LAST_POSITION];
+    if (last_sample < 0)
+      return 1;
+    if (last_shown[block] < 0 || transfers[id].taken_cycle <= last_shown[block] + END_MARGIN ||
+        transfers[id].taken_cycle <= last_sample + END_MARGIN)
+      fail($sformatf("bench: STATE write of carrier %0d lands near the end of block %0d", carrier, block));
+    return 0;
   endfunction
 
   function automatic void ahb_complete(int id, bit error, bit [31:0] rdata, bit abandoned);
@@ -700,7 +771,9 @@ module cma_eq_bench #(
     -> transfer_done;
     if (!abandoned && !error && transfers[id].write && transfers[id].apply && transfers[id].trans[1] &&
         transfers[id].select && transfers[id].epoch == core_epoch)
-      model.write(transfers[id].address, transfers[id].data);
+      model.write(transfers[id].address, transfers[id].data,
+                  transfers[id].address >= CONTEXT_BASE && transfers[id].address < CONTEXT_END &&
+                  transfers[id].address % 8 == 4 && state_overwritten(id));
   endfunction
 
   function automatic void drive_idle();
@@ -733,6 +806,7 @@ module cma_eq_bench #(
         data_id = address_id;
         address_id = -1;
         transfers[data_id].taken_ns = hclk_rise_ns;
+        transfers[data_id].taken_cycle = core_cycle;
         transfers[data_id].core_running = core_running_at_rise;
         data_cycles = 0;
         error_first = 0;
@@ -777,6 +851,7 @@ module cma_eq_bench #(
           next_transfer++;
           transfers[address_id].started = 1;
           transfers[address_id].start_ns = $realtime;
+          transfers[address_id].start_cycle = core_cycle;
           transfers_started++;
           ahb_sel <= transfers[address_id].select;
           ahb_trans <= 2'(transfers[address_id].trans);
@@ -789,6 +864,13 @@ module cma_eq_bench #(
       end
       previous_ready = (ahb_readyout !== 1'b0);
     end
+  end
+
+  // ahb_readyout high throughout hresetn
+  always @(negedge hresetn or posedge hclk) begin
+    #0.1;
+    if (ahb_judged() && hresetn === 1'b0 && ahb_readyout !== 1'b1)
+      fail("ahb_readyout low while hresetn is low");
   end
 
   // a wait on the count itself costs every call site a trigger of its own in Verilator, so the completions are
@@ -919,6 +1001,19 @@ module cma_eq_bench #(
     end
   endtask
 
+  task automatic wait_block_end(int block);
+    int limit;
+    limit = 20000;
+    while (last_shown[block] < 0 || core_cycle <= last_shown[block] + END_MARGIN) begin
+      @(negedge clk_core);
+      limit--;
+      if (limit == 0) begin
+        fail($sformatf("block %0d never ended", block));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_stream_done();
     int quiet;
     int limit;
@@ -1043,7 +1138,7 @@ module cma_eq_bench #(
 
   task automatic start_up();
     model = new(LANES);
-    stager = new();
+    restart_stream();
     #400;
     core_reset_end();
     #37;
@@ -1147,6 +1242,45 @@ module cma_eq_bench #(
       for (int c = 0; c < 8; c++)
         void'(append_block(c, (round % 2) * 2));
     wait_stream_done();
+  endtask
+
+  // with the output stopped from symbol 12 of the block before, its last symbols hold every output credit while the
+  // lead-in arrives.
+  task automatic test_lead_in();
+    int pauses [5] = '{1, 2, 3, 5, 8};
+    int first;
+    int start;
+    int limit;
+    stall_mode = 0;
+    for (int c = 46; c < 48; c++)
+      configure(c, 'h400, 3, 6, 0);
+    for (int stalled = 0; stalled < 2; stalled++)
+      for (int late = 0; late < 2; late++)
+        for (int same = 0; same < 2; same++)
+          for (int position = 14; position < 16; position++)
+            foreach (pauses[n]) begin
+              latency_check = !stalled;
+              if (late)
+                void'(append_block(46));
+              first = append_block(46);
+              start = stream.size();
+              void'(append_block(same ? 46 : 47));
+              stream[start + position].gap = pauses[n];
+              if (stalled) begin
+                held_block = first;
+                held_after = 11;
+                limit = 20000;
+                while (!output_held && limit > 0) begin
+                  @(negedge clk_core);
+                  limit--;
+                end
+                wait_cycles(40 + 10 * n);
+                output_held = 0;
+              end
+              wait_stream_done();
+              held_block = -1;
+            end
+    latency_check = 1;
   endtask
 
   task automatic test_back_to_back();
@@ -1331,6 +1465,83 @@ module cma_eq_bench #(
 
     for (int c = 40; c < 43; c++)
       check_carrier(c, "after live accesses");
+    state_writes();
+  endtask
+
+  // shifts of 2 and 14 make a block started from the wrong tracking flag differ within a few symbols.
+  task automatic state_writes();
+    int first;
+    int second;
+    int gate;
+    int id;
+    for (int c = 110; c < 115; c++)
+      ahb_write_word(config_address(c), config_word('h400, 2, 14, c, c == 114));
+
+    // write after a drained block
+    void'(append_block(110));
+    wait_stream_done();
+    wait_cycles(100);
+    check_model_word(state_address(110), "STATE after one block");
+    ahb_write_word(state_address(110), 32'h0017_A96C);
+    wait_cycles(50);
+    void'(append_block(110));
+    void'(append_block(110));
+    wait_stream_done();
+    check_carrier(110, "after a STATE write between blocks");
+
+    // write just after a block end, next block released at its response
+    for (int round = 0; round < 8; round++) begin
+      first = append_block(111);
+      gate = new_gate();
+      second = append_block(111, 0, gate);
+      void'(append_block(111));
+      wait_block_end(first);
+      id = ahb_enqueue(1, state_address(111), {11'd0, 1'(round % 2 == 0), 4'(round), 16'('h0100 + 'h0E25 * round)});
+      ahb_wait(id);
+      wait_cycles(round % 4);
+      gate_open[gate] = 1;
+      wait_accepted(second, 0);
+    end
+    wait_stream_done();
+    check_carrier(111, "after STATE writes before a following block");
+
+    // write during a full block, whose end state replaces it, and during a short one
+    second = -1;
+    for (int round = 0; round < 4; round++) begin
+      first = append_block(112, 0, -1, (round % 2 == 1) ? 41 : POSITIONS, (round % 2 == 1) ? 40 : -1);
+      stream[stream.size() - ((round % 2 == 1) ? 41 : POSITIONS) + 30].gap = 150;
+      if (second >= 0)
+        wait_block_end(second);
+      gate = new_gate();
+      second = append_block(112, 0, gate);
+      wait_accepted(first, 29);
+      ahb_write_word(state_address(112), {11'd0, 1'(round < 2), 4'(round + 3), 16'('h0040 + 'h2222 * round)});
+      if (accept_cycle[first * POSITIONS + 30] >= 0)
+        fail("bench: STATE write completed after its block went on");
+      wait_block_end(first);
+      gate_open[gate] = 1;
+      wait_accepted(second, 0);
+    end
+    wait_stream_done();
+    check_carrier(112, "after STATE writes during blocks");
+
+    // another carrier's block between, and a frozen carrier
+    first = append_block(113);
+    void'(append_block(110));
+    gate = new_gate();
+    void'(append_block(113, 0, gate));
+    wait_block_end(first);
+    ahb_write_word(state_address(113), 32'h0010_0123);
+    gate_open[gate] = 1;
+    first = append_block(114);
+    gate = new_gate();
+    void'(append_block(114, 0, gate));
+    wait_block_end(first);
+    ahb_write_word(state_address(114), 32'h0013_0077);
+    gate_open[gate] = 1;
+    wait_stream_done();
+    for (int c = 113; c < 115; c++)
+      check_carrier(c, "after a STATE write past another carrier or on a frozen one");
   endtask
 
   // every tap of the carrier rewritten while its block runs, then a block of it on the kept set
@@ -1776,11 +1987,77 @@ module cma_eq_bench #(
       end
 
     accesses_after_release(0, 1, 110, "hresetn released");
+    reset_over_held_transfer();
     wait_stream_done();
     for (int t = 0; t < TAPS; t++) begin
       check_model_word(tap_address(120, t), "swept tap");
       check_model_word(tap_address(121, t), "reference tap");
     end
+  endtask
+
+  // hresetn asserted again before the third hclk edge after its release, over a transfer held since the first or
+  // second edge
+  task automatic reset_over_held_transfer();
+    int cases [3][2] = '{'{1, 1}, '{1, 2}, '{2, 2}};
+    real offsets [3] = '{1.0, 9.0, 18.0};
+    real release_ns;
+    int id;
+    int edges;
+    int point;
+    bit core_in_reset;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    string what;
+    point = 0;
+    foreach (cases[n])
+      foreach (offsets[m])
+        for (int write = 0; write < 2; write++) begin
+          while (stream.size() - stream_head < 3 * POSITIONS)
+            for (int c = 0; c < 16; c++)
+              void'(append_block(c));
+          what = $sformatf("%s addressed in hclk cycle %0d, hresetn fell %0.0f ns after edge %0d",
+                           write ? "write" : "read", cases[n][0], offsets[m], cases[n][1]);
+          old_value = model.read(config_address(122));
+          new_value = config_word('h0200 + point, 3, 9, 122, 0);
+          pulse_released_on_hclk(0, 1, point % 2, release_ns);
+          edges = 0;
+          if (cases[n][0] == 2) begin
+            @(posedge hclk);
+            #1.0;
+            edges = 1;
+          end
+          id = ahb_enqueue(write, config_address(122), new_value, 2, 0, 0);
+          while (edges < cases[n][1]) begin
+            @(posedge hclk);
+            edges++;
+          end
+          #(offsets[m]);
+          hresetn = 0;
+          ahb_reset_ns = $realtime;
+          ahb_wait(id);
+          if (!transfers[id].abandoned)
+            fail($sformatf("%s: held transfer answered", what));
+          if (transfers[id].start_ns <= release_ns + (cases[n][0] - 1) * HCLK_NS ||
+              transfers[id].start_ns >= release_ns + cases[n][0] * HCLK_NS)
+            fail($sformatf("bench: %s, address phase started %0.1f ns after the release", what,
+                           transfers[id].start_ns - release_ns));
+
+          #(RESET_NS);
+          @(posedge hclk);
+          #1.0;
+          hresetn = 1;
+          release_ns = $realtime;
+          access_after_release(1 + point % 2, release_ns, config_address(123),
+                               config_word('h0300 + point, 4, 10, 123, 0), what, core_in_reset);
+          ahb_read_word(config_address(122), value);
+          if (write && value === new_value)
+            model.write(config_address(122), new_value);
+          else if (value !== old_value)
+            fail($sformatf("%s: CONFIG of carrier 122 reads %h, old %h, written %h", what, value, old_value,
+                           new_value));
+          point++;
+        end
   endtask
 
   task automatic test_reset_both();
@@ -2414,7 +2691,10 @@ module cma_eq_bench #(
         wait_stream_done();
         latency_check = 0;
         test_stall();
+        wait_stream_done();
+        test_lead_in();
       end
+      "lead_in": test_lead_in();
       "back_to_back": test_back_to_back();
       "malformed": test_malformed();
       "ahb_live": test_ahb_live();

@@ -392,7 +392,9 @@ package cma_model_pkg;
       return (size != 2) || (address % 4 != 0) || !named(address);
     endfunction
 
-    function void write(int address, bit [31:0] data);
+    // a STATE write that lands while a full, adapted block of the carrier runs is overwritten by that block's end
+    // state, which the model already holds, since it runs every block at its acceptance
+    function void write(int address, bit [31:0] data, bit block_running = 0);
       int c;
       int t;
       if (address < CONTEXT_BASE) begin
@@ -407,9 +409,11 @@ package cma_model_pkg;
       end else if (address < CONTEXT_END) begin
         c = (address >> 3) & 127;
         if (address & 4) begin
-          power[c] = int'(data[15:0]);
-          count[c] = int'(data[19:16]);
-          tracking[c] = data[20];
+          if (!block_running) begin
+            power[c] = int'(data[15:0]);
+            count[c] = int'(data[19:16]);
+            tracking[c] = data[20];
+          end
         end else begin
           radius[c] = int'(data[15:0]);
           acquire_shift[c] = int'(data[19:16]);

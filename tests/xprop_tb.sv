@@ -20,6 +20,7 @@ module cma_eq_xprop_tb;
   logic [1:0]  ahb_trans = 2'b00;
   int          checked = 0;
   int          unknown = 0;
+  int          wrong = 0;
 
   always #6.6665 clk_core = !clk_core;
   always #10 hclk = !hclk;
@@ -57,24 +58,33 @@ module cma_eq_xprop_tb;
     .scan_out     (scan_out)
   );
 
-  // control outputs, judged from the first edge after reset is asserted
-  always @(posedge clk_core) begin
-    if ($realtime > 30.0) begin
-      checked++;
-      if ($isunknown({ch_ready, sym_valid})) begin
-        unknown++;
-        $display("unknown core control output at %0.1f ns: ch_ready %b sym_valid %b", $realtime, ch_ready, sym_valid);
-      end
+  // control outputs from the first edge of their clock after power-up, and their values while the reset is low
+  task automatic judge(string domain, logic [1:0] outputs, logic [1:0] in_reset, logic [1:0] mask, bit reset);
+    checked++;
+    if ($isunknown(outputs)) begin
+      unknown++;
+      $display("unknown %s control output at %0.1f ns: %b", domain, $realtime, outputs);
+    end else if (reset && (outputs & mask) !== (in_reset & mask)) begin
+      wrong++;
+      $display("%s control outputs %b in reset at %0.1f ns", domain, outputs, $realtime);
+    end
+  endtask
+
+  initial begin
+    @(posedge clk_core);
+    forever begin
+      #0.5;
+      judge("core (ch_ready, sym_valid)", {ch_ready, sym_valid}, 2'b00, 2'b11, core_rst_n !== 1'b1);
+      @(clk_core);
     end
   end
 
-  always @(posedge hclk) begin
-    if ($realtime > 30.0) begin
-      checked++;
-      if ($isunknown({ahb_readyout, ahb_resp})) begin
-        unknown++;
-        $display("unknown AHB control output at %0.1f ns: readyout %b resp %b", $realtime, ahb_readyout, ahb_resp);
-      end
+  initial begin
+    @(posedge hclk);
+    forever begin
+      #0.5;
+      judge("AHB (ahb_readyout, ahb_resp)", {ahb_readyout, ahb_resp}, 2'b10, 2'b10, hresetn !== 1'b1);
+      @(hclk);
     end
   end
 
@@ -98,11 +108,11 @@ module cma_eq_xprop_tb;
       unknown++;
       $display("tap 7 of carrier 0 reads %h after the initialization", ahb_rdata);
     end
-    if (unknown != 0 || checked == 0) begin
-      $display("XPROP FAIL: %0d unknown of %0d samples", unknown, checked);
+    if (unknown != 0 || wrong != 0 || checked == 0) begin
+      $display("XPROP FAIL: %0d unknown and %0d wrong in reset of %0d samples", unknown, wrong, checked);
       $fatal(1);
     end
-    $display("XPROP PASS: %0d samples, every control output known", checked);
+    $display("XPROP PASS: %0d samples from the first edge after reset, every control output known", checked);
     $finish;
   end
 
