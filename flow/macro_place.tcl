@@ -100,3 +100,77 @@ place_macro -macro_name $bank(8) -location [list $west $south] -orientation R180
 foreach number [array names bank] {
   [$block findInst $bank($number)] setPlacementStatus FIRM
 }
+
+# tie cells of the banks' unused inputs beside their pins, outside the bank and its 2 um row halo and inside
+# the core; they were placed while the banks stood unturned, and the placer leaves them there, up to 480 um
+# from a mirrored pin
+set tie_gap [expr {round(5.0 * $dbu)}]
+foreach number [lsort [array names bank]] {
+  set inst [$block findInst $bank($number)]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set tie [$driver getInst]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set tie_width [[$tie getMaster] getWidth]
+    set tie_height [[$tie getMaster] getHeight]
+    set left [expr {[$box xMin] - $tie_gap - $tie_width}]
+    set right [expr {[$box xMax] + $tie_gap}]
+    set below [expr {[$box yMin] - $tie_gap - $tie_height}]
+    set above [expr {[$box yMax] + $tie_gap}]
+
+    # beside each of the bank's edges, as near the pin as the core allows; where the pin's own edge lies on the
+    # core's, the tie goes round the bank's nearer corner
+    set along_x [expr {min(max($x, [$core xMin]), [$core xMax] - $tie_width)}]
+    set along_y [expr {min(max($y, [$core yMin]), [$core yMax] - $tie_height)}]
+    set nearest ""
+    foreach location [list [list $along_x $below] [list $along_x $above] [list $left $along_y] [list $right $along_y]] {
+      lassign $location tie_x tie_y
+      if {$tie_x < [$core xMin] || $tie_x + $tie_width > [$core xMax]
+          || $tie_y < [$core yMin] || $tie_y + $tie_height > [$core yMax]} {
+        continue
+      }
+      set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set place $location
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 977 "no place in the core beside [$inst getName] for the tie of [[$iterm getMTerm] getName]"
+    }
+
+    # on the nearest row and site, in the row's orientation, so that the grid check finds its rails
+    lassign $place tie_x tie_y
+    set row_found ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$tie_x < [$row_box xMin] || $tie_x + $tie_width > [$row_box xMax]} {
+        continue
+      }
+      set offset [expr {abs([$row_box yMin] - $tie_y)}]
+      if {$row_found eq "" || $offset < $row_offset} {
+        set row_found $row
+        set row_offset $offset
+      }
+    }
+    if {$row_found eq ""} {
+      utl::error FLW 979 "no row beside [$inst getName] for the tie of [[$iterm getMTerm] getName]"
+    }
+    set row_box [$row_found getBBox]
+    set site_width [[$row_found getSite] getWidth]
+    set tie_x [expr {[$row_box xMin] + $site_width * int(($tie_x - [$row_box xMin]) / $site_width)}]
+    $tie setOrient [$row_found getOrient]
+    $tie setLocation $tie_x [$row_box yMin]
+    $tie setPlacementStatus PLACED
+  }
+}

@@ -185,9 +185,12 @@ proc drive_port {block port net} {
   }
 }
 
-# the scan input's net behind the port's own buffer, where there is one
-proc port_net {block port} {
-  set net [[$block findBTerm $port] getNet]
+# the scan input's net behind the port's own buffer, where there is one; at the second stitch a port whose
+# buffer timing repair has turned into an inverter pair is left with only a dangling inverter once the chain
+# is taken apart, and gets a new buffer, so that no chain starts at a bare port
+proc port_net {block port restitch} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
@@ -195,7 +198,40 @@ proc port_net {block port} {
       return [[$inst findITerm X] getNet]
     }
   }
-  return $net
+  if {!$restitch} {
+    return $net
+  }
+
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {![regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  if {[llength [$net getITerms]]} {
+    return $net
+  }
+
+  set name "scan_in_buffer[string map {[ _ ] {}} [regsub {^scan_in} $port {}]]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  utl::info FLW 978 "$port had lost its buffer; $name added"
+  return $output
 }
 
 # buffers and inverters left driving nothing
@@ -268,7 +304,7 @@ foreach {clock numbers} $chains {
     set chain [lrange $order $start [expr {$end - 1}]]
     set start $end
 
-    set previous [port_net $block "scan_in\[$number\]"]
+    set previous [port_net $block "scan_in\[$number\]" $stitched]
     foreach inst $chain {
       [$inst findITerm SCD] connect $previous
       set previous [[$inst findITerm Q] getNet]
