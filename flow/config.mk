@@ -63,6 +63,9 @@ export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
 # inverters and clock buffers from 2x up: the builder keeps to one family unless given a list, which made
 # every stage a buffer, and single 1x cells served only as delay
 export CTS_BUF_LIST = $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkinv_$(size) sky130_fd_sc_hd__clkbuf_$(size))
+# leaf clusters at most 75 um across: with the builder's own span, the clusters behind the banks' capture gates
+# spread over 160 um and took the latest sink to 3.2 ns at ss, past the chip's 3.0 ns insertion budget
+export CTS_CLUSTER_DIAMETER = 75
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing: tie cells padded for the repair after global routing; the stock antenna repair after global
