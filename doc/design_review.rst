@@ -63,8 +63,8 @@ specification, and the testbench run or flow run that covers it. Run names are t
    * - R8
      - The SRAM address and mask pins carry a 0.04 ns transition limit in the typical-only Liberty that no cell meets at ss, so repair stops on them.
      - serious
-     - The flow reads a run-time copy of the view that holds those pins to 0.15 ns instead, and the sign-off configuration lists them as macro pins. The SDC cannot limit single pins, so it sets its transition limit on the design.
-     - sign-off electrical check
+     - The flow reads a run-time copy of the view that holds those pins to 0.15 ns instead, and the sign-off configuration lists them as macro pins. The SDC cannot limit single pins, so it sets its transition limit (1.5 ns) on the design, and sign-off holds the listed pins to that. The project's own check holds all 180 pins to 0.15 ns on the final layout, at every corner and mode, with sign-off's parasitics. Tie cells of the unused read port stand beside their pins, and their wires are double width where the pin's edge lies on the core's.
+     - sign-off electrical check; ``make macro-pin-slew`` and its faulty copy
    * - R9
      - The macros' vccd1 ring lies inside the vssd1 ring on met3 and met4 with obstructions, so a met1 and met4 grid cannot reach it.
      - serious

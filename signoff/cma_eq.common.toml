@@ -13,7 +13,7 @@ output_ns = [0.0, 5.333]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "the typical-only Liberty limits these pins to 0.04 ns, which no cell meets at ss; the flow's Liberty copy holds them to 0.15 ns"
+reason = "the typical-only Liberty limits these pins to 0.04 ns, which no cell meets at ss; the flow repairs them to 0.15 ns from its Liberty copy, and the project's macro pin slew check (make macro-pin-slew) holds every one of them to 0.15 ns on the final layout at each corner and mode"
 
 [[allow]]
 what = "unread_input"
