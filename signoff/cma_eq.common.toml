@@ -58,6 +58,13 @@ reason = "loaded before the acknowledge rises and held while it is high; the sla
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.early_first*", "u_ahb_slave.early_second*"]
+modes = ["func"]
+reason = "the hresetn pin clears the two flops that hold an address phase taken while the reset synchronizer releases, so that ahb_readyout is high throughout the reset; their inputs are low at the pin's release, since AHB-Lite keeps HTRANS IDLE while hresetn is low and a master's first address phase is sampled on the hclk edge after the one at which it leaves reset; the bench asserts IDLE in reset and ahb_readyout high from the pin's fall"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]

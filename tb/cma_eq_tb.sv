@@ -866,6 +866,17 @@ module cma_eq_bench #(
     end
   end
 
+  // the master leaves reset on a clock edge: an address phase sampled at an edge was driven with hresetn high, so
+  // the slave's early address-phase flops, which the pin clears, never see a transfer at the edge the pin releases
+  bit master_in_reset;
+
+  always @(negedge hclk)
+    master_in_reset <= (hresetn !== 1'b1);
+
+  always @(posedge hclk)
+    if (master_in_reset && ahb_sel === 1'b1 && ahb_trans[1] === 1'b1)
+      fail("bench: address phase driven while hresetn was low");
+
   // ahb_readyout high throughout hresetn
   always @(negedge hresetn or posedge hclk) begin
     #0.1;
