@@ -534,6 +534,42 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 479,348 (sign-off)
      - release-1.6.txt
+   * - release 1.7 trial, the mended RTL (0b63bb3) on the 1.6 flow
+     - routed; sign-off slack, electrical and clocks at 90 MHz
+     - +0.501 at 90 MHz (sign-off)
+     - 0
+     - +0.091
+     -
+     - 31 router markers, all at the notch pins
+     -
+     - clock_tree.rst
+   * - release 1.7 trial, bank ties beside their pins, wide tie wires, a buffer for each scan input
+     - routed; sign-off parasitics, slack, electrical, clocks (both grades) and power (75 MHz); latest sink 3.203 ns
+     - +2.806 at 75 MHz, +0.584 at 90 MHz (sign-off)
+     - 0
+     - +0.096
+     -
+     - 31 router markers, all at the notch pins
+     -
+     - routing.rst, clock_tree.rst
+   * - release 1.7 tree trials on that placement: leaf clusters of 50, 75 and 100 um, 16 sinks a cluster, 300 um between buffers
+     - clock tree; tree-stage latest sink 2.851, 2.797, 3.038, 3.126 and 3.612 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - release 1.7 trial, leaf clusters at most 75 um across, the layout taken
+     - routed; sign-off parasitics, slack, electrical, clocks and power at both grades; latest sink 2.970 ns
+     - +2.796 at 75 MHz, +0.574 at 90 MHz (sign-off)
+     - 0
+     - +0.096
+     -
+     - 31 router markers, all at the notch pins
+     -
+     - clock_tree.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density of the release 1.6

@@ -271,3 +271,44 @@ and the RTL patch, applied as make applies it (``patch -p1 -F0``) to a copy
 whose context line in the slave's address phase was changed, stopped with
 ``1 out of 2 hunks FAILED``. The stage's stops on router markers on its own
 nets and on a change of the cell count were not provoked.
+
+SRAM pin slews
+~~~~~~~~~~~~~~
+
+``make macro-pin-slew-faults``, run by ``make signoff``, copies the fast
+corner's sign-off parasitics, adds 1 pF at the pin of the first net that
+reaches an ``addr0`` pin, and runs the check on the copy at ff in the
+functional mode. It must fail on that pin, and the target fails
+otherwise. On the release 1.6 layout (rebuilt from commit 7704d00, with
+the parasitics of ``signoff run --only parasitics``)::
+
+   pin g_tap_bank[0].u_bank.u_sram/addr0[1] net *36417 load_pf 1.0
+   over g_tap_bank[0].u_bank.u_sram/addr0[1] rise 4.5065 fall 2.0402 driver rebuffer1446/Y sky130_fd_sc_hd__inv_2 fanout 1
+   macro-pin-slew: FAIL, 1 pin slews over 0.15 ns, counted at each corner and mode
+
+A missing parasitics folder and a pin count other than 180 each stopped
+the check too (``no parasitics at ...``; ``180 address and mask pins on 9
+macros, 181 expected``). The release 1.6 layout itself fails the check, on
+a pin that a tie cell 400 um away drives (routing.rst, SRAM pin slews)::
+
+   ss      func   180   0.1681    rise  1     g_tap_bank[7].u_bank.u_sram/addr1[0]  72
+   macro-pin-slew: FAIL, 2 pin slews over 0.15 ns, counted at each corner and mode
+
+Start-up and lead-in
+~~~~~~~~~~~~~~~~~~~~
+
+The four-state start-up check (``make xprop``), which now judges every
+control output from the first edge of its clock, fails on the release 1.6
+RTL (commit 7704d00), where the check that judged from 30 ns passed::
+
+   unknown AHB (ahb_readyout, ahb_resp) control output at 10.5 ns: x0
+   XPROP FAIL: 2 unknown and 0 wrong in reset of 1251 samples
+
+The bench's new tests fail on the same RTL at four and at two lanes, and
+at both periods, in the three runs that hold them (doc/testbench.rst)::
+
+   BENCH FAIL carrier 47 block 191 position 15 refused in the first cycle it was offered
+   BENCH FAIL symbol mismatch carrier 110 block 27 (carrier's block 1) k 3: expected tag 110 (-166, 93), got tag 110 (-175, 94)
+   BENCH FAIL ahb_readyout low while hresetn is low
+
+At two lanes the first line reads ``carrier 46 block 101 position 14``.

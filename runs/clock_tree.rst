@@ -191,3 +191,82 @@ layout, on sign-off's parasitics (``make clock-report`` in the 58a0161
 closing run), the sinks arrive at 2.569 to 2.888 ns at ss: the latest
 112 ps inside the 3.0 ns target, and a skew of 0.319 ns against the
 0.3 ns target, which stays open. No tree change was tried in this release.
+
+Release 1.7
+-----------
+
+The mended RTL of release 1.7 and the bank ties placed beside their pins
+gave a placement on which the builder, with release 1.6's settings, built
+a tree one level deeper (9 to 11 cells from the port, against 8 to 10) with
+1,026 buffers and inverters. At its tree stage the latest ``clk_core`` sink
+lay at 2.988 ns, and on the routed trial, with sign-off's parasitics
+(``signoff run --only parasitics,slack,electrical,clocks``, then ``make
+clock-report``), the sinks arrived at 2.738 to 3.203 ns at ss: 203 ps past
+the chip's 3.0 ns budget. The latest sinks were bank 4's read-data capture
+registers. Their gate took its clock at 2.250 ns through a trunk that ran
+south of the bank and back, and behind the gate a clkinv_16 drove 13 leaf
+inverters whose cluster spread 164 um from it.
+
+The builder's leaf clusters were then bounded in span. Each trial below
+took the trial's placement through the tree stage (``make clock-tree`` with
+``TREE_PLACED=1`` on its 4_1_cts database, placement wires, ss). A span of
+75 um went through the flow and sign-off's slack, electrical, clock and
+power checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree setting
+     - levels
+     - buffers and inverters
+     - latest sink, tree stage (ns)
+     - latest sink, routed, sign-off parasitics (ns)
+     - skew, routed (ns)
+     - workload power at 75 MHz (mW)
+   * - builder's own cluster span
+     - 11
+     - 1,026
+     - 2.988
+     - 3.203
+     - 0.466
+     - 88.84
+   * - clusters at most 100 um across
+     - 11
+     - 1,523
+     - 3.038
+     -
+     -
+     -
+   * - clusters at most 75 um across (taken)
+     - 10
+     - 2,105
+     - 2.797
+     - 2.970
+     - 0.474
+     - 88.27
+   * - clusters at most 50 um across
+     - 10
+     - 2,363
+     - 2.851
+     -
+     -
+     -
+   * - 16 sinks a cluster
+     - 12
+     - 1,150
+     - 3.126
+     -
+     -
+     -
+   * - buffers at most 300 um apart
+     - 19
+     - 1,048
+     - 3.612
+     -
+     -
+     -
+
+The taken tree has more, smaller cells and draws less than the first one.
+Its skew is 0.474 ns at ss against the 0.3 ns target, above release 1.6's
+0.319 ns, and stays open; no skew measure was tried in this release. The
+closing run's figures are in the release 1.7 rows of README.rst.

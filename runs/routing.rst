@@ -114,3 +114,55 @@ passed on the final database and netlist: the scan shift simulation through
 all nine chains, the four-state simulation, the floorplan check and the
 withdrawn-macro check. The SRAMs have typical views only, so every figure
 through them is an estimate.
+
+SRAM pin slews
+--------------
+
+Sign-off holds the 180 address and mask pins of the nine SRAMs (``addr0``,
+``addr1``, ``wmask0``), listed under ``[[timing.macro_pin]]``, to the SDC's
+1.5 ns only, since the SDC cannot limit single pins (design review, R8).
+The flow's repair holds them to 0.15 ns from its Liberty copy, but the
+closure ECO and detailed routing change those nets after it. ``make
+macro-pin-slew``, run by ``make signoff``, reads the final netlist with
+sign-off's parasitics in one sta session for each corner and mode, finds
+the pins by query, and fails on any of the 180 above 0.15 ns, on a net
+without parasitics, a pin without a slew or a count other than 180. The
+72 ``addr1`` pins of the unused read port are driven by tie cells, whose
+own slew is zero, so their slew is the wire's alone; they are held like
+the rest.
+
+On the release 1.6 layout the check fails. The tie repair had placed the
+banks' tie cells while the banks stood unturned, and the placer left them
+there, up to 480 um from a mirrored pin. Bank 7's ``addr1[0]`` tie stood
+400 um away round the bank's corner, on a minimum-width met1 and met2 wire
+of about 850 ohm and 86 fF, and read 0.168 ns at ss, the same figure as
+sign-off's own slew report. Release 1.7 places each bank tie in the nearest
+row beside its pin, as near as the core allows, and gives the 90 bank tie
+nets double-width wires on met1 to met4, since the ties of the pins on the
+core's edge (banks 0, 7 and 8) can stand no nearer than round the bank's
+corner. Figures at ss in the functional mode; the shift mode gives the
+same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst pin, all 180 (ns)
+     - worst tied pin (ns)
+     - pins over 0.15 ns
+   * - release 1.6 (rebuilt from 7704d00)
+     - 0.1681, bank 7 ``addr1[0]``
+     - 0.1681
+     - 1 at ss
+   * - release 1.7 trial, ties beside their pins, wide tie wires, the tree builder's own cluster span
+     - 0.1328, bank 4 ``addr0[4]``
+     - 0.1286, bank 7 ``addr1[0]``
+     - 0
+   * - release 1.7 closing run
+     - 0.1307, bank 8 ``wmask0[1]``
+     - 0.1135, bank 7 ``addr1[0]``
+     - 0
+
+The release 1.6 layout's worst switching pin read 0.1398 ns (bank 3
+``addr0[0]``, a buf_16 about 200 um away). In release 1.7 every pin is
+within 0.15 ns at ss, tt and ff in both modes.
