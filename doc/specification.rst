@@ -28,7 +28,10 @@ at the addresses that the register map does not name, made with those
 spares as a metal-only ECO on the routed 1.4 layout (Metal-only ECO below).
 Release 1.6 folds that change into the RTL, model and testbench by applying
 the three patches, and is laid out again on a smaller L whose notch keeps
-its size (Floorplan below); its function is release 1.5's.
+its size (Floorplan below); its function is release 1.5's. Release 1.7
+mends three faults of the 1.6 RTL (a STATE write lost between blocks of
+one carrier, a lead-in sample refused after a source pause, and
+``ahb_readyout`` low in reset) and is laid out again in the same outline.
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification. This
@@ -910,10 +913,11 @@ are placed to 140 um, 10 um inside the bound, for the same reason. They
 cover squares below the threshold and squares whose nearest free row span
 lies far from their centre, such as those over an SRAM.
 
-The release 1.4 closing run (a clean ``make signoff`` of commit 1845f50)
-and the release 1.6 closing run (commit 58a0161), on its smaller outline
-and by the same rule, gave the figures below (runs/spares.rst,
-runs/outline-1.6.rst).
+The release 1.4 closing run (a clean ``make signoff`` of commit 1845f50),
+the release 1.6 closing run (commit 58a0161), on its smaller outline and
+by the same rule, and the release 1.7 closing run (commit 73fd65e) gave
+the figures below (runs/spares.rst, runs/outline-1.6.rst,
+runs/signoff.txt).
 
 .. list-table::
    :header-rows: 1
@@ -921,27 +925,35 @@ runs/outline-1.6.rst).
    * - item
      - release 1.4
      - release 1.6
+     - release 1.7
    * - groups on the grid
      - 87
      - 71
+     - 75
    * - groups added for reach
      - 18
      - 11
+     - 10
    * - groups
      - 105
      - 82
+     - 85
    * - spare cells
      - 1,260
      - 984
+     - 1,020
    * - share of the synthesized cells
      - 3.3% of 37,742
      - 2.5% of 39,066
+     - 2.5% of 41,014
    * - nearest whole group on the final layout, worst
      - 141.5 um
      - 139.6 um
+     - 140.3 um
    * - nearest whole group on the final layout, mean
      - 82.3 um
      - 82.5 um
+     - 81.5 um
 
 Creation and protection
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -572,11 +572,13 @@ so every figure through them is an estimate.
      - clock_tree.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
-placed.png shows the final placement's cell density of the release 1.6
-closing run (blue sparse, red full) with the SRAMs solid red: the logic
-fills the elbow and spreads into the bands south of the west bank block
-and west of the south one, and the channels and strips beside the banks
-hold the bank wrappers' registers and the logic next to them.
+placed.png shows the final placement's cell density of the release 1.7
+layout (make image on the trial build whose final DEF is byte-identical
+to that of the 73fd65e closing run; blue sparse, red full) with the SRAMs
+solid red: the logic fills the elbow and spreads into the bands south of
+the west bank block and west of the south one, and the channels and
+strips beside the banks hold the bank wrappers' registers and the logic
+next to them.
 
 Sign-off counts 36,086 logic cells and 42,028 placed cells, taps, fill and
 decap left out, in the 1.0 closing run; the layout fills 57.5% of the
@@ -588,10 +590,17 @@ release 1.4 closing run 37,470 logic cells and 45,732 placed cells, the
 
 eco-1.5.png shows the release 1.5 ECO region (make image-eco on the ECO DEF, byte-identical to that of the c7fadfe closing run): the used spares in red, the unused cells of their two groups in amber, the logic on the rerouted nets dark grey, the new nets blue and the touched nets green, over the other cells and a faint trace of the other wires.
 
-layout.png shows the routed block of release 1.4 (make image-routed on the final DEF of the 1845f50 closing run), which release 1.5 keeps at this scale,
-with the supply grid and the signal wires hidden, the cell density coloured
-as in placed.png and the SRAMs solid; the rows of decap cells in the
-whitespace show as full. spares.png marks each spare group of that DEF in red (make image-spares), over the cell density in grey and the SRAMs in blue. signoff.txt holds the lines of the release 1.5 closing run (c7fadfe) for all four configurations, and release-1.5.txt those of the release run (9fbf13c); those of release 1.4 are in it at commit 135e0c2, those of release 1.3 are in it at commit 3161556, those of release 1.2 at commit 7b89657, and those of releases 1.0 and 1.1 at commit c93cdd5. The
+layout.png shows the routed block of release 1.7 (make image-routed on
+the same DEF), with the supply grid and the signal wires hidden, the cell
+density coloured as in placed.png and the SRAMs solid; the rows of decap
+cells in the whitespace show as full. spares.png marks each spare group of
+that DEF in red (make image-spares), over the cell density in grey and
+the SRAMs in blue. signoff.txt holds the lines of the release 1.7 closing
+run (73fd65e), and release-1.7.txt those of the release run; those of
+release 1.6 are in it at commit deeb191, those of release 1.5 and 1.4 at
+commit 81e7bee (release 1.4 alone also at 135e0c2), those of release 1.3
+at commit 3161556, those of release 1.2 at commit 7b89657, and those of
+releases 1.0 and 1.1 at commit c93cdd5. The
 router marks every channelizer pin on the notch's inner edges as a short
 (31 markers); sign-off's routing and DRC checks find nothing there
 (routing.rst).

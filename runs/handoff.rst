@@ -16,6 +16,43 @@ miss (below); ``make -k handoff`` ran every other read-back, and they
 pass: 53 passed, 1 failed. Releases 1.0 and 1.1 ended in ``54 passed, 0
 failed`` (their views are built at commit c93cdd5).
 
+Release 1.7
+-----------
+
+``make handoff`` writes the release 1.7 views from the final database into
+build/handoff, with the LEF of the 1.6 outline. It ran on 4 threads in the
+build of the 75 um cluster trial, whose final DEF is byte-identical to
+that of the release 1.7 closing run (73fd65e), beside that run's sign-off,
+and took 3 min 13 s: ``60 passed, 0 failed``.
+
+The LEF read-back gives a BLOCK with 178 pins, 176 signal pins on met2 and
+met3 in their places, and antenna areas on every input and output. The
+notch pins and the ``sym_*`` pins stand where release 1.6 had them; the
+``ahb_*``, clock, reset and scan pins moved within their regions on the
+south edge (integration notes, Releases). The GDS and netlist read-backs
+found the database's 254,116 instances and 50,244 nets. The SDC
+read-backs (slack on the netlist and the written SDC, with the router's
+reading of the source constraints in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup (ns)
+     - hold (ns)
+   * - ``cma_eq_func.sdc``
+     - +2.7618 (+2.7618)
+     - +0.3246 (+0.3255)
+   * - ``cma_eq_90_func.sdc``
+     - +0.5398 (+0.5398)
+     - +0.3246 (+0.3255)
+   * - ``cma_eq_shift.sdc``
+     - +18.7739 (+18.7747)
+     - +0.3246 (+0.3255)
+
+The timing models agree with the flat netlist within 0.0062 ns at ss,
+0.0027 ns at tt and 0.0014 ns at ff over 644 port slacks each.
+
 Release 1.6
 -----------
 

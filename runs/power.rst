@@ -748,6 +748,85 @@ but the clock tree that the tree builder made on the new floorplan has
 lower latest sink (2.888 against 2.991 ns at ss) and skew (0.319 against
 0.370 ns; runs/outline-1.6.rst); its size was not traded back for power.
 
+Release 1.7
+-----------
+
+Release 1.7 is the mended RTL placed and routed again on the 1.6 outline,
+with the tree builder's leaf clusters at most 75 um across
+(clock_tree.rst). ``make power-groups`` in the release 1.7 closing run (a
+clean ``make signoff`` of commit 73fd65e) gives, in mW, against release
+1.6 in the 58a0161 closing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.6, 75 MHz
+     - release 1.7, 75 MHz
+     - release 1.6, 90 MHz
+     - release 1.7, 90 MHz
+   * - SRAM allowance, 9 macros (specification; 6 mW a macro at 90 MHz)
+     - 45.00
+     - 45.00
+     - 54.00
+     - 54.00
+   * - SRAM clock pins
+     - 0.84
+     - 0.84
+     - 0.99
+     - 0.99
+   * - combinational cells
+     - 18.13
+     - 18.73
+     - 21.74
+     - 22.47
+   * - enable registers held by a multiplexer
+     - 2.69 (693)
+     - 2.67 (693)
+     - 3.18 (693)
+     - 3.15 (693)
+   * - registers behind clock gates
+     - 4.00 (4,326)
+     - 4.19 (4,326)
+     - 4.79 (4,326)
+     - 5.03 (4,326)
+   * - other flip-flops
+     - 7.64 (1,658)
+     - 7.73 (1,657)
+     - 9.17 (1,658)
+     - 9.27 (1,657)
+   * - clock buffers and inverters
+     - 8.75 (1,619)
+     - 8.73 (2,504)
+     - 10.46 (1,619)
+     - 10.44 (2,504)
+   * - clock gates
+     - 0.37 (135)
+     - 0.38 (135)
+     - 0.44 (135)
+     - 0.45 (135)
+   * - spare cells
+     - 0.00 (984)
+     - 0.00 (1,020)
+     - 0.00 (984)
+     - 0.00 (1,020)
+   * - total
+     - 87.42
+     - 88.27
+     - 104.77
+     - 105.80
+
+Both totals stay within the limits (90.0 and 108.0 mW). The mends add a
+few cells, but synthesis mapped the lane arithmetic of the new netlist
+otherwise (41,014 cells against 39,066, with 2,103,384 um2 against
+2,095,687 um2 of estimated area: fewer full adders, more XOR and
+OR-AND-invert cells), and the combinational group grew by 0.60 mW at
+75 MHz. The tree with 75 um leaf clusters has more, smaller cells and
+draws as much as release 1.6's; the tree that the builder made without
+the bound, on the same placement, had 1,476 cells in this group, drew
+9.04 mW in them and 88.84 mW in all (``signoff run --only power`` on that
+trial). The margin to the 75 MHz limit is 1.73 mW.
+
 Not done
 --------
 

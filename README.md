@@ -11,53 +11,51 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-Release 1.6 of the block has release 1.5's function, now in the RTL, in a
-compact outline: the notch keeps its 1285.70 x 1275.68 um for the
-neighbour's buffer, and the legs are thinned to 1099.86 um (west) and
-1006.40 um (south), so the bounding box falls from 6.561 to 5.444 mm2 and
-the starting utilization rises from 45% to 58.5% (runs/outline-1.6.rst).
-The closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of commit 58a0161 with an empty build link, rebuilt it from the RTL and
-gave SIGNOFF PASS for `cma_eq` and `cma_eq_90`, and every project check
-passed (58 min, exit 0; runs/signoff.txt). One `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 634e541, that
-commit with the run's record and documents, rebuilt the same layout (its
-final DEF byte-identical) and gave SIGNOFF PASS in release mode for both,
-30 checks each with the lock compared and nothing open, and every project
-check passed again (71 min, exit 0; runs/release-1.6.txt); release 1.6 is
-that layout. Commit 1f0b78f later gave six scripts one lookup of the
-notch's corner, and rebuilds the same final DEF. The table gives
-each target against the closing run, with release 1.5's figure
-(c7fadfe closing run) after the arrow.
+Release 1.7 of the block mends three faults of release 1.6: a STATE write
+lost between two blocks of one carrier, a lead-in sample refused for a
+cycle after the source pauses, and `ahb_readyout` low in reset. It is laid
+out again in release 1.6's compact L, and the project's own checks now
+hold the SRAM address and mask pins to 0.15 ns on the final layout. The
+closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 73fd65e with an empty build link, rebuilt it from the RTL and gave
+SIGNOFF PASS for `cma_eq` and `cma_eq_90`, 29 checks each with the
+specification's lock compared, and every project check passed (2309 s,
+exit 0; runs/signoff.txt). The table gives each target against the
+closing run, with release 1.6's figure (58a0161 closing run) after the
+arrow.
 
 | target | `cma_eq` (75 MHz) | `cma_eq_90` (90 MHz) |
 |---|---|---|
-| bounding box (goal `die_area_um2`) | <= 5,500,000 um2: 5,444,039 um2 (<- 6,560,567) | the same |
-| L-shaped die; L core | 3.804 mm2 (<- 4.920); 3.706 mm2 (<- 4.813) | the same |
-| starting utilization over the L core (project target) | >= 57%: 58.5% (<- 45.2%) | the same |
+| bounding box (goal `die_area_um2`) | <= 5,500,000 um2: 5,444,039 um2 (<- 5,444,039) | the same |
+| L-shaped die; L core | 3.804 mm2; 3.706 mm2 (both as 1.6) | the same |
+| starting utilization over the L core (project target) | >= 57%: 58.7% (<- 58.5%) | the same |
 | carrier rate, 128 carriers (`carrier_ksps`) | >= 128: 130.2 ksym/s | >= 153.6: 156.3 ksym/s |
 | latency, last sample to output (`latency_symbols`) | <= 3: 3.0 symbol periods | <= 3: 3.0 symbol periods |
-| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 87.42 mW (<- 86.66) | <= 108.0 mW (6 mW a macro): 104.77 mW (<- 103.86) |
-| setup at ss 1.60 V 100 C, func | 13.333 ns: +3.050 ns slack (<- +3.140) | 11.111 ns: +0.828 ns slack (<- +0.918) |
-| scan shift, both clocks | 50 ns: +18.65 ns slack (<- +18.49) | the same layout and figure |
-| hold at ff -40 C 1.95 V, both modes | >= 0: +0.093 ns (<- +0.098) | the same |
-| clock-pin slew at typical | <= 150 ps: 109 ps (<- 120) | the same |
-| port registers' clock skew | sign-off's limit: 139 ps (<- 145) | the same |
-| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.888 ns (<- 2.991) | the same |
-| clk_core skew at ss (project target) | <= 0.3 ns: 0.319 ns, missed (<- 0.370) | the same |
+| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 88.27 mW (<- 87.42) | <= 108.0 mW (6 mW a macro): 105.80 mW (<- 104.77) |
+| setup at ss 1.60 V 100 C, func | 13.333 ns: +2.796 ns slack (<- +3.050) | 11.111 ns: +0.574 ns slack (<- +0.828) |
+| scan shift, both clocks | 50 ns: +18.95 ns slack (<- +18.65) | the same layout and figure |
+| hold at ff -40 C 1.95 V, both modes | >= 0: +0.096 ns (<- +0.093) | the same |
+| clock-pin slew at typical | <= 150 ps: 102 ps (<- 109) | the same |
+| port registers' clock skew | sign-off's limit (500 ps): 223 ps (<- 139) | the same |
+| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.970 ns (<- 2.888) | the same |
+| clk_core skew at ss (project target) | <= 0.3 ns: 0.474 ns, missed (<- 0.319, missed) | the same |
+| SRAM address and mask pin slew, 180 pins, every corner and mode (project check) | <= 0.15 ns: 0.131 ns (<- 0.168, over) | the same |
 | static IR drop per rail | <= 3%: 0.161% VDD, 0.135% VSS | <= 3%: 0.194% VDD, 0.162% VSS |
-| cells | <= 80,000: 39,066 synthesized, 984 spare | the same |
-| spare cells | every logic cell within 150 um of a whole group: 82 groups, 139.6 um at worst | the same |
+| cells | <= 80,000: 41,014 synthesized (<- 39,066), 1,020 spare | the same |
+| spare cells | every logic cell within 150 um of a whole group: 85 groups, 140.3 um at worst | the same |
 | DRC, LVS, antennas | clean: clean | the same |
 | 512x32 macro instances | none: none in the final netlist and DEF | the same |
-| scan chains | 9, full scan: 9 chains, 6,677 flops, 82 spare flops off the chains | the same |
+| scan chains | 9, full scan: 9 chains, 6,676 flops, 85 spare flops off the chains | the same |
 
 Figures through the SRAMs rest on their typical-only view and are
 estimates, and so does the power, which takes the macros from Liberty and
 the specification's allowance. The clock figures are the project's clock
-report on sign-off's parasitics. runs/spares.png marks the spare groups on
-the routed layout, and runs/congestion-1.6.png and runs/congestion-1.5.png
-the global router's overflow on both outlines.
+report on sign-off's parasitics, and the SRAM pin slew the project's
+check on them (runs/routing.rst); the 1.6 figure of that row comes from
+the same check run on a rebuild of release 1.6. runs/spares.png marks the
+spare groups on the routed layout, and runs/congestion-1.7.png,
+runs/congestion-1.6.png and runs/congestion-1.5.png the global router's
+overflow on the 1.7 layout and on both outlines.
 
 ## Releases
 
@@ -71,13 +69,15 @@ Release 1.2 is rebuilt from commit 7b89657, and release 1.3 from commit
 database with `make final`, release 1.5's ECO database with `make metal`),
 and `make handoff HANDOFF_RELEASE=1.4` and `make handoff` write their
 views; release 1.4 alone is also rebuilt from its own release commit,
-135e0c2. Release 1.6 is built by this tree:
+135e0c2. Release 1.6 is rebuilt from its release commit, deeb191. Release
+1.7 is built by this tree:
 
     git checkout c93cdd5 && make signoff && make handoff
     git checkout 7b89657 && make signoff && make handoff
     git checkout 3161556 && make signoff && make handoff
     git checkout 81e7bee && make signoff && make handoff && make handoff HANDOFF_RELEASE=1.4
     git checkout 135e0c2 && make signoff && make handoff
+    git checkout deeb191 && make signoff && make handoff
 
 Release 1.0 is the layout that one `make signoff` on a clean checkout of
 commit 26abde4 built and signed off; `signoff run --release` on it passed
@@ -195,47 +195,93 @@ moved and with the start moved (in CI). `make handoff` writes the 1.6
 views, with a new LEF of 2385.56 x 2282.08 um, and reads each back: 60
 passed, 0 failed (runs/handoff.rst).
 
+Release 1.7 mends three faults of release 1.6 and is laid out again in the
+same outline (integration notes, Releases). A STATE write that reached
+bank 8 after a carrier's full block had stored its end state was lost when
+the carrier's next block followed that block directly, because that block
+took the end state from the end-state register; it now reads the bank once
+the end state is stored. The stager's `ch_ready` register counted every
+cycle with `ch_ready` high as an acceptance, so after a source pause
+position 15 (or 14 at two lanes) could be refused for a cycle; both
+positions are now judged and the acceptance selects one, and the hold of a
+block on the kept set is of position 15 alone. The two flops that hold an
+address phase taken while the AHB reset synchronizer releases had no
+reset, so `ahb_readyout` followed their power-up state and could stay low
+for two edges after `hresetn` fell again over a held transfer; the
+`hresetn` pin now clears them, and sign-off's crossing check takes that
+release on its stated reason (signoff/cma_eq.common.toml). The bench has a
+test of each fault that fails on the 1.6 RTL, holds every symbol to three
+symbol periods at both lane counts, and the four-state start-up check
+judges every control output from the first edge of its clock
+(runs/checks.rst). `make macro-pin-slew`, run by `make signoff`, holds the
+180 SRAM address and mask pins to 0.15 ns on the final layout at every
+corner and mode with sign-off's parasitics, which sign-off holds to the
+SDC's 1.5 ns only; the 1.6 layout fails it (0.168 ns at a tie-driven
+pin), and the flow now places the banks' tie cells beside their pins and
+widens their long wires (runs/routing.rst). The tree builder's leaf
+clusters are bounded at 75 um, which keeps the latest `clk_core` sink
+inside the chip's 3.0 ns budget (runs/clock_tree.rst).
+
 ## Status
 
-Closed: release 1.6 signs off at both grades on the compact outline from
-one `make signoff` on a clean checkout of commit 58a0161, a bounding box
-of 5,444,039 um2 (goal 5,500,000) and a start of 58.5% (target 57%), and
-every target that release 1.5 met holds: setup +3.050 ns at 75 MHz and
-+0.828 ns at 90 MHz, shift +18.65 ns, hold +0.093 ns at ff, port skew
-139 ps, clock-pin slew 109 ps, IR drop 0.161% and 0.194%, the latest
-clk_core sink 2.888 ns at ss, power 87.42 and 104.77 mW, DRC, LVS and
-antennas clean, full scan with nine chains, and every logic cell within
-150 um of a whole spare group. `signoff run --release` passed for both
-in the release run (runs/release-1.6.txt).
+Closed: release 1.7 signs off at both grades from one `make signoff` on a
+clean checkout of commit 73fd65e, with the specification's lock compared,
+and every project check passed. The three faults of release 1.6 are
+mended, each with a bench test that fails on the 1.6 RTL, and every
+target that release 1.6 met holds: the box of 5,444,039 um2, a start of
+58.7%, setup +2.796 ns at 75 MHz and +0.574 ns at 90 MHz, shift
++18.95 ns, hold +0.096 ns at ff, port skew 223 ps, clock-pin slew 102 ps,
+IR drop 0.161% and 0.194%, the latest clk_core sink 2.970 ns at ss, power
+88.27 and 105.80 mW, DRC, LVS and antennas clean, full scan with nine
+chains, every logic cell within 150 um of a whole spare group, and every
+SRAM address and mask pin within 0.15 ns at every corner and mode.
 
 Open:
-- clk_core skew at ss is 0.319 ns against the project's 0.3 ns target
-  (0.370 ns in releases 1.4 and 1.5, 0.410 ns in 1.3). Three attempts in
-  release 1.3 missed it: clock inverters and buffers (0.425 ns), the tree
-  builder's skew bound (0.373 ns, with a later latest sink) and a trim of
-  early leaf nets in the closure ECO stage (0.276 ns on an earlier netlist,
-  0.595 ns on the final one, so it was taken out). Routing adds 0.17 to
-  0.19 ns to every tree the tree stage builds (runs/clock_tree.rst).
-  Releases 1.4 to 1.6 did not try again; 1.6's new floorplan alone took it
-  to 0.319 ns.
-- The tree builder's latest sink moved between 2.817 and 3.173 ns at the
-  tree stage over the five outline trials (runs/outline-1.6.rst); the taken
-  outline gives 2.888 ns routed, so a later change to the floorplan or the
-  netlist needs the tree-stage trial again.
-- The new tree has 1,619 clock buffers and inverters against 1,127, and
-  draws 1.13 mW more, so the workload power rose by 0.76 mW (0.9%)
-  although the shorter wires took a little from every data group
-  (runs/power.rst).
-- The 60 um west channel took 30 tracks of global-route overflow at the
-  west block's south-east corner, where release 1.5 had none; detailed
-  routing cleared it.
-- Setup at 90 MHz is 90 ps below release 1.5's on the same path
-  (``sym_ready`` into the output queue); its cause was not traced.
-- Sign-off's mutant draw on the 1.6 RTL again put no mutant in the
-  unnamed-address decode; its test rests on three hand changes that the
-  bench fails. `reset_ahb` sends no unnamed access, so an unnamed
-  transfer held over an `hresetn` release with the core running is not
-  tested (doc/testbench.rst, Unnamed addresses).
+- clk_core skew at ss is 0.474 ns against the project's 0.3 ns target
+  (0.319 ns in release 1.6, 0.370 ns in 1.4 and 1.5, 0.410 ns in 1.3).
+  Three attempts in release 1.3 missed it: clock inverters and buffers
+  (0.425 ns), the tree builder's skew bound (0.373 ns, with a later
+  latest sink) and a trim of early leaf nets in the closure ECO stage
+  (0.276 ns on an earlier netlist, 0.595 ns on the final one, so it was
+  taken out). Routing adds 0.17 to 0.19 ns to every tree the tree stage
+  builds (runs/clock_tree.rst). No skew measure was tried in this release;
+  the tree settings were chosen for the latest sink.
+- The latest sink is 30 ps inside the chip's 3.0 ns budget. The tree
+  builder's result moves by up to 0.4 ns between placements that differ
+  little: with its own cluster span the 1.7 placement gave 3.203 ns, and
+  the 75 um bound was chosen from five tree-stage trials
+  (runs/clock_tree.rst), so a later change to the netlist or floorplan
+  needs the tree trial again.
+- Synthesis mapped the lane arithmetic of the mended netlist otherwise
+  (41,014 cells against 39,066), and the combinational power rose by
+  0.60 mW; the margin to the 90 mW limit is 1.73 mW (runs/power.rst).
+  Setup at 90 MHz is 0.254 ns below release 1.6's; its path was not
+  traced.
+- The reset crossing from `hresetn` to the slave's two early address-phase
+  flops is listed in the sign-off configuration with its reason, which
+  sign-off takes without verifying; the bench asserts that its master
+  drives no address phase while `hresetn` is low, and no bench drives the
+  pin's release near an `hclk` edge with a transfer shown.
+- The bench's lead-in check does not judge position 15 of a block after
+  its own carrier while the output is stalled, nor a block after a short
+  block; `ahb_readyout` at power-up is judged by the four-state start-up
+  check only, and power-up with `hclk` not yet running is not simulated.
+  With a random initial state in Verilator (not the sign-off bench), the
+  TELEMETRY counts keep their power-up values in some seeds, because their
+  clock gates are not opened by the reset and Verilator sees no reset edge
+  at time 0; the sign-off and CI benches start from a reset edge.
+- Global routing left 214 tracks over capacity (76 in release 1.6), 128
+  of them at the south block's north-west corner (11 in 1.6) and none at
+  the west block's south-east corner (30 in 1.6); detailed routing cleared
+  them (`make congestion` on the closing run's build,
+  runs/congestion-1.7.png). The router marks 31 shapes at the notch pins,
+  which sign-off's routing check and DRC find clean (runs/routing.rst).
+- Sign-off's mutant draw again put no mutant in the unnamed-address
+  decode; its test rests on three hand changes that the bench fails.
+  `reset_ahb` sends no unnamed access, so an unnamed transfer held over an
+  `hresetn` release with the core running is not tested (testbench
+  document, Unnamed addresses). Three surviving mutants are argued
+  equivalent, not killed (testbench document).
 - The Booth and carry-save form of the lane arithmetic was built, proved
   and placed, and did not place faster, so the lanes, the error multiply
   and the combiner keep their 1.2 form (runs/speed.rst).
@@ -243,23 +289,17 @@ Open:
   equivalence tool refused RTL as its candidate (tools/README.rst).
 - Timing and power through the SRAMs rest on typical-only views; no metal
   fill, and the kit's density rules were not run; current density and
-  dynamic IR drop were not checked; the router marks 31 shapes at the
-  notch pins, which sign-off's routing check and DRC find clean
-  (runs/routing.rst); four surviving mutants are argued equivalent, not
-  killed (doc/testbench.rst); `short_blocks` reaches 16'hFFFF only in the
-  property proof; the workload has no overload or short blocks, so
+  dynamic IR drop were not checked; `short_blocks` reaches 16'hFFFF only
+  in the property proof; the workload has no overload or short blocks, so
   counter switching is not in the power figure; the property proofs rest
   on a zero-delay model of the gate cell; the timers' different slew
   through a multiplexer input held by case analysis, which failed the
   shift SDC read-back in 1.2, is still there, although this layout's
   figure passes (runs/handoff.rst).
 - The antenna repair leaves load inverters and buffers that drive
-  nothing; the spare report leaves out cells that drive no net. An
-  antenna diode now sits on a scan-enable net, which the floorplan check
-  counts as a load.
-- The metal-only ECO scripts of release 1.5 left the tree rather than
-  being carried to the 1.6 database; the release 1.5 commit 81e7bee
-  rebuilds releases 1.4 and 1.5 with them.
+  nothing; the spare report leaves out cells that drive no net.
+- The metal-only ECO scripts of release 1.5 are not in this tree; the
+  release 1.5 commit 81e7bee rebuilds releases 1.4 and 1.5 with them.
 
 ## RTL freeze
 
@@ -270,8 +310,11 @@ release), with the bench run that failed on the frozen RTL; for release
 1.1's TELEMETRY register, folded in at commit 6238c50; for release 1.2's
 clock gates (commit 9d0c2cd); and for release 1.3's output queue (commit
 60b97b1) and context sums (commit a2cdd36); and for release 1.5's
-unnamed-address decode, folded in from its patches at commit 8231bb6,
-after which the RTL and bench are locked again. The outline that the 45%
+unnamed-address decode, folded in from its patches at commit 8231bb6;
+and for release 1.7's three mends (commit 0b63bb3: a STATE write between
+two blocks of one carrier, the lead-in pacing after a source pause, and
+`ahb_readyout` in reset), with the bench runs that fail on the 1.6 RTL
+(commit 7774411). The outline that the 45%
 starting utilization gave was fixed with the RTL through release 1.5: the
 L-shaped die (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68)
 (1285.70, 2551.36) (0, 2551.36) um, a bounding box of 2571.40 x 2551.36 um
@@ -279,7 +322,8 @@ L-shaped die (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68)
 outline, the same notch with thinner legs: (0, 0) (2385.56, 0) (2385.56,
 1006.40) (1099.86, 1006.40) (1099.86, 2282.08) (0, 2282.08) um, a box of
 5.444 mm2 and an L-shaped core of 3.706 mm2, each core inset by 10.12 um
-in x and 10.88 um in y (doc/specification.rst, Floorplan).
+in x and 10.88 um in y (specification, Floorplan). Release 1.7 keeps
+that outline.
 
 ## Documents
 
