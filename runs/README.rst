@@ -570,6 +570,33 @@ so every figure through them is an estimate.
      - 31 router markers, all at the notch pins
      -
      - clock_tree.rst
+   * - release 1.7 closing run, make signoff SIGNOFF_FLAGS=--record on a clean checkout of 73fd65e
+     - SIGNOFF PASS for cma_eq and cma_eq_90 (29 checks each, the lock compared); every project check passed (2309 s, exit 0); final DEF byte-identical to the 75 um trial's
+     - +2.796 at 75 MHz, +0.574 at 90 MHz (sign-off)
+     - 0
+     - +0.096
+     - 214 tracks over in 162 gcells (global route)
+     - 0 (sign-off)
+     - 481,280 (sign-off)
+     - signoff.txt, routing.rst, clock_tree.rst
+   * - an earlier release 1.7 closing run on a clean checkout of aeec69b
+     - SIGNOFF FAIL at both grades on crossings alone (hresetn to the slave's early address-phase flops), 28 other checks passed; the crossing was listed with its reason at 73fd65e
+     - +2.796 at 75 MHz, +0.574 at 90 MHz (sign-off)
+     - 0
+     - +0.096
+     -
+     - 0 (sign-off)
+     - 481,280 (sign-off)
+     -
+   * - release 1.7 release run, make signoff SIGNOFF_FLAGS=--release on a clean checkout of a384768
+     - SIGNOFF PASS for cma_eq and cma_eq_90 (30 checks each, lock and record compared, nothing open); every project check passed (1866 s, exit 0); final DEF byte-identical to the closing run's
+     - as the closing run
+     - 0
+     - as the closing run
+     -
+     - 0 (sign-off)
+     - 481,280 (sign-off)
+     - release-1.7.txt
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density of the release 1.7

@@ -20,9 +20,14 @@ closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit 73fd65e with an empty build link, rebuilt it from the RTL and gave
 SIGNOFF PASS for `cma_eq` and `cma_eq_90`, 29 checks each with the
 specification's lock compared, and every project check passed (2309 s,
-exit 0; runs/signoff.txt). The table gives each target against the
-closing run, with release 1.6's figure (58a0161 closing run) after the
-arrow.
+exit 0; runs/signoff.txt). One `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit a384768, that commit with the run's record and
+records, rebuilt the same layout (its final DEF byte-identical) and gave
+SIGNOFF PASS for both, 30 checks each with the lock and the record
+compared and nothing open, and every project check passed again (1866 s,
+exit 0; runs/release-1.7.txt); release 1.7 is that layout. The table
+gives each target against the closing run, with release 1.6's figure
+(58a0161 closing run) after the arrow.
 
 | target | `cma_eq` (75 MHz) | `cma_eq_90` (90 MHz) |
 |---|---|---|
@@ -226,7 +231,8 @@ inside the chip's 3.0 ns budget (runs/clock_tree.rst).
 
 Closed: release 1.7 signs off at both grades from one `make signoff` on a
 clean checkout of commit 73fd65e, with the specification's lock compared,
-and every project check passed. The three faults of release 1.6 are
+and every project check passed; `signoff run --release` passed for both in
+the release run (runs/release-1.7.txt). The three faults of release 1.6 are
 mended, each with a bench test that fails on the 1.6 RTL, and every
 target that release 1.6 met holds: the box of 5,444,039 um2, a start of
 58.7%, setup +2.796 ns at 75 MHz and +0.574 ns at 90 MHz, shift
