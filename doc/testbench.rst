@@ -386,7 +386,7 @@ Mutants
 
 The sign-off command draws single-bit mutants from the RTL and reruns the
 bench against each (``make bench``). A mutant counts as caught when a run
-fails or hangs. On the current RTL the draw gives 29 of 30 over all
+fails or hangs. In the release 1.7 closing run (commit 73fd65e) the draw gives 29 of 30 over all
 modules and 18 of 20 in control logic (sign-off's mutants check at
 13.333 ns). Four more mutants of the draw are proved equivalent by the
 command, and one is set aside by its rule for idle RAM pins and unused

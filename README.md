@@ -360,26 +360,27 @@ for both grades, the floorplan and scan target check, the four-state
 start-up check, the property proofs of the TELEMETRY counters and the
 macro clock gates and the module proofs of the context sums ("7 passed").
 The bench runs include the register and reset tests of the unnamed
-addresses at both grades' clock periods, now that the RTL holds release
-1.5's decode; the separate `make bench-1.5` is gone. The floorplan check
-includes its two faulty copies (`make check-floorplan-faults`). `.ci/run`
-on a clean clone of the release 1.6 commit deeb191 with an empty HOME took
-15 min 50 s with nothing beside it, and ended "7 passed, 0 failed" (17 min
-46 s on a clean clone of 634e541, beside the release run's flow; at release
-1.5: 9 min 51 s on a clean clone of 81e7bee, "8 passed", with
-`make bench-1.5`).
+addresses and the tests of the three faults mended in release 1.7 at both
+grades' clock periods. The floorplan check includes its two faulty copies
+(`make check-floorplan-faults`). `.ci/run` on a clean clone of the
+release 1.7 commit e3efbd4 with an empty HOME took 8 min 26 s with nothing
+beside it and ended "7 passed, 0 failed" (8 min 52 s on a clean clone of
+aeec69b beside the first 1.7 closing run's flow; release 1.6: 15 min 50 s
+on a clean clone of deeb191).
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage, runs the whole sign-off of both grades side by
 side, and then the scan shift simulation, the start-up check, the
 floorplan check, the withdrawn-macro check, the clock report (insertion
 delay and skew for each clock, corner and mode), the SRAM banks' clock
-arrivals, the equivalence proof, the property and module proofs and the
-power table by group for each grade, the spare report and the spare
-report on its two faulty copies (58 min in the release 1.6 closing run).
+arrivals, the SRAM address and mask pin slews at every corner and mode
+(`make macro-pin-slew`) and that check on its faulty copy, the
+equivalence proof, the property and module proofs and the power table by
+group for each grade, the spare report and the spare report on its two
+faulty copies (38 min in the release 1.7 closing run).
 After it, `make handoff` writes the hand-off views into build/handoff and
 reads each back; `make congestion` and `make area-table` give the global
 route's overflow at the bank blocks' channel mouths and corners, with its
-picture, and the final layout's area by class (runs/outline-1.6.rst).
+picture (`CONGESTION_IMAGE` names the file), and the final layout's area by class (runs/outline-1.6.rst).
 Only SIGNOFF PASS counts as signed off; open items would stand in
-signoff/pending, which release 1.6 does not have. The block is one flat level, so no flat timing
+signoff/pending, which release 1.7 does not have. The block is one flat level, so no flat timing
 across levels is needed.
