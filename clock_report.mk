@@ -18,10 +18,26 @@ $(CLOCK_REPORT)/%.txt: $(CLOCK_DATABASE) scripts/clock_report.tcl flow/extract.t
 	@grep -q "^clock " $@.part || (echo "clock-report: no clock in $@.part"; exit 1)
 	mv $@.part $@
 
+# the README's bounds on clk_core at ss, in both modes: its skew, and its latest sink against the chip's
+# insertion budget; where either is passed or a row is missing the target fails and leaves the summary in
+# its .part file
+CLOCK_SKEW_LIMIT := 0.319
+CLOCK_LATEST_LIMIT := 3.0
+
 # one row for each clock, corner and mode, grouped by clock
 $(CLOCK_SUMMARY): $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_REPORT)/$(session).txt)
-	grep -h "^clock " $^ | sort -s -k2,2 | awk 'NR == 1 { for (i = 1; i < NF; i += 2) printf "%s ", $$i; print "" } { for (i = 2; i <= NF; i += 2) printf "%s ", $$i; print "" }' | column -t > $@
-	cat $@
+	grep -h "^clock " $^ | sort -s -k2,2 | awk 'NR == 1 { for (i = 1; i < NF; i += 2) printf "%s ", $$i; print "" } { for (i = 2; i <= NF; i += 2) printf "%s ", $$i; print "" }' | column -t > $@.part
+	cat $@.part
+	awk -v skew_limit=$(CLOCK_SKEW_LIMIT) -v latest_limit=$(CLOCK_LATEST_LIMIT) ' \
+	  NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	  $$column["clock"] == "clk_core" && $$column["corner"] == "ss" { \
+	    rows++; \
+	    if ($$column["skew"] > skew_limit) { print "clock-report: FAIL, clk_core skew at ss in " $$column["mode"] " mode " $$column["skew"] " ns, over " skew_limit; failed = 1 } \
+	    if ($$column["insertion_max"] > latest_limit) { print "clock-report: FAIL, clk_core latest sink at ss in " $$column["mode"] " mode " $$column["insertion_max"] " ns, over " latest_limit; failed = 1 } \
+	  } \
+	  END { if (rows != 2) { print "clock-report: FAIL, " rows + 0 " clk_core rows at ss where func and shift are due"; exit 1 } \
+	        if (failed) exit 1; print "clock-report: clk_core at ss within " skew_limit " ns of skew and " latest_limit " ns of insertion in both modes" }' $@.part
+	mv $@.part $@
 
 # the clk_core tree level by level at one corner: cells, gates, where gated branches part, the latest sinks
 # and single-fanout chains; on any database, with sign-off's parasitics where SIGNOFF_PARASITICS is given,
