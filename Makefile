@@ -99,21 +99,40 @@ $(RESULTS)/6_final.odb: $(STAMPS)/6_final
 	@$(call SPARE_COUNT,$@) || { rm -f $@; exit 1; }
 
 # eco on the routed database, read with the kit's extraction rules: the strongest clock buffer where a clock pin
-# is over 140 ps at typical; the flow's final report and GDS merge then run on it as a variant of their own
+# is over 140 ps at typical, then rounds of the clk_core skew trim (flow/clock_trim.tcl), each routed and
+# extracted again; the flow's final report and GDS merge then run on it as a variant of their own
 ECO := $(FLOW)/results/sky130hd/$(TOP)/eco
 ECO_FILL := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+# the window and ceiling are on the flow's extraction at ss without derates, which reads the tree's sinks
+# 0.04 ns earlier than sign-off's parasitics (0.09 ns at most): the skew target of 0.3 ns and the insertion
+# budget of 3.0 ns less that
+TRIM_WINDOW := 0.24
+TRIM_CEILING := 2.92
+# a delayed subtree is held this far below the ceiling on the estimate, for its wires still to be routed
+TRIM_GUARD := 0.03
+TRIM_ROUNDS := 5
+# new and resized cells take the room of decoupling cells within this many um
+ECO_REACH := 20
+TRIM_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1)
+# hold at ff of the registers whose clock moved stays above TRIM_HOLD, by a hold cell before a data input
+# that has HOLD_SETUP of setup slack
+TRIM_HOLD := 0.08
+HOLD_SETUP := 1.0
+HOLD_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_1 dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1)
 
 # the stage's settings are this file's, so the file is one of its inputs
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
-	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl flow/spare_cells.tcl Makefile
+	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb $(SDC_FILES) flow/eco.tcl flow/clock_trim.tcl flow/extract.tcl flow/layer_rc.tcl flow/spare_cells.tcl Makefile
 
 $(ECO)/6_1_fill.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO) $(FLOW)/make
 	KIT=$(KIT) DATABASE=$(RESULTS)/6_final.odb CONSTRAINTS=constraints/$(TOP).sdc SDC_SCAN_EN_FREE=1 SPEF_DIR=$(FLOW)/eco \
 	  CLOCK_SLEW=0.14 CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 FILL_CELLS="$(ECO_FILL)" REPORTS=$(FLOW)/make OUTPUT=$@ \
+	  TRIM_CLOCK=clk_core TRIM_WINDOW=$(TRIM_WINDOW) TRIM_CEILING=$(TRIM_CEILING) TRIM_ROUNDS=$(TRIM_ROUNDS) TRIM_GUARD=$(TRIM_GUARD) TRIM_DERATE=1.05 ECO_REACH=$(ECO_REACH) \
+	  TRIM_CELLS="$(TRIM_CELLS)" TRIM_HOLD=$(TRIM_HOLD) HOLD_SETUP=$(HOLD_SETUP) HOLD_CELLS="$(HOLD_CELLS)" \
 	  $(PNR) flow/eco.tcl > $(FLOW)/make/eco.log 2>&1 || (tail -30 $(FLOW)/make/eco.log; exit 1)
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
-	@grep -E "FLW-096" $(FLOW)/make/eco.log
+	@grep -E "FLW-09(60|8[0-5])" $(FLOW)/make/eco.log
 	@$(call SPARE_COUNT,$@) || { rm -f $@; exit 1; }
 
 $(ECO)/6_final.odb: $(ECO)/6_1_fill.odb
