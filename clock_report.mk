@@ -18,10 +18,10 @@ $(CLOCK_REPORT)/%.txt: $(CLOCK_DATABASE) scripts/clock_report.tcl flow/extract.t
 	@grep -q "^clock " $@.part || (echo "clock-report: no clock in $@.part"; exit 1)
 	mv $@.part $@
 
-# the README's bounds on clk_core at ss, in both modes: its skew, and its latest sink against the chip's
-# insertion budget; where either is passed or a row is missing the target fails and leaves the summary in
-# its .part file
-CLOCK_SKEW_LIMIT := 0.319
+# the README's bounds on clk_core at ss, in both modes: its skew against the project's target, and its latest
+# sink against the chip's insertion budget; where either is passed or a row is missing the target fails and
+# leaves the summary in its .part file
+CLOCK_SKEW_LIMIT := 0.3
 CLOCK_LATEST_LIMIT := 3.0
 
 # one row for each clock, corner and mode, grouped by clock
