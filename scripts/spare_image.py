@@ -5,12 +5,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser(description="draw the layout with its spare groups marked")
+parser = argparse.ArgumentParser(description="draw the layout with its spare groups, or other marked cells, marked")
 parser.add_argument("def_file", metavar="DEF")
 parser.add_argument("image", metavar="PNG")
 parser.add_argument("lef", nargs="+", metavar="LEF", help="LEF files, or lists of them with one path a line")
 parser.add_argument("--size", type=int, default=1000, help="longer side of the picture in pixels")
 parser.add_argument("--margin", type=float, default=6.0, help="growth of each group box in um")
+parser.add_argument("--mark", default=r"spare_g(\d+)_",
+                    help="pattern at the start of an instance name whose first group names the instance's group")
 arguments = parser.parse_args()
 
 # macro and site sizes from the LEF files
@@ -112,7 +114,7 @@ area = {}
 macros = []
 groups = {}
 skipped = re.compile(r"__(fill|tap|decap|diode)")
-spare = re.compile(r"spare_g(\d+)_")
+spare = re.compile(arguments.mark)
 for name, master, x, y, orient in components:
     if master not in sizes:
         sys.exit(f"spare_image: master {master} of {name} is in none of the LEF files")
@@ -128,7 +130,7 @@ for name, master, x, y, orient in components:
         area[key] = area.get(key, 0) + box.area()
 
 if not groups:
-    sys.exit(f"spare_image: no spare_g<number>_<role> cells in {arguments.def_file}")
+    sys.exit(f"spare_image: no cells named as '{arguments.mark}' in {arguments.def_file}")
 
 shades = [db.Region() for _ in range(3)]
 for (column, row), cell_area in area.items():
@@ -188,4 +190,4 @@ extent = die_polygon.bbox().to_dtype(layout.dbu).enlarged(20, 20)
 scale = arguments.size / max(extent.width(), extent.height())
 view.save_image_with_options(arguments.image, round(extent.width() * scale), round(extent.height() * scale),
                              0, 2, 0, extent, False)
-print(f"spare_image: {len(groups)} spare groups, {len(macros)} macros, {arguments.image}")
+print(f"spare_image: {len(groups)} groups of '{arguments.mark}', {len(macros)} macros, {arguments.image}")
