@@ -597,11 +597,39 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 481,280 (sign-off)
      - release-1.7.txt
+   * - release 1.8 clock trim trials 1 to 6: the closure ECO stage alone on the routed 1.7 database, with the settings of each
+     - routed; flow extraction only; trials 1, 4 and 5 stopped (cells legalized 135 um away, open clock nets in the final report)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - release 1.8 clock trim trial 7, the trim taken (700e386)
+     - routed; sign-off parasitics, slack, electrical, clocks and power at both grades; clk_core 2.7006 to 2.9660 ns at ss, skew 0.2654 ns; make handoff 60 passed
+     - +2.832 at 75 MHz, +0.610 at 90 MHz (sign-off)
+     - 0
+     - +0.081
+     -
+     - 31 router markers, all at the notch pins
+     -
+     - clock_tree.rst, handoff.rst
+   * - release 1.8 closing run, make signoff SIGNOFF_FLAGS=--record on a clean checkout of 396848b
+     - SIGNOFF PASS for cma_eq and cma_eq_90 (29 checks each, the lock compared); every project check passed (2128 s, exit 0); final DEF byte-identical to trial 7's
+     - +2.832 at 75 MHz, +0.610 at 90 MHz (sign-off)
+     - 0
+     - +0.081
+     - 214 tracks over in 162 gcells (global route, as 1.7)
+     - 0 (sign-off)
+     - 481,777 (sign-off)
+     - signoff.txt, clock_tree.rst
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density of the release 1.7
-layout (make image on the trial build whose final DEF is byte-identical
-to that of the 73fd65e closing run; blue sparse, red full) with the SRAMs
+layout, which release 1.8 keeps (make image on the trial build whose final
+DEF is byte-identical to that of the 73fd65e closing run; blue sparse, red
+full) with the SRAMs
 solid red: the logic fills the elbow and spreads into the bands south of
 the west bank block and west of the south one, and the channels and
 strips beside the banks hold the bank wrappers' registers and the logic
@@ -617,14 +645,16 @@ release 1.4 closing run 37,470 logic cells and 45,732 placed cells, the
 
 eco-1.5.png shows the release 1.5 ECO region (make image-eco on the ECO DEF, byte-identical to that of the c7fadfe closing run): the used spares in red, the unused cells of their two groups in amber, the logic on the rerouted nets dark grey, the new nets blue and the touched nets green, over the other cells and a faint trace of the other wires.
 
-layout.png shows the routed block of release 1.7 (make image-routed on
-the same DEF), with the supply grid and the signal wires hidden, the cell
-density coloured as in placed.png and the SRAMs solid; the rows of decap
-cells in the whitespace show as full. spares.png marks each spare group of
-that DEF in red (make image-spares), over the cell density in grey and
-the SRAMs in blue. signoff.txt holds the lines of the release 1.7 closing
-run (73fd65e), and release-1.7.txt those of the release run; those of
-release 1.6 are in it at commit deeb191, those of release 1.5 and 1.4 at
+layout.png shows the routed block of release 1.8 (make image-routed on
+the final DEF of the 396848b closing run), with the supply grid and the
+signal wires hidden, the cell density coloured as in placed.png and the
+SRAMs solid; the rows of decap cells in the whitespace show as full.
+spares.png marks each spare group of that DEF in red (make image-spares),
+and clock_trim.png each delay cell of the clock trim (make image-trim),
+over the cell density in grey and the SRAMs in blue. signoff.txt holds
+the lines of the release 1.8 closing run (396848b), and release-1.8.txt
+those of the release run; those of release 1.7 are in it at commit
+e3efbd4, those of release 1.6 at commit deeb191, those of release 1.5 and 1.4 at
 commit 81e7bee (release 1.4 alone also at 135e0c2), those of release 1.3
 at commit 3161556, those of release 1.2 at commit 7b89657, and those of
 releases 1.0 and 1.1 at commit c93cdd5. The

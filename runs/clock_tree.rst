@@ -270,3 +270,177 @@ The taken tree has more, smaller cells and draws less than the first one.
 Its skew is 0.474 ns at ss against the 0.3 ns target, above release 1.6's
 0.319 ns, and stays open; no skew measure was tried in this release. The
 closing run's figures are in the release 1.7 rows of README.rst.
+
+Release 1.8
+-----------
+
+Release 1.8 keeps the release 1.7 netlist, placement and tree, and trims
+the tree on the routed layout in the closure ECO stage. The figures of
+this section are ``clk_core`` at ss; "flow" figures are the flow's own
+extraction of the routed layout (flow/extract.tcl), as the ECO stage reads
+it, and sign-off figures ``make clock-report`` on sign-off's parasitics.
+
+Cause
+~~~~~
+
+The tree builder balances the sinks on its placement estimate, and the
+routed wires move them. On the 1.7 placement its tree reached the sinks at
+2.572 to 2.797 ns at the tree stage (``make clock-tree TREE_PLACED=1`` on
+the 4_1_cts database of the trial whose final DEF is byte-identical to the
+73fd65e closing run's), and at 2.496 to 2.970 ns on the routed layout with
+sign-off's parasitics: 0.225 ns became 0.474 ns. A scratch listing of each
+sink's arrival (a session that reads every clock pin, not kept in the
+repository) on the same databases put the routed arrival at -0.082 to
++0.209 ns from the tree-stage one (standard deviation 0.048 ns), at
+-0.203 to -0.047 ns from the global-route estimate (0.023 ns), and the
+flow's extraction at -0.003 to +0.086 ns from sign-off's parasitics (mean
++0.039, 0.012 ns). No setting of the tree stage reads the routed wires,
+so the trim is made where they are known: on the routed layout, with the
+flow's extraction, window and ceiling set inside the targets by that
+offset.
+
+The trim
+~~~~~~~~
+
+flow/clock_trim.tcl, sourced by flow/eco.tcl, works in rounds. Each round
+extracts the routed layout; gives a sink past the ceiling (2.92 ns flow) a
+larger size of a cell on its path, or takes out a delay cell of an earlier
+round, alone or with a smaller size of the cell it fed; and then, from the
+port down, gives each subtree whose earliest sink lies before the window
+(0.24 ns under the latest sink, flow) the least delay that brings it in
+while its latest sink stays 0.03 ns under the ceiling: a smaller size of
+the tree cell itself within the 0.14 ns clock slew at typical, or a clock
+buffer (``clkbuf_1``, ``clkbuf_2``) or clock delay cell
+(``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) in front of it. Registers
+whose clock moved keep 0.08 ns of hold at ff by a hold cell where a data
+input has 1.0 ns of setup to give. The new and resized cells take the
+room of the nearest decoupling cells within 20 um (the routed layout's
+whitespace is held by them), are legalized with every other cell locked,
+and the round's changed nets are routed again before the next round reads
+the layout. Five rounds are run, and a round without changes ends them.
+
+Trials
+~~~~~~
+
+Each trial ran the ECO stage alone on the routed release 1.7 database
+(the rebuild whose final DEF is byte-identical to the 73fd65e closing
+run's), on 8 threads; figures are flow extraction after the trial's last
+round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what changed
+     - earliest to latest, flow (ns)
+     - skew, flow (ns)
+     - what limited it
+   * - 1
+     - three rounds, window 0.25 ns, delay cells only
+     - 2.653 to 3.567 after round 2 (stopped)
+     - 0.914
+     - the legalizer found no free row near the cells (the decoupling cells
+       fill the whitespace) and moved them up to 135 um, and a hold cell
+       407 um; the wires to them made the latest sink 3.57 ns
+   * - 2
+     - room taken from decoupling cells within 20 um; smaller sizes of the
+       tree cells as options
+     - 2.668 to 2.936
+     - 0.268
+     - routing moved a trimmed tap-gate subtree 0.03 ns over the ceiling,
+       and its delay cell could not be taken out
+   * - 3
+     - window 0.24 ns, 0.02 ns under the ceiling for the routing; delay
+       cells of earlier rounds may be taken out
+     - 2.657 to 2.942
+     - 0.285
+     - taking a delay cell out put its subtree under the floor, so it was
+       put back, as a new cell whose orientation failed the placement
+       check
+   * - 4
+     - five rounds; 0.03 ns under the ceiling; a delay cell taken out with a
+       smaller size of the cell it fed
+     - 2.663 to 2.918
+     - 0.255
+     - the stage's final report stopped at four clock nets left open: a
+       delay cell tried and taken out again in the last round leaves its
+       nets to route, and that round routed nothing
+   * - 5
+     - a delay cell taken out only where its own delay, less 0.06 ns, keeps
+       the floor
+     - 2.663 to 2.944
+     - 0.281
+     - bank 7's capture subtree stayed 0.024 ns over the ceiling behind a
+       delay cell the rule kept, and the final report stopped at seven open
+       clock nets, as in trial 4
+   * - 6
+     - every round routed; the rule of trial 5 at 0.12 ns; clock buffers of
+       4x to 16x as delay cells as well
+     - 2.680 to 2.946
+     - 0.266
+     - the wider cells were legalized up to 125 um away, and a delay cell
+       that could not be taken out was tried and put back again for each
+       of its sinks
+   * - 7 (taken)
+     - as 6 without the rule of trial 5, with 1x and 2x clock buffers and
+       the delay cells only, and a subtree whose delay cell is put back not
+       tried again in that round
+     - 2.660 to 2.909
+     - 0.249
+     -
+
+The routing of each round moved the trimmed subtrees by -0.06 to +0.13 ns
+from the round's estimate, with the whole of a subtree moving together
+where the net above its new delay cell was routed again. The second round
+took most of that back (trial 7: 0.325 ns read after round 1, 0.249 ns
+after round 2), and rounds 3 to 5 changed 22 cells.
+
+Result
+~~~~~~
+
+The closing run of release 1.8 (a clean ``make signoff
+SIGNOFF_FLAGS=--record`` of commit 396848b, runs/signoff.txt) rebuilt the
+1.7 layout and ran the same five rounds, with the same figures as trial 7,
+and its final DEF is byte-identical to that trial's. The trim left 184
+delay cells (92 ``clkbuf_1``, 92 ``clkbuf_2``), 141 tree cells at a
+smaller size and two at a larger one, and took out one delay cell with a
+smaller size of the gate it fed; no hold cell was needed. The new and
+resized cells took the room of 533 decoupling cells (1,715 um of row),
+which leaves 1,885 pF of the 1,900 pF the flow placed. runs/clock_trim.png
+marks the delay cells (``make image-trim``). On sign-off's parasitics
+(``make clock-report``, run by ``make signoff``)::
+
+   clock     corner  mode   sinks  unclocked  insertion_min  insertion_max  skew    derated_min  derated_max  tool_setup_skew  tool_hold_skew  slew_max
+   clk_core  ss      func   6545   9          2.7006         2.9660         0.2654  2.5655       3.1143       1.9324           1.1618          0.2647
+   clk_core  tt      func   6545   9          1.4755         1.6365         0.1611  1.4017       1.7183       1.2661           0.6391          0.1316
+   clk_core  ff      func   6545   9          0.9794         1.1009         0.1215  0.9304       1.1560       0.9877           0.4198          0.0943
+
+===================================  ==============================  ==============================
+figure, sign-off's parasitics        release 1.7 (73fd65e closing)   release 1.8 (396848b closing)
+===================================  ==============================  ==============================
+``clk_core`` at ss (ns)              2.4955 to 2.9698                2.7006 to 2.9660
+skew at ss (ns)                      0.4743                          0.2654
+skew at tt and ff (ns)               0.2214 and 0.1285               0.1611 and 0.1215
+worst clock-pin slew at tt (ps)      102                             132
+port skew at ss (ps)                 223                             118
+hold at ff (ns)                      +0.096                          +0.081
+setup at 75 and 90 MHz (ns)          +2.796 and +0.574               +2.832 and +0.610
+workload power at 75 and 90 MHz      88.27 and 105.80 mW             88.37 and 105.92 mW
+===================================  ==============================  ==============================
+
+The skew at ss is within the project's 0.3 ns target, which releases 1.3
+to 1.7 missed, and the latest sink is 34 ps inside the chip's 3.0 ns
+budget. The smaller leaf drivers raise the worst clock-pin slew at typical
+to 132 ps, inside sign-off's 150 ps. The SRAM clock pins of banks 0 and 2,
+behind delay cells, now arrive 0.19 and 0.20 ns after their select
+registers at ss (0.16 ns at most in 1.7; ``make bank-clocks``); the paths
+between them are timed by sign-off's slack check, which passed. The clock
+report fails where the ``clk_core`` skew at ss passes 0.3 ns or its latest
+sink 3.0 ns (clock_report.mk); on the release 1.7 layout and its
+parasitics it fails at 0.4743 ns in both modes.
+
+The trim's window sits on the flow's extraction, which read this layout's
+sinks at 2.6600 to 2.9093 ns (0.2493 ns), 0.016 ns less spread and
+0.057 ns earlier at the latest sink than sign-off's parasitics. A later
+netlist or placement gives another tree and other rounds; the stage's log
+lines (FLW-0980 to FLW-0985) give each round's figures.

@@ -16,6 +16,38 @@ miss (below); ``make -k handoff`` ran every other read-back, and they
 pass: 53 passed, 1 failed. Releases 1.0 and 1.1 ended in ``54 passed, 0
 failed`` (their views are built at commit c93cdd5).
 
+Release 1.8
+-----------
+
+``make handoff`` writes the release 1.8 views from the final database into
+build/handoff. It ran on 4 threads in the build of clock trim trial 7
+(runs/clock_tree.rst), whose final DEF is byte-identical to that of the
+release 1.8 closing run (396848b), after that run's flow, and took 165 s:
+``60 passed, 0 failed``. Its LEF is byte-identical to release 1.7's
+(written in the 75 um cluster trial's build), since the trim moves no pin
+or obstruction. The GDS and netlist read-backs found the database's
+254,626 instances and 50,428 nets (254,116 and 50,244 in release 1.7). The SDC read-backs (slack on the netlist and the written SDC, with
+the router's reading of the source constraints in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup (ns)
+     - hold (ns)
+   * - ``cma_eq_func.sdc``
+     - +2.6534 (+2.6527)
+     - +0.4524 (+0.4527)
+   * - ``cma_eq_90_func.sdc``
+     - +0.4314 (+0.4307)
+     - +0.4524 (+0.4527)
+   * - ``cma_eq_shift.sdc``
+     - +18.8027 (+18.8035)
+     - +0.4524 (+0.4527)
+
+The timing models agree with the flat netlist within 0.0070 ns at ss,
+0.0027 ns at tt and 0.0014 ns at ff over 644 port slacks each.
+
 Release 1.7
 -----------
 
