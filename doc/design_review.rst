@@ -198,8 +198,8 @@ specification, and the testbench run or flow run that covers it. Run names are t
    * - S5
      - The plan called the cause of the deeper 1.2 tree unnamed, and its 3.0 ns target is 1.0's tree plus one gate stage, with little margin.
      - minor
-     - The 1.2 tree is read level by level (runs/clock_tree.rst): one buffer family and balancing chains on the free branches set its depth. The 1.3 tree uses clock inverters and buffers. A trim of early leaf nets after routing was taken out before release 1.3, because on the final RTL it gave 0.595 ns of skew, so the closure ECO stage only upsizes the leaf drivers of clock pins over the slew limit. Where a target is missed, the record gives the cause and the best figure.
-     - ``make clock-tree`` and ``make clock-report`` on the 1.2 and 1.3 layouts
+     - The 1.2 tree is read level by level (runs/clock_tree.rst): one buffer family and balancing chains on the free branches set its depth. The 1.3 tree uses clock inverters and buffers. A one-pass trim of early leaf nets after routing was taken out before release 1.3, because on the final RTL it gave 0.595 ns of skew; from release 1.8 the closure ECO stage trims the routed tree in rounds, each routed and extracted again before the next. Where a target is missed, the record gives the cause and the best figure.
+     - ``make clock-tree`` and ``make clock-report`` on the 1.2 and 1.3 layouts; ``make clock-report`` on the 1.8 layout (skew 0.265 ns at ss, latest sink 2.966 ns; 396848b closing run), which fails over 0.3 ns and fails on the 1.7 layout (0.474 ns)
    * - S6
      - A Booth and carry-save rewrite changes the product registers, so the equivalence proof where registers match does not cover it, and sign-off's rtl check already leaves 803 product bits to random cycles.
      - minor

@@ -9,7 +9,7 @@ interface specification.
 Releases
 --------
 
-Eight releases of the block exist. Release 1.1 added the TELEMETRY
+Nine releases of the block exist. Release 1.1 added the TELEMETRY
 register (AHB address 16'h300C, two 16-bit counts of full-scale output
 symbols and of short blocks, cleared by software writing back what it
 read; the interface specification gives the fields and rules) as an ECO on
@@ -43,6 +43,11 @@ paused (``ch_valid`` low with ``ch_ready`` high); and ``ahb_readyout``
 could be low in the first two ``hclk`` cycles of a reset, from power-up
 or when ``hresetn`` fell over a transfer held at the reset's release.
 Release 1.7 behaves as the interface specification states in each case.
+Release 1.8 is release 1.7's routed layout with its ``clk_core`` tree
+trimmed by the closure ECO stage, which brings the tree's skew within the
+project's 0.3 ns target (Clock insertion delay below). Its function,
+ports, pins, LEF, outline, macro places and grid are release 1.7's; its
+netlist, GDS and timing views are new.
 
 .. list-table::
    :header-rows: 1
@@ -72,17 +77,21 @@ Release 1.7 behaves as the interface specification states in each case.
      - ``make final`` at commit deeb191
      - ``make handoff`` at commit deeb191
    * - 1.7
+     - ``make final`` at commit e3efbd4
+     - ``make handoff`` at commit e3efbd4
+   * - 1.8
      - ``make final``
      - ``make handoff``, into build/handoff
 
-The figures below are those of release 1.7 where they name it, of release
-1.6 in the Release 1.6 footprint section, and of release 1.4 elsewhere;
-the Metal-only ECO section gives release 1.5's.
+The figures below are those of release 1.8 where they name it, of release
+1.7 for its spare groups, of release 1.6 in the Release 1.6 footprint
+section, and of release 1.4 elsewhere; the Metal-only ECO section gives
+release 1.5's.
 
 Speed grades
 ------------
 
-The release 1.7 layout, as those of releases 1.3 to 1.6, is signed off as ``cma_eq`` with ``clk_core`` at
+The release 1.8 layout, as those of releases 1.3 to 1.7, is signed off as ``cma_eq`` with ``clk_core`` at
 13.333 ns (75 MHz) and as ``cma_eq_90`` at 11.111 ns (90 MHz), each against
 its own configuration (signoff/cma_eq.toml, signoff/cma_eq_90.toml). A chip
 that runs ``clk_core`` at 75 MHz uses the first grade's figures and
@@ -187,16 +196,16 @@ therefore fall on those tracks, and no other chip met5 may cross the block
 over an SRAM. The static IR limit of 3% per rail is the block's share,
 measured with feed points at those crossings and 5 mW for each SRAM.
 
-On the workload run at tt the release 1.7 layout draws 88.3 mW at 75 MHz,
+On the workload run at tt the release 1.8 layout draws 88.4 mW at 75 MHz,
 45.0 mW of it the specification's allowance of 5 mW for each SRAM, and
-105.8 mW at 90 MHz, 54.0 mW of it the allowance scaled with the clock to
-6 mW for each SRAM (runs/power.rst; release 1.6: 87.4 and 104.8 mW). The
-four instances on the payload ASIC therefore draw about 353 mW at 75 MHz
-and 423 mW at 90 MHz. The figures have no glitch power, and their SRAM
+105.9 mW at 90 MHz, 54.0 mW of it the allowance scaled with the clock to
+6 mW for each SRAM (runs/power.rst; release 1.7: 88.3 and 105.8 mW). The
+four instances on the payload ASIC therefore draw about 354 mW at 75 MHz
+and 424 mW at 90 MHz. The figures have no glitch power, and their SRAM
 part rests on that allowance and the macros' typical-only Liberty. Static
 IR drop on that layout is 0.16% of the supply at 75 MHz and 0.19% at
 90 MHz on VDD (0.14% and 0.16% on VSS), with the feed points on the
-chip's tracks counted from the notch's corner (73fd65e closing run).
+chip's tracks counted from the notch's corner (396848b closing run).
 
 Clocks and resets
 -----------------
@@ -218,9 +227,9 @@ Clock insertion delay
 
 The chip's tree must balance to the block's insertion delay. The figures
 below are the earliest and latest arrival at the block's register and SRAM
-clock pins of the release 1.7 layout, from the clock port, on sign-off's
+clock pins of the release 1.8 layout, from the clock port, on sign-off's
 extraction of the final layout (``make clock-report``, run by ``make
-signoff``; 73fd65e closing run), one corner per session. The func and
+signoff``; 396848b closing run), one corner per session. The func and
 shift modes give the same figures, because the scan enable only selects
 data. Skew is the latest arrival less the earliest.
 
@@ -237,23 +246,23 @@ data. Skew is the latest arrival less the earliest.
    * - ``clk_core``
      - ss_100C_1v60
      - 6545
-     - 2.496
-     - 2.970
-     - 0.474
-     - 0.208
+     - 2.701
+     - 2.966
+     - 0.265
+     - 0.265
    * - ``clk_core``
      - tt_025C_1v80
      - 6545
-     - 1.397
-     - 1.618
-     - 0.221
-     - 0.128
+     - 1.476
+     - 1.637
+     - 0.161
+     - 0.132
    * - ``clk_core``
      - ff_n40C_1v95
      - 6545
-     - 0.943
-     - 1.071
-     - 0.129
+     - 0.979
+     - 1.101
+     - 0.122
      - 0.094
    * - ``hclk``
      - ss_100C_1v60
@@ -279,19 +288,20 @@ data. Skew is the latest arrival less the earliest.
 
 The SRAMs' unused second clock pins are tied off and not counted. The
 insertion delay does not depend on the grade. Sign-off's port skew, the
-spread of clock arrival over the registers on port paths, is 223 ps, within
+spread of clock arrival over the registers on port paths, is 118 ps, within
 its bound at both grades. With 5% derates the arrivals spread by a further
 5% either way.
 
 The tree is built from clock inverters and clock buffers, as in releases
-1.3 to 1.6, with its leaf clusters at most 75 um across from release 1.7
-(2.569 to 2.888 ns at ss in 1.6, 2.621 to 2.991 ns in 1.4 and 1.5, 2.568
-to 2.978 ns in 1.3). It reaches its latest sink within the chip's 3.0 ns
-insertion budget by 30 ps; release 1.2's tree reached 3.555 to 4.011 ns,
-and release 1.0's, with fewer clock gates, 2.374 to 2.640 ns. The gated
-sinks arrive within the free sinks' spread plus the gate's own stage. The
-skew at ss, 0.474 ns, is over the project's 0.3 ns target
-(runs/clock_tree.rst). A chip that balances its
+1.3 to 1.7, with its leaf clusters at most 75 um across, and from release
+1.8 the closure ECO stage trims it on the routed layout: subtrees that
+arrive early take a smaller driver or a clock buffer in front, in rounds
+that are each routed and extracted again (runs/clock_tree.rst). The skew
+at ss, 0.265 ns, is within the project's 0.3 ns target (2.496 to 2.970 ns
+in 1.7, 2.569 to 2.888 ns in 1.6, 2.621 to 2.991 ns in 1.4 and 1.5, 2.568
+to 2.978 ns in 1.3). The latest sink is within the chip's 3.0 ns insertion
+budget by 34 ps; release 1.2's tree reached 3.555 to 4.011 ns, and release
+1.0's, with fewer clock gates, 2.374 to 2.640 ns. A chip that balances its
 tree to the block should use these figures.
 
 Spare cells
@@ -449,7 +459,9 @@ Release 1.7 is laid out again with all 85 of its groups whole (5 in the
 strip by the AHB slave, 20 in the elbow, 38 in the bank channels, 9 in the
 west leg and 13 in the south leg), and every logic cell lies within
 140.3 um of one (73fd65e closing run); release 1.6 had 82 groups and
-139.6 um. The rest of this section is release 1.5's.
+139.6 um. Release 1.8 keeps the same groups, whole, and its clock trim's
+cells lie within the same 140.3 um (396848b closing run). The rest of this
+section is release 1.5's.
 
 Release 1.5 used nine cells of groups g092 and g026, both in the strip by
 the AHB slave, and left their other cells in place (each group keeps its
@@ -480,14 +492,14 @@ of g092 and g026 or the next groups to the west and north.
 Hand-off views
 --------------
 
-``make handoff``, after ``make signoff``, writes the release 1.7 views
-from the final database into build/handoff, with the LEF of the 1.6
-outline, and reads every view back with the tool that uses it
+``make handoff``, after ``make signoff``, writes the release 1.8 views
+from the final database into build/handoff, with a LEF byte-identical to
+release 1.7's, and reads every view back with the tool that uses it
 (runs/handoff.rst). The views of releases 1.0 and 1.1 are
 built at commit c93cdd5, those of release 1.2 at commit 7b89657, those
 of release 1.3 at commit 3161556, those of releases 1.4 and 1.5 at
-commit 81e7bee, and those of release 1.6 at commit deeb191 (Releases
-above), with the same file names but for the functional
+commit 81e7bee, those of release 1.6 at commit deeb191 and those of
+release 1.7 at commit e3efbd4 (Releases above), with the same file names but for the functional
 constraints of the 90 MHz grade:
 
 .. list-table::

@@ -4,7 +4,8 @@ cma_eq interface
 This document states what is seen at the ports and registers of
 ``cma_eq``, fully enough to verify the block from. Numerics, pipeline and
 memories are in the specification. It describes
-release 1.7, whose ports and registers are the same at both speed grades.
+releases 1.7 and 1.8, whose ports and registers are the same at both
+speed grades.
 Earlier releases are given as history where they differ: release 1.0 has
 no TELEMETRY register, and releases 1.0 to 1.4 answer OKAY at unnamed
 addresses. Release 1.6 departs from this document in three cases, which
@@ -242,7 +243,7 @@ transfers). IDLE and BUSY get a zero-wait OKAY. A transfer must be a word
 (``ahb_size`` = 2) at an aligned address; any other gets ERROR. A
 transfer to an address that the register map does not name (16'h2400 to
 16'h2FFF and 16'h3010 to 16'h3FFF) also gets ERROR, which the slave decodes
-in the address phase from ``ahb_addr[13:4]`` (releases 1.5 to 1.7; in
+in the address phase from ``ahb_addr[13:4]`` (releases 1.5 to 1.8; in
 releases 1.0 to 1.4 it went through the bridge, read zero and got OKAY). Every other
 transfer goes through the bridge to the core and is answered after the
 core has done it, with wait states (``ahb_readyout`` low) meanwhile.
@@ -303,7 +304,7 @@ Byte addresses; every register is a 32-bit word.
    * - any other
      -
      - read, write
-     - ERROR, writes are ignored (releases 1.5 to 1.7); releases 1.0 to 1.4: reads zero, writes are ignored, OKAY
+     - ERROR, writes are ignored (releases 1.5 to 1.8); releases 1.0 to 1.4: reads zero, writes are ignored, OKAY
 
 Unused bits read zero. c is the carrier tag 0 to 127 and t the tap 0 to 15.
 
@@ -468,6 +469,6 @@ that time, when it may be served instead (the order is free). A transfer
 to a named address taken after the core's reset has ended waits for the
 initialization and is served. A transfer to an unnamed address gets
 the two-cycle ERROR at once, in reset and during the initialization too
-(releases 1.5 to 1.7; in releases 1.0 to 1.4 it behaved as a named one
+(releases 1.5 to 1.8; in releases 1.0 to 1.4 it behaved as a named one
 and then read zero). A transfer held over the release of ``hresetn`` starts its ERROR once
 the slave has left reset.

@@ -32,6 +32,8 @@ its size (Floorplan below); its function is release 1.5's. Release 1.7
 mends three faults of the 1.6 RTL (a STATE write lost between blocks of
 one carrier, a lead-in sample refused after a source pause, and
 ``ahb_readyout`` low in reset) and is laid out again in the same outline.
+Release 1.8 is release 1.7 with its ``clk_core`` tree trimmed on the routed
+layout; its function is release 1.7's.
 
 The ports, registers and the outcome of every access that can meet the
 datapath are in the interface specification. This
@@ -702,11 +704,18 @@ The ``clk_core`` tree is built from clock inverters and clock buffers of
 is given a list, and that family's deeper stages made the 1.2 tree about
 1 ns later (runs/clock_tree.rst). After routing, the closure ECO stage
 replaces the leaf driver of every clock sink whose pin slew at typical is
-over 140 ps with the strongest clock buffer (clkbuf_16), legalizes the
-resized cells alone and routes again. It makes no other change to the
-tree. A trim of the early leaf nets in that stage was taken
-out before release 1.3, because on the final RTL the routed skew at ss
-came out at 0.595 ns with it, against about 0.42 ns without
+over 140 ps with the strongest clock buffer (clkbuf_16), and then trims
+the ``clk_core`` tree in up to five rounds (flow/clock_trim.tcl), because
+the routed wires move the sinks that the tree builder balanced on its
+placement estimate. In each round, on the flow's extraction at ss, the
+subtrees whose earliest sink lies more than 0.24 ns before the latest
+take a smaller size of their highest tree cell that can take the delay,
+or a 1x or 2x clock buffer or a clock delay cell in front of it, and
+sinks past 2.92 ns take a larger driver on their path. The new and
+resized cells take the room of nearby decoupling cells, are legalized
+alone and routed, and the next round reads the layout extracted again.
+On the release 1.8 layout the skew at ss is 0.265 ns on sign-off's
+parasitics, within the 0.3 ns target, with the latest sink at 2.966 ns
 (runs/clock_tree.rst).
 
 Clock gating

@@ -624,6 +624,15 @@ so every figure through them is an estimate.
      - 0 (sign-off)
      - 481,777 (sign-off)
      - signoff.txt, clock_tree.rst
+   * - release 1.8 release run, make signoff SIGNOFF_FLAGS=--release on a clean checkout of 9bcc1ab
+     - SIGNOFF PASS for cma_eq and cma_eq_90 (30 checks each, lock and record compared, nothing open); every project check passed (2121 s, exit 0); final DEF byte-identical to the closing run's
+     - as the closing run
+     - 0
+     - as the closing run
+     -
+     - 0 (sign-off)
+     - 481,777 (sign-off)
+     - release-1.8.txt
 
 checks.rst shows the project's own checks failing on damaged inputs.
 placed.png shows the final placement's cell density of the release 1.7

@@ -294,6 +294,28 @@ a pin that a tie cell 400 um away drives (routing.rst, SRAM pin slews)::
    ss      func   180   0.1681    rise  1     g_tap_bank[7].u_bank.u_sram/addr1[0]  72
    macro-pin-slew: FAIL, 2 pin slews over 0.15 ns, counted at each corner and mode
 
+Clock skew bound
+~~~~~~~~~~~~~~~~
+
+``make clock-report`` fails where ``clk_core`` at ss, in either mode, has
+more skew than 0.3 ns or a sink later than 3.0 ns, or where a row is
+missing. Run on the release 1.7 final database (the rebuild whose final
+DEF is byte-identical to the 73fd65e closing run's) with sign-off's
+parasitics of that release's release run, it fails on the skew in both
+modes; its first version, with release 1.6's 0.319 ns as the bound (commit
+b9fd722), failed there too::
+
+   clock-report: FAIL, clk_core skew at ss in func mode 0.4743 ns, over 0.3
+   clock-report: FAIL, clk_core skew at ss in shift mode 0.4743 ns, over 0.3
+
+On the release 1.8 layout it passes (runs/signoff.txt). Copies of that
+run's session reports, one with the latest ``clk_core`` sink at ss in the
+functional mode set to 3.1 ns and one with its shift-mode row removed,
+fail on both::
+
+   clock-report: FAIL, clk_core latest sink at ss in func mode 3.1000 ns, over 3.0
+   clock-report: FAIL, 1 clk_core rows at ss where func and shift are due
+
 Start-up and lead-in
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -402,9 +402,9 @@ The closing run of release 1.8 (a clean ``make signoff
 SIGNOFF_FLAGS=--record`` of commit 396848b, runs/signoff.txt) rebuilt the
 1.7 layout and ran the same five rounds, with the same figures as trial 7,
 and its final DEF is byte-identical to that trial's. The trim left 184
-delay cells (92 ``clkbuf_1``, 92 ``clkbuf_2``), 141 tree cells at a
-smaller size and two at a larger one, and took out one delay cell with a
-smaller size of the gate it fed; no hold cell was needed. The new and
+delay cells (92 ``clkbuf_1``, 92 ``clkbuf_2``) of the 185 it put in, took
+out one, made 141 changes of a tree cell to a smaller size and two to a
+larger one, and needed no hold cell. The new and
 resized cells took the room of 533 decoupling cells (1,715 um of row),
 which leaves 1,885 pF of the 1,900 pF the flow placed. runs/clock_trim.png
 marks the delay cells (``make image-trim``). On sign-off's parasitics

@@ -827,6 +827,37 @@ the bound, on the same placement, had 1,476 cells in this group, drew
 9.04 mW in them and 88.84 mW in all (``signoff run --only power`` on that
 trial). The margin to the 75 MHz limit is 1.73 mW.
 
+Release 1.8
+-----------
+
+Release 1.8 is the release 1.7 layout with its ``clk_core`` tree trimmed
+in the closure ECO stage (clock_tree.rst): 184 clock buffers added before
+tree cells and 141 tree cells made smaller. ``make power-groups`` in the
+release 1.8 closing run (a clean ``make signoff`` of commit 396848b)
+differs from release 1.7's in one group alone, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.7, 75 MHz
+     - release 1.8, 75 MHz
+     - release 1.7, 90 MHz
+     - release 1.8, 90 MHz
+   * - clock buffers and inverters
+     - 8.73 (2,504)
+     - 8.83 (2,688)
+     - 10.44 (2,504)
+     - 10.56 (2,688)
+   * - total
+     - 88.27
+     - 88.37
+     - 105.80
+     - 105.92
+
+The trim costs 0.10 mW at 75 MHz and 0.12 mW at 90 MHz; the margin to the
+75 MHz limit is 1.63 mW.
+
 Not done
 --------
 

@@ -11,43 +11,43 @@ configuration, freeze and readback.
 
 ![routed layout: cell density, SRAMs in red](runs/layout.png)
 
-Release 1.7 of the block mends three faults of release 1.6: a STATE write
-lost between two blocks of one carrier, a lead-in sample refused for a
-cycle after the source pauses, and `ahb_readyout` low in reset. It is laid
-out again in release 1.6's compact L, and the project's own checks now
-hold the SRAM address and mask pins to 0.15 ns on the final layout. The
-closing run, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 73fd65e with an empty build link, rebuilt it from the RTL and gave
+Release 1.8 of the block is release 1.7's routed layout with its
+`clk_core` tree trimmed in the closure ECO stage, which brings the tree's
+skew at ss from 0.474 ns to 0.265 ns, within the project's 0.3 ns target,
+with the latest sink still inside the chip's 3.0 ns budget. Its function,
+ports, pins, LEF and outline are release 1.7's. The closing run,
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+396848b with an empty build link, rebuilt it from the RTL and gave
 SIGNOFF PASS for `cma_eq` and `cma_eq_90`, 29 checks each with the
-specification's lock compared, and every project check passed (2309 s,
+specification's lock compared, and every project check passed (2128 s,
 exit 0; runs/signoff.txt). One `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit a384768, that commit with the run's record and
+clean checkout of commit 9bcc1ab, that commit with the run's record and
 records, rebuilt the same layout (its final DEF byte-identical) and gave
 SIGNOFF PASS for both, 30 checks each with the lock and the record
-compared and nothing open, and every project check passed again (1866 s,
-exit 0; runs/release-1.7.txt); release 1.7 is that layout. The table
-gives each target against the closing run, with release 1.6's figure
-(58a0161 closing run) after the arrow.
+compared and nothing open, and every project check passed again (2121 s,
+exit 0; runs/release-1.8.txt); release 1.8 is that layout. The table
+gives each target against the closing run, with release 1.7's figure (73fd65e
+closing run) after the arrow.
 
 | target | `cma_eq` (75 MHz) | `cma_eq_90` (90 MHz) |
 |---|---|---|
 | bounding box (goal `die_area_um2`) | <= 5,500,000 um2: 5,444,039 um2 (<- 5,444,039) | the same |
-| L-shaped die; L core | 3.804 mm2; 3.706 mm2 (both as 1.6) | the same |
-| starting utilization over the L core (project target) | >= 57%: 58.7% (<- 58.5%) | the same |
+| L-shaped die; L core | 3.804 mm2; 3.706 mm2 (both as 1.6 and 1.7) | the same |
+| starting utilization over the L core (project target) | >= 57%: 58.7% (<- 58.7%) | the same |
 | carrier rate, 128 carriers (`carrier_ksps`) | >= 128: 130.2 ksym/s | >= 153.6: 156.3 ksym/s |
 | latency, last sample to output (`latency_symbols`) | <= 3: 3.0 symbol periods | <= 3: 3.0 symbol periods |
-| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 88.27 mW (<- 87.42) | <= 108.0 mW (6 mW a macro): 105.80 mW (<- 104.77) |
-| setup at ss 1.60 V 100 C, func | 13.333 ns: +2.796 ns slack (<- +3.050) | 11.111 ns: +0.574 ns slack (<- +0.828) |
-| scan shift, both clocks | 50 ns: +18.95 ns slack (<- +18.65) | the same layout and figure |
-| hold at ff -40 C 1.95 V, both modes | >= 0: +0.096 ns (<- +0.093) | the same |
-| clock-pin slew at typical | <= 150 ps: 102 ps (<- 109) | the same |
-| port registers' clock skew | sign-off's limit (500 ps): 223 ps (<- 139) | the same |
-| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.970 ns (<- 2.888) | the same |
-| clk_core skew at ss (project target) | <= 0.3 ns: 0.474 ns, missed (<- 0.319, missed) | the same |
-| SRAM address and mask pin slew, 180 pins, every corner and mode (project check) | <= 0.15 ns: 0.131 ns (<- 0.168, over) | the same |
-| static IR drop per rail | <= 3%: 0.161% VDD, 0.135% VSS | <= 3%: 0.194% VDD, 0.162% VSS |
-| cells | <= 80,000: 41,014 synthesized (<- 39,066), 1,020 spare | the same |
-| spare cells | every logic cell within 150 um of a whole group: 85 groups, 140.3 um at worst | the same |
+| workload power at tt, SRAM allowance | <= 90.0 mW (5 mW a macro): 88.37 mW (<- 88.27) | <= 108.0 mW (6 mW a macro): 105.92 mW (<- 105.80) |
+| setup at ss 1.60 V 100 C, func | 13.333 ns: +2.832 ns slack (<- +2.796) | 11.111 ns: +0.610 ns slack (<- +0.574) |
+| scan shift, both clocks | 50 ns: +18.98 ns slack (<- +18.95) | the same layout and figure |
+| hold at ff -40 C 1.95 V, both modes | >= 0: +0.081 ns (<- +0.096) | the same |
+| clock-pin slew at typical | <= 150 ps: 132 ps (<- 102) | the same |
+| port registers' clock skew | sign-off's limit (500 ps): 118 ps (<- 223) | the same |
+| latest clk_core sink at ss (project target) | <= 3.0 ns: 2.966 ns (<- 2.970) | the same |
+| clk_core skew at ss (project target) | <= 0.3 ns: 0.265 ns (<- 0.474, missed) | the same |
+| SRAM address and mask pin slew, 180 pins, every corner and mode (project check) | <= 0.15 ns: 0.131 ns (<- 0.131) | the same |
+| static IR drop per rail | <= 3%: 0.161% VDD, 0.135% VSS (as 1.7) | <= 3%: 0.194% VDD, 0.162% VSS (as 1.7) |
+| cells | <= 80,000: 41,014 synthesized (<- 41,014), 1,020 spare | the same |
+| spare cells | every logic cell within 150 um of a whole group: 85 groups, 140.3 um at worst (as 1.7) | the same |
 | DRC, LVS, antennas | clean: clean | the same |
 | 512x32 macro instances | none: none in the final netlist and DEF | the same |
 | scan chains | 9, full scan: 9 chains, 6,676 flops, 85 spare flops off the chains | the same |
@@ -56,11 +56,11 @@ Figures through the SRAMs rest on their typical-only view and are
 estimates, and so does the power, which takes the macros from Liberty and
 the specification's allowance. The clock figures are the project's clock
 report on sign-off's parasitics, and the SRAM pin slew the project's
-check on them (runs/routing.rst); the 1.6 figure of that row comes from
-the same check run on a rebuild of release 1.6. runs/spares.png marks the
-spare groups on the routed layout, and runs/congestion-1.7.png,
-runs/congestion-1.6.png and runs/congestion-1.5.png the global router's
-overflow on the 1.7 layout and on both outlines.
+check on them (runs/routing.rst). runs/spares.png marks the spare groups
+on the routed layout, runs/clock_trim.png the clock trim's delay cells,
+and runs/congestion-1.7.png, runs/congestion-1.6.png and
+runs/congestion-1.5.png the global router's overflow on the 1.7 routing,
+which release 1.8 keeps, and on both outlines.
 
 ## Releases
 
@@ -74,8 +74,11 @@ Release 1.2 is rebuilt from commit 7b89657, and release 1.3 from commit
 database with `make final`, release 1.5's ECO database with `make metal`),
 and `make handoff HANDOFF_RELEASE=1.4` and `make handoff` write their
 views; release 1.4 alone is also rebuilt from its own release commit,
-135e0c2. Release 1.6 is rebuilt from its release commit, deeb191. Release
-1.7 is built by this tree:
+135e0c2. The scripts, patches and sign-off configurations of release
+1.5's metal-only ECO also stand in eco/release-1.5, byte for byte as at
+81e7bee, where they run; nothing in this tree builds or runs them. Release
+1.6 is rebuilt from its release commit, deeb191, and release 1.7 from
+its release commit, e3efbd4. Release 1.8 is built by this tree:
 
     git checkout c93cdd5 && make signoff && make handoff
     git checkout 7b89657 && make signoff && make handoff
@@ -83,6 +86,7 @@ views; release 1.4 alone is also rebuilt from its own release commit,
     git checkout 81e7bee && make signoff && make handoff && make handoff HANDOFF_RELEASE=1.4
     git checkout 135e0c2 && make signoff && make handoff
     git checkout deeb191 && make signoff && make handoff
+    git checkout e3efbd4 && make signoff && make handoff
 
 Release 1.0 is the layout that one `make signoff` on a clean checkout of
 commit 26abde4 built and signed off; `signoff run --release` on it passed
@@ -225,44 +229,71 @@ SDC's 1.5 ns only; the 1.6 layout fails it (0.168 ns at a tie-driven
 pin), and the flow now places the banks' tie cells beside their pins and
 widens their long wires (runs/routing.rst). The tree builder's leaf
 clusters are bounded at 75 um, which keeps the latest `clk_core` sink
-inside the chip's 3.0 ns budget (runs/clock_tree.rst).
+inside the chip's 3.0 ns budget (runs/clock_tree.rst). In its closing run
+(a clean `make signoff SIGNOFF_FLAGS=--record` of commit 73fd65e) both
+grades gave SIGNOFF PASS, and `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit a384768 rebuilt the same layout and passed for
+both with nothing open (runs/release-1.7.txt).
+
+Release 1.8 keeps release 1.7's RTL, netlist, placement, tree and routing
+(the routed database before the closure ECO stage is byte-identical) and
+trims the `clk_core` tree on the routed layout (runs/clock_tree.rst). The
+tree builder balances the sinks on its placement estimate, and the routed
+wires spread them: 0.225 ns at the tree stage became 0.474 ns in 1.7. The
+closure ECO stage now runs up to five rounds of flow/clock_trim.tcl on the
+flow's extraction: subtrees that arrive more than 0.24 ns before the
+latest sink take a smaller size of their highest tree cell that can take
+the delay, or a 1x or 2x clock buffer or clock delay cell in front of it,
+and sinks past 2.92 ns take a larger driver on their path or lose a delay
+cell of an earlier round. Each round's cells take the room of nearby
+decoupling cells, are legalized alone and routed, and the next round
+reads the layout extracted again. The closing run's trim left 184 clock
+buffers and 143 tree cells at another size, and took 533 decoupling cells (15 pF of
+1,900 pF). `make clock-report`, run by `make signoff`, now fails where
+the `clk_core` skew at ss passes 0.3 ns or its latest sink 3.0 ns in
+either mode; it fails on the 1.7 layout at 0.474 ns. `make image-trim`
+draws runs/clock_trim.png. `make handoff` writes the 1.8 views, with a LEF
+byte-identical to 1.7's, and reads each back: 60 passed, 0 failed
+(runs/handoff.rst).
 
 ## Status
 
-Closed: release 1.7 signs off at both grades from one `make signoff` on a
-clean checkout of commit 73fd65e, with the specification's lock compared,
+Closed: release 1.8 signs off at both grades from one `make signoff` on a
+clean checkout of commit 396848b, with the specification's lock compared,
 and every project check passed; `signoff run --release` passed for both in
-the release run (runs/release-1.7.txt). The three faults of release 1.6 are
-mended, each with a bench test that fails on the 1.6 RTL, and every
-target that release 1.6 met holds: the box of 5,444,039 um2, a start of
-58.7%, setup +2.796 ns at 75 MHz and +0.574 ns at 90 MHz, shift
-+18.95 ns, hold +0.096 ns at ff, port skew 223 ps, clock-pin slew 102 ps,
-IR drop 0.161% and 0.194%, the latest clk_core sink 2.970 ns at ss, power
-88.27 and 105.80 mW, DRC, LVS and antennas clean, full scan with nine
-chains, every logic cell within 150 um of a whole spare group, and every
-SRAM address and mask pin within 0.15 ns at every corner and mode.
+the release run (runs/release-1.8.txt). The
+`clk_core` skew at ss is 0.265 ns, within the project's 0.3 ns target,
+which releases 1.3 to 1.7 missed (0.474 ns in 1.7), and every target that
+release 1.7 met holds: the box of 5,444,039 um2, a start of 58.7%, setup
++2.832 ns at 75 MHz and +0.610 ns at 90 MHz, shift +18.98 ns, hold
++0.081 ns at ff, port skew 118 ps, clock-pin slew 132 ps, IR drop 0.161%
+and 0.194%, the latest clk_core sink 2.966 ns at ss, power 88.37 and
+105.92 mW, DRC, LVS and antennas clean, full scan with nine chains, every
+logic cell within 150 um of a whole spare group, and every SRAM address
+and mask pin within 0.15 ns at every corner and mode.
 
 Open:
-- clk_core skew at ss is 0.474 ns against the project's 0.3 ns target
-  (0.319 ns in release 1.6, 0.370 ns in 1.4 and 1.5, 0.410 ns in 1.3).
-  Three attempts in release 1.3 missed it: clock inverters and buffers
-  (0.425 ns), the tree builder's skew bound (0.373 ns, with a later
-  latest sink) and a trim of early leaf nets in the closure ECO stage
-  (0.276 ns on an earlier netlist, 0.595 ns on the final one, so it was
-  taken out). Routing adds 0.17 to 0.19 ns to every tree the tree stage
-  builds (runs/clock_tree.rst). No skew measure was tried in this release;
-  the tree settings were chosen for the latest sink.
-- The latest sink is 30 ps inside the chip's 3.0 ns budget. The tree
-  builder's result moves by up to 0.4 ns between placements that differ
-  little: with its own cluster span the 1.7 placement gave 3.203 ns, and
-  the 75 um bound was chosen from five tree-stage trials
-  (runs/clock_tree.rst), so a later change to the netlist or floorplan
-  needs the tree trial again.
-- Synthesis mapped the lane arithmetic of the mended netlist otherwise
-  (41,014 cells against 39,066), and the combinational power rose by
-  0.60 mW; the margin to the 90 mW limit is 1.73 mW (runs/power.rst).
-  Setup at 90 MHz is 0.254 ns below release 1.6's; its path was not
-  traced.
+- The latest sink is 34 ps inside the chip's 3.0 ns budget, and the trim
+  holds it there on the flow's extraction, which read it 57 ps earlier
+  than sign-off's parasitics on this layout (the stage's ceiling is
+  2.92 ns). The tree builder's result moves by up to 0.4 ns between
+  placements that differ little: with its own cluster span the 1.7
+  placement gave 3.203 ns, and the 75 um bound was chosen from five
+  tree-stage trials (runs/clock_tree.rst), so a later change to the
+  netlist or floorplan needs the tree trial, and the trim's rounds, again.
+- The trim moves the sinks it delays by up to 0.13 ns from its estimate
+  when their nets are routed again, which its later rounds take back; its
+  window and ceiling sit on the flow's extraction with an offset measured
+  on this layout (runs/clock_tree.rst). The trim lowered the worst hold
+  at ff from +0.096 to +0.081 ns and raised the worst clock-pin slew at
+  typical from 102 to 132 ps (limit 150 ps), and banks 0 and 2 now clock
+  their SRAM 0.19 and 0.20 ns after their select registers at ss
+  (`make bank-clocks`; sign-off's slack check times those paths).
+- Synthesis mapped the lane arithmetic of the 1.7 netlist otherwise than
+  1.6's (41,014 cells against 39,066), and the combinational power rose by
+  0.60 mW; with the trim's 0.10 mW the margin to the 90 mW limit is
+  1.63 mW (runs/power.rst). Setup at 90 MHz is 0.218 ns below release
+  1.6's; its path was not traced.
 - The reset crossing from `hresetn` to the slave's two early address-phase
   flops is listed in the sign-off configuration with its reason, which
   sign-off takes without verifying; the bench asserts that its master
@@ -279,8 +310,8 @@ Open:
 - Global routing left 214 tracks over capacity (76 in release 1.6), 128
   of them at the south block's north-west corner (11 in 1.6) and none at
   the west block's south-east corner (30 in 1.6); detailed routing cleared
-  them (`make congestion` on the closing run's build,
-  runs/congestion-1.7.png). The router marks 31 shapes at the notch pins,
+  them (`make congestion` on the 1.7 closing run's build,
+  runs/congestion-1.7.png; release 1.8 keeps that routing). The router marks 31 shapes at the notch pins,
   which sign-off's routing check and DRC find clean (runs/routing.rst).
 - Sign-off's mutant draw again put no mutant in the unnamed-address
   decode; its test rests on three hand changes that the bench fails.
@@ -304,8 +335,9 @@ Open:
   figure passes (runs/handoff.rst).
 - The antenna repair leaves load inverters and buffers that drive
   nothing; the spare report leaves out cells that drive no net.
-- The metal-only ECO scripts of release 1.5 are not in this tree; the
-  release 1.5 commit 81e7bee rebuilds releases 1.4 and 1.5 with them.
+- The metal-only ECO scripts of release 1.5 stand in eco/release-1.5 but
+  run only at the release 1.5 commit 81e7bee, which rebuilds releases 1.4
+  and 1.5 with them.
 
 ## RTL freeze
 
@@ -328,8 +360,8 @@ L-shaped die (0, 0) (2571.40, 0) (2571.40, 1275.68) (1285.70, 1275.68)
 outline, the same notch with thinner legs: (0, 0) (2385.56, 0) (2385.56,
 1006.40) (1099.86, 1006.40) (1099.86, 2282.08) (0, 2282.08) um, a box of
 5.444 mm2 and an L-shaped core of 3.706 mm2, each core inset by 10.12 um
-in x and 10.88 um in y (specification, Floorplan). Release 1.7 keeps
-that outline.
+in x and 10.88 um in y (specification, Floorplan). Releases 1.7 and 1.8
+keep that outline.
 
 ## Documents
 
@@ -368,19 +400,21 @@ beside it and ended "7 passed, 0 failed" (8 min 52 s on a clean clone of
 aeec69b beside the first 1.7 closing run's flow; release 1.6: 15 min 50 s
 on a clean clone of deeb191).
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
-the closure ECO stage, runs the whole sign-off of both grades side by
-side, and then the scan shift simulation, the start-up check, the
-floorplan check, the withdrawn-macro check, the clock report (insertion
-delay and skew for each clock, corner and mode), the SRAM banks' clock
+the closure ECO stage with its clock trim, runs the whole sign-off of both
+grades side by side, and then the scan shift simulation, the start-up
+check, the floorplan check, the withdrawn-macro check, the clock report
+(insertion delay and skew for each clock, corner and mode, failing where
+the `clk_core` skew at ss passes 0.3 ns or its latest sink 3.0 ns), the
+SRAM banks' clock
 arrivals, the SRAM address and mask pin slews at every corner and mode
 (`make macro-pin-slew`) and that check on its faulty copy, the
 equivalence proof, the property and module proofs and the power table by
 group for each grade, the spare report and the spare report on its two
-faulty copies (38 min in the release 1.7 closing run).
+faulty copies (35 min in the release 1.8 closing run).
 After it, `make handoff` writes the hand-off views into build/handoff and
 reads each back; `make congestion` and `make area-table` give the global
 route's overflow at the bank blocks' channel mouths and corners, with its
 picture (`CONGESTION_IMAGE` names the file), and the final layout's area by class (runs/outline-1.6.rst).
 Only SIGNOFF PASS counts as signed off; open items would stand in
-signoff/pending, which release 1.7 does not have. The block is one flat level, so no flat timing
+signoff/pending, which release 1.8 does not have. The block is one flat level, so no flat timing
 across levels is needed.
