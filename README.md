@@ -395,10 +395,10 @@ The bench runs include the register and reset tests of the unnamed
 addresses and the tests of the three faults mended in release 1.7 at both
 grades' clock periods. The floorplan check includes its two faulty copies
 (`make check-floorplan-faults`). `.ci/run` on a clean clone of the
-release 1.7 commit e3efbd4 with an empty HOME took 8 min 26 s with nothing
-beside it and ended "7 passed, 0 failed" (8 min 52 s on a clean clone of
-aeec69b beside the first 1.7 closing run's flow; release 1.6: 15 min 50 s
-on a clean clone of deeb191).
+release 1.8 commit ec361a7 with an empty HOME took 9 min 9 s with nothing
+beside it and ended "7 passed, 0 failed" (release 1.7: 8 min 26 s on a
+clean clone of e3efbd4; release 1.6: 15 min 50 s on a clean clone of
+deeb191).
 `make signoff` rebuilds the block from a clean checkout to GDS, applies
 the closure ECO stage with its clock trim, runs the whole sign-off of both
 grades side by side, and then the scan shift simulation, the start-up
