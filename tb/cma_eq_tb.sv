@@ -1485,6 +1485,8 @@ module cma_eq_bench #(
     int second;
     int gate;
     int id;
+    bit [31:0] enter;
+    bit [31:0] blocks;
     for (int c = 110; c < 115; c++)
       ahb_write_word(config_address(c), config_word('h400, 2, 14, c, c == 114));
 
@@ -1553,6 +1555,29 @@ module cma_eq_bench #(
     wait_stream_done();
     for (int c = 113; c < 115; c++)
       check_carrier(c, "after a STATE write past another carrier or on a frozen one");
+
+    // a written count of 15 while not tracking, with BLOCKS at 15 and every power below ENTER: the block's end holds
+    // the count at 15, which reaches BLOCKS, so the carrier starts tracking with a count of 0 (specification, Step
+    // control); the datapath itself never stores a count of 15 while not tracking, so only a STATE write reaches it
+    enter = model.read(ENTER_ADDRESS);
+    blocks = model.read(BLOCKS_ADDRESS);
+    ahb_write_word(config_address(115), config_word('h400, 2, 14, 115, 0));
+    ahb_write_word(ENTER_ADDRESS, 'hFFFF);
+    ahb_write_word(BLOCKS_ADDRESS, 15);
+    ahb_write_word(state_address(115), {11'd0, 1'b0, 4'd15, 16'h0100});
+    void'(append_block(115));
+    wait_stream_done();
+    wait_cycles(100);
+    check_model_word(state_address(115), "STATE after a block from a written count of 15 at BLOCKS 15");
+    if (model.read(state_address(115)) >> 16 != 32'h10)
+      fail($sformatf("bench: the model's STATE %h after a count of 15 at BLOCKS 15 is not tracking with count 0",
+                     model.read(state_address(115))));
+    // the next block runs with the tracking shift
+    void'(append_block(115));
+    wait_stream_done();
+    check_carrier(115, "after a block from a written count of 15 at BLOCKS 15");
+    ahb_write_word(ENTER_ADDRESS, enter);
+    ahb_write_word(BLOCKS_ADDRESS, blocks);
   endtask
 
   // every tap of the carrier rewritten while its block runs, then a block of it on the kept set
@@ -1893,6 +1918,9 @@ module cma_eq_bench #(
     int block;
     int id;
     real span;
+    bit [31:0] held;
+    int read_okay;
+    int read_error;
     latency_check = 1;
     configure(0, 'h400, 2, 6, 0);
     ahb_write_word(ENTER_ADDRESS, 'h0100);
@@ -1919,26 +1947,46 @@ module cma_eq_bench #(
     read_after_reset(tap_address(3, 7), 32'h4000_0000, "after core reset in the lead-in");
     restart_carrier_zero();
 
-    // swept over one bridge transfer
+    // swept over one bridge transfer. Before each swept read the word is written with a value that the last read
+    // on the bus did not return, so a read that ends OKAY without being served shows at ahb_rdata: an OKAY read
+    // returns the value written before the reset, and one that the reset cut gets ERROR (interface specification,
+    // Resets).
     ahb_write_word(tap_address(100, 7), tap_word(5, 6));
     span = transfer_time() + 40.0;
     $display("core reset swept over %0.1f ns of a transfer", span);
+    read_okay = 0;
+    read_error = 0;
     for (real offset = 0.0; offset < span; offset += 6.1)
       for (int write = 0; write < 2; write++) begin
         void'(append_block(0));
         void'(append_block(2));
-        if (write)
+        if (write) begin
           id = ahb_enqueue(1, tap_address(100, 7), tap_word(-3, int'(offset)));
-        else
+        end else begin
+          held = tap_word(5, 7 + int'(offset));
+          ahb_write_word(tap_address(100, 7), held);
           id = ahb_enqueue(0, tap_address(100, 7), 0);
+        end
         wait (transfers_started > id);
         wait_until(transfers[id].start_ns + offset);
         pulse_core_reset();
         read_after_reset(tap_address(100, 7), 32'h4000_0000, $sformatf("core reset %0.1f ns into a transfer", offset));
         if (!transfers[id].done)
           fail($sformatf("transfer cut by core reset at %0.1f ns not answered", offset));
+        else if (!write && !transfers[id].abandoned) begin
+          if (transfers[id].error)
+            read_error++;
+          else if (transfers[id].rdata !== held)
+            fail($sformatf("read with core reset %0.1f ns into it ended OKAY with %h, the word held %h", offset,
+                           transfers[id].rdata, held));
+          else
+            read_okay++;
+        end
         restart_carrier_zero();
       end
+    $display("core reset sweep: %0d reads served, %0d ended in ERROR", read_okay, read_error);
+    if (read_okay == 0 || read_error == 0)
+      fail("bench: the core reset sweep did not both serve and cut a read");
 
     accesses_after_release(1, 0, 0, "core_rst_n released");
   endtask
