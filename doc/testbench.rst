@@ -166,8 +166,8 @@ the stream to drain and for every transfer to end.
      - Blocks ended by ``ch_eob`` or by the next ``ch_sob`` at several positions, a late ``ch_sob`` in place of position 46, samples outside a block and blocks without ``ch_eob``.
      - Latency, and every word of the carriers read back.
    * - ``ahb_live``
-     - Tap and CONFIG writes between blocks, while a set retires, on a live carrier and on a kept set. Freeze set during a block and cleared between blocks, a bin rewritten between blocks, and tap reads while blocks run. STATE writes between and during blocks of one carrier (below).
-     - A live tap read may return the value before one of the carrier's last two blocks. A frozen carrier's taps and STATE stay as they were. Every word is read back.
+     - Tap and CONFIG writes between blocks, while a set retires, on a live carrier and on a kept set. Freeze set during a block and cleared between blocks, a bin rewritten between blocks, and tap reads while blocks run. STATE writes between and during blocks of one carrier (below). A STATE write of count 15 without tracking, with BLOCKS 15 and ENTER 16'hFFFF, then two blocks of that carrier.
+     - A live tap read may return the value before one of the carrier's last two blocks. A frozen carrier's taps and STATE stay as they were. After the block from count 15, STATE reads tracking with count 0, as the model gives (specification, Step control), and the next block runs with the tracking shift. Every word is read back.
    * - ``kept_writes``
      - Every tap of a carrier rewritten while its block runs, then its next block released 0 to 19 or 30 cycles after the block's last sample, on frozen and on adapting carriers.
      - Every write ends OKAY, and every word is read back.
@@ -175,8 +175,8 @@ the stream to drain and for every transfer to end.
      - Every word after the initialization, the global registers and unused bits, wrong sizes and misaligned addresses, IDLE, BUSY and unselected transfers, unmapped words, pipelined writes and reads, and full-scale taps with the largest radius in traffic.
      - Reset values, ERROR with no effect, zero-wait OKAY with no effect, unmapped words reading zero, and saturation through the model.
    * - ``reset_core``
-     - ``core_rst_n`` alone in mid-block and in the lead-in, and swept over one bridge transfer in 6.1 ns steps. Accesses after the release (below).
-     - A read taken 30 to 50 ns into the reset ends in ERROR. After each reset the taps, CONFIG and the global registers read their defaults, and the next blocks start from them.
+     - ``core_rst_n`` alone in mid-block and in the lead-in, and swept over one bridge transfer in 6.1 ns steps. Before each swept read its word is written with a value that the last read on the bus did not return. Accesses after the release (below).
+     - A read taken 30 to 50 ns into the reset ends in ERROR. A swept read that ends OKAY returns the value written before the reset, and the sweep must both serve and cut reads. After each reset the taps, CONFIG and the global registers read their defaults, and the next blocks start from them.
    * - ``reset_ahb``
      - ``hresetn`` alone, swept over one read and one write in 6.1 ns steps, with gapless traffic running. Accesses after the release, and ``hresetn`` asserted again over a held transfer (below).
      - Block period and latency through every reset. A cut write leaves the old or the new value, a write answered OKAY is never lost, and an untouched reference tap reads unchanged.
@@ -388,7 +388,8 @@ The sign-off command draws single-bit mutants from the RTL and reruns the
 bench against each (``make bench``). A mutant counts as caught when a run
 fails or hangs. In the release 1.7 closing run (commit 73fd65e) the draw gives 29 of 30 over all
 modules and 18 of 20 in control logic (sign-off's mutants check at
-13.333 ns). Four more mutants of the draw are proved equivalent by the
+13.333 ns), and ``make bench`` with the bench of commit b1926f8 gives the
+same draw and the same score. Four more mutants of the draw are proved equivalent by the
 command, and one is set aside by its rule for idle RAM pins and unused
 reads. The three survivors are the saturation comparison and the lost
 resets of ``valid_2`` and ``access_valid``, which cannot be told from the
@@ -458,6 +459,50 @@ registers are held in reset, and ``valid_2`` only enables the lane sum,
 which is restarted by the first group of every symbol before it is used.
 With ``test_mode`` high the synchronizer is bypassed, but that mode loads
 every register through the scan chains.
+
+Faults of one line
+~~~~~~~~~~~~~~~~~~
+
+Two faults of one RTL line each, outside sign-off's draw, are caught by
+the checks below. Each was run through the sign-off command's bench
+(Verilator, design and bench) on a copy of the RTL with the line changed,
+at 13.333 and 11.111 ns with the bench of commit b1926f8: the named run
+fails at both periods and the other eleven pass. On the design every run
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - place
+     - change
+     - caught by
+   * - ``context_control``, the count of a carrier that is not tracking
+     - a count of 15 becomes 14 at the block's end, in place of staying 15
+     - ``ahb_live``: STATE after the block from a written count of 15 at BLOCKS 15 reads 16'h000E in its upper half, tracking clear and count 14, against the model's 16'h0010
+   * - ``ahb_slave``, a bridge request when the core enters reset
+     - ``ahb_resp`` not raised, so the transfer ends OKAY without being served
+     - ``reset_core``: the read with the core reset 12.2 ns into it ends OKAY with 32'h4000_0000, the last read's data, where the word held 32'h0005_0013
+
+The datapath never stores a count of 15 without tracking: a count that
+reaches 15 is at least BLOCKS, whatever its 4-bit value, so the carrier
+starts tracking with a count of 0. Only a STATE write puts a count of 15
+without tracking into the bank, and only BLOCKS at 15 tells a count of 14
+from one of 15 after the next block; ENTER at 16'hFFFF keeps every power
+below it. The ``ahb_live`` run therefore writes that STATE.
+
+A transfer whose request has reached the bridge when the core enters
+reset gets no acknowledge, and the slave ends it once it sees the reset
+state. Unless its response is ERROR, a read then returns whatever
+``ahb_rdata`` held from the last read, so the sweep of ``reset_core``
+writes its word with a new value before each swept read, one that the
+read-back after the previous reset did not return. A swept read that ends
+OKAY must return that value. In the sweep, 8 reads are served and 32 end
+in ERROR at 13.333 ns, 9 and 28 at 11.111 ns, and the run fails unless
+both kinds occur. A write cut in the same way cannot be judged at the
+ports: the core's reset rewrites every word to its default, so whether
+the write was served cannot be seen, and the bench does not judge its
+response.
 
 Telemetry
 ---------

@@ -334,3 +334,21 @@ at both periods, in the three runs that hold them (doc/testbench.rst)::
    BENCH FAIL ahb_readyout low while hresetn is low
 
 At two lanes the first line reads ``carrier 46 block 101 position 14``.
+
+Faults of one line
+~~~~~~~~~~~~~~~~~~
+
+The bench of commit b1926f8, through the sign-off command's design and
+bench checks in Verilator, on copies of the RTL with one line changed
+(testbench document, Faults of one line). A count of 15 that becomes 14
+at a block's end in ``context_control`` fails ``ahb_live``, and
+``ahb_resp`` left low when the core enters reset during a bridge request
+in ``ahb_slave`` fails ``reset_core``; the other eleven runs pass on each
+copy, at 13.333 and at 11.111 ns. At 13.333 ns::
+
+   BENCH FAIL STATE after a block from a written count of 15 at BLOCKS 15: read 000e00d7 from 0000239c, expected 001000d7
+   BENCH FAIL read with core reset 12.2 ns into it ended OKAY with 40000000, the word held 00050013
+
+On the design every run passes at both periods, in Verilator, on the
+simulator in four states (``make sim``, 13.333 ns) and at two lanes
+(``make lanes2``).
